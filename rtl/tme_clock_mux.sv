@@ -1,0 +1,11 @@
+// Clock select between the functional clock and the scan clock.
+module tme_clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  assign clk_out = test_mode ? test_clk : func_clk;
+
+endmodule
