@@ -566,19 +566,25 @@ synchronizer. Each clock must keep running while its reset is low.
      - 4 ``tck`` cycles
      - the BIST data register and its run bit
 
-The ``rst_n`` length covers its synchronizer, the reset pipeline into the
-partitions and three ``tck`` cycles, so that ready is seen low on the
-``tck`` side and a run bit written during the reset is cleared.
+The ``rst_n`` length covers its synchronizer and three ``tck`` cycles, so
+that ready is seen low on the ``tck`` side and a run bit written during the
+reset is cleared. The ready bit is cleared straight from the synchronized
+reset, ahead of the reset pipeline into the partitions.
 
-While ``rst_n`` is low, and until the engine has finished its clear after
-release, ``req_ready`` is low and ``res_valid`` is low. ``req_ready`` rises
-within 16 cycles of ``rst_n`` going high. The first request can be accepted
-at the first edge at which ``req_ready`` is high, and sees an empty engine.
+The engine sees ``rst_n`` through its synchronizer, so the reset takes
+effect at the third rising edge of ``clk`` after ``rst_n`` falls. From that
+edge, and until the engine has finished its clear after release,
+``req_ready`` and ``res_valid`` are low. Requests accepted in the two edges
+before it are discarded with every other request in flight, and their
+results are never presented. ``req_ready`` rises within 16 cycles of
+``rst_n`` going high. The first request can be accepted at the first edge at
+which ``req_ready`` is high, and sees an empty engine.
 
-While ``trst_n`` is low, and for the 3 ``tck`` cycles that its synchronizer
-takes after release, the BIST data register ignores ``tap_`` inputs and ``tap_tdo`` is 0. ``trst_n`` alone does not
-disturb request traffic. It clears the run bit, so a test in progress
-completes without setting done.
+``trst_n`` takes effect at the third rising edge of ``tck`` after it falls.
+From then, and for the 3 ``tck`` cycles that its synchronizer takes after
+release, the BIST data register ignores ``tap_`` inputs and ``tap_tdo`` is
+0. ``trst_n`` alone does not disturb request traffic. It clears the run bit,
+so a test in progress completes without setting done.
 
 A core reset alone leaves the ``tck`` side running. Ready falls on the
 ``tck`` side within three ``tck`` cycles of ``rst_n`` going low and rises

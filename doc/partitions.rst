@@ -218,7 +218,9 @@ that register through each way's collar. The top drives ``bist_cmp`` and
 ``bist_xbit`` in the same cycle as the ``bist_ce`` of the read that they
 check, and the bank delays them to meet that read's data at its raw register.
 The fail flags are cleared in the cycle after the registered ``bist_en``
-rises and keep their value until it rises again. A core reset clears them.
+rises and keep their value until it rises again. A core reset clears them in
+the bank, while the top's own copies, which the BIST data register reads, are
+set to 1.
 
 Reset, clock and scan
 ---------------------

@@ -1,0 +1,243 @@
+Integration notes
+=================
+
+Riverview-TME is handed to the chip as one hard block, ``tme_top``, which
+contains the four hardened bin banks ``u_bank0`` to ``u_bank3`` and the
+hardened arbiter ``u_arbiter``. Its ports and their behaviour are specified
+in *Riverview-TME interface*, and its floorplan, clocks and budgets in
+*Riverview-TME implementation plan*.
+
+No level has been built to GDS yet. Every view, size and length below is
+planned, and this note will be filled in from the first full run.
+
+Views
+-----
+
+``make handoff`` builds the views of every level into
+``build/handoff/<level>/``, where ``<level>`` is ``tme_top``, ``tme_bank`` or
+``tme_arbiter``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - GDS
+     - ``<level>.gds``
+     - with the kit cells and the SRAM merged in
+   * - LEF abstract
+     - ``<level>.lef``
+     - pins and obstructions, M1 to M6 for a partition, M1 to M9 for the top
+   * - Liberty
+     - ``<level>_<corner>.lib``
+     - one per corner (SS, TT, FF)
+   * - Netlist
+     - ``<level>.v``
+     - final netlist, with scan
+   * - SPEF
+     - ``<level>_<corner>.spef``
+     - parasitics extracted from the final layout, one per corner
+   * - SDC
+     - ``<level>_<mode>.sdc``
+     - ``func``, ``mbist``, ``shift`` and ``capture``, and no ``mbist`` for
+       ``tme_arbiter``
+
+Each Liberty view is written in a session with one corner loaded, from an
+SDC without the clock port's driving cell, because the timing model would
+otherwise add that cell's delay to every clock-to-output arc. The SRAM model
+of the kit is typical-only, so the SS and FF views of ``tme_bank`` and
+``tme_top`` are estimates at the SRAM paths.
+
+For flat timing the chip reads each level's netlist, links ``tme_top``, and
+reads the top's SPEF and each partition's SPEF on its instance path. Flat
+timing decides over the Liberty views.
+
+Block
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned value
+   * - outline
+     - 508 x 254 um
+   * - signal routing
+     - M1 to M7 inside, nothing above
+   * - power
+     - M8 and M9, fed at the chip's bumps
+   * - west edge
+     - ``req_`` ports
+   * - north edge
+     - ``res_`` ports
+   * - south edge
+     - ``clk``, ``rst_n``, ``tck``, ``trst_n``, ``tap_``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+
+The grid expects the chip's VDD and VSS bumps over the block, each rail on a
+50-um grid with the VSS grid offset 25 um from the VDD grid in both
+directions. The block takes 2% of static IR drop at its M9 feed points and
+1% inside each partition. The chip's own drop to the bumps is outside
+these figures.
+
+The external port budgets are in *Riverview-TME implementation plan*,
+section Budgets, and the budgets of the partitions in *Partition ports*,
+section Port budgets. ``clk`` runs at 1.0 GHz and ``tck`` at 50 MHz,
+asynchronous to it. Both resets may be asserted and released at any time,
+with the minimum lengths of *Riverview-TME interface*, section Resets.
+
+BIST port map
+-------------
+
+The chip's TAP controller drives the BIST data register through these
+ports, all on ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Connects to
+   * - ``tck``
+     - in
+     - the chip's TCK
+   * - ``trst_n``
+     - in
+     - the chip's TRST, active low
+   * - ``tap_sel``
+     - in
+     - the TAP's instruction decode that selects this data register
+   * - ``tap_capture``
+     - in
+     - Capture-DR state
+   * - ``tap_shift``
+     - in
+     - Shift-DR state
+   * - ``tap_update``
+     - in
+     - Update-DR state
+   * - ``tap_tdi``
+     - in
+     - TDI
+   * - ``tap_tdo``
+     - out
+     - the chip's TDO multiplexer
+
+The register is 19 bits long at ``WAYS`` = 4. It shifts toward bit 0, and
+``tap_tdo`` shows bit 0, so bit 0 leaves first and the first bit shifted in
+reaches bit 0 after 19 shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - SRAM
+   * - 0
+     - run
+     -
+   * - 1
+     - done
+     -
+   * - 2
+     - ready
+     -
+   * - 3 to 6
+     - fail
+     - ``u_bank0``, ways 0 to 3
+   * - 7 to 10
+     - fail
+     - ``u_bank1``, ways 0 to 3
+   * - 11 to 14
+     - fail
+     - ``u_bank2``, ways 0 to 3
+   * - 15 to 18
+     - fail
+     - ``u_bank3``, ways 0 to 3
+
+A memory test from the tester runs as follows:
+
+1. Capture and shift out until ready is 1.
+2. Shift in run as 1 and update.
+3. Capture and shift out until done is 1. Done is readable at most 3,000
+   ``clk`` cycles after the update (2,654 planned).
+4. Read the fail bits. A 0 means that SRAM passed.
+5. Shift in run as 0 and update, which clears done.
+
+The engine stops accepting requests for the test and comes back empty. The
+rules for reset during a test are in *Riverview-TME interface*, section
+Memory built-in self-test.
+
+Scan port map
+-------------
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each chain stays inside
+one partition instance or the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Owner
+     - Chains
+     - Length
+   * - ``u_bank0``
+     - 0 to 27
+     - from the chain report
+   * - ``u_bank1``
+     - 28 to 55
+     - from the chain report
+   * - ``u_bank2``
+     - 56 to 83
+     - from the chain report
+   * - ``u_bank3``
+     - 84 to 111
+     - from the chain report
+   * - ``u_arbiter``
+     - 112 to 127
+     - from the chain report
+   * - ``tme_top``
+     - 128 to 135
+     - from the chain report
+
+Bank i owns chains 28i to 28i+27. No chain is longer than 200 flops. The
+chain report does not exist yet, so the lengths are not filled in. The chain
+counts are planned and are set again from the first synthesis, and a change
+there moves these indices and the width of ``scan_in`` and ``scan_out``.
+
+Test mode and scan enable
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+   * - functional and MBIST
+     - 0
+     - 0
+     - 1.0 GHz
+   * - scan shift
+     - 1
+     - 1
+     - up to 200 MHz
+   * - scan capture
+     - 1
+     - 0
+     - 1.0 GHz, at speed
+
+* With ``test_mode`` high the ``tck`` registers are clocked from ``clk``, so
+  ``tck`` is not needed for scan.
+* ``scan_en`` is also the test enable of every clock gate, so every flop
+  shifts.
+* ``scan_out`` is 0 while ``test_mode`` and ``scan_en`` are both low.
+* ``test_mode`` switches the clock of the ``tck`` registers through a plain
+  multiplexer. It must be changed only while ``tck`` is stopped, to avoid a
+  clock glitch.
+* Scan test leaves every register and SRAM with arbitrary contents. Assert
+  ``trst_n`` and ``rst_n`` for their minimum lengths before functional use
+  or a memory test.
+* The SRAMs are not on the chains. ATPG treats their read data as unknown in
+  capture, and the MBIST covers the arrays and their read path.

@@ -1,0 +1,744 @@
+Riverview-TME implementation plan
+=================================
+
+Riverview-TME matches MPI message arrivals against posted receives for one
+800 Gb/s port, at one request per 1.0 GHz cycle. It is built in ASAP7 as a
+top level, ``tme_top``, that holds four copies of the bin bank ``tme_bank``
+and one match arbiter ``tme_arbiter``. Each of the three is hardened as its
+own partition. What is seen at the ports and in the registers is specified in
+*Riverview-TME interface*, and the signals between the partitions in
+*Partition ports*. This note is the specification of everything below them.
+
+No level has been synthesized or placed yet. Every cell count, area, delay
+and cycle count here is planned, not measured, and the first synthesis
+replaces the estimates.
+
+Design
+------
+
+===============  ==============  ==============================================  ===========
+Level            Instances       Contents                                        Cells
+                                                                                 (estimate)
+===============  ==============  ==============================================  ===========
+``tme_top``      one             input register, decode, bin hash, stamp         12,000
+                                 counter, check-bit encoder, broadcast
+                                 register, configuration registers and event
+                                 counters, result assembly, MBIST controller,
+                                 BIST data register
+``tme_bank``     ``u_bank0`` to  ``WAYS`` SRAMs behind their collars, valid      20,000 each
+                 ``u_bank3``     bits, ECC decoders, compares, in-flight table,
+                                 write buffer, ranking, candidate register
+``tme_arbiter``  ``u_arbiter``   16-entry any-tag list in flops, window replay,  19,000
+                                 held posts, tournament, decision and result
+                                 registers
+===============  ==============  ==============================================  ===========
+
+The placed design is about 12,000 + 4 x 20,000 + 19,000 = 111,000 cells
+around sixteen ``fakeram_256x128`` SRAMs, and the unique logic is about
+51,000 cells.
+
+``WAYS`` is 4, and the accepted range is 3 to 6. Each bank has one SRAM per
+way, and word b of that SRAM holds the way's slot of bin b. There are 256
+bins, so one way holds 256 x 4 = 1,024 receives across the banks, and the
+engine holds 1,024 x ``WAYS`` = 4,096 bin receives plus 16 in the list. The
+first synthesis gives the bank's cells per way, and ``WAYS`` is set from that
+count so that the bank stays near its estimate. A change of ``WAYS`` redoes
+the bank outline and the scan chain counts below.
+
+Pipeline
+--------
+
+Slots are named by the edge at which they are accepted. Slot k is accepted at
+edge E(k), and its cycle n is the clock period that ends at E(k+n). A register
+"in cycle n" loads at E(k+n). A slot without a request is a bubble and changes
+nothing. "Slot k-2" below means the slot accepted two edges before slot k,
+whether it holds a request or not.
+
+=====  ========  ===============================================  ===================
+Cycle  Level     Work                                             Loaded at the end
+=====  ========  ===============================================  ===================
+0      top       request arrives from the west port               input register
+1      top       decode, bin hash, stamp, check bits of a post,   broadcast register
+                 configuration access
+2      top       broadcast wires to the four banks and the        bank and arbiter
+                 arbiter                                          input registers
+3      bank      bin address through the collar to every SRAM,    SRAM input latches
+                 valid bits of the bin from flops, write-buffer
+                 search, or one buffered write when the slot is
+                 not an arrival
+4      bank      SRAM read data, with buffered words in place of  raw register
+                 the SRAM's
+5      bank      syndrome, correction, uncorrectable and          corrected register
+                 corrected flags of the live ways
+6      bank      64-bit compare with the any-source wildcard for  compare register
+                 every way and every in-flight post, ages
+7      bank      decisions of slots k-6 to k-3 applied, three     candidate register
+                 oldest live hits ranked, free-way mask
+7      arbiter   list compare, two oldest live list hits          list candidates
+8      arbiter   replay of slots k-2 and k-1, tournament, held    decision register
+                 posts, decision
+9      bank,     valid bits and write buffer take the decision,   valid bits, write
+       top       result assembly                                  buffer, result
+                                                                  register
+10     top       ``res_valid`` and ``res_data`` at the north      sampled outside at
+                 port                                             E(k+10)
+=====  ========  ===============================================  ===================
+
+The result of slot k is sampled at E(k+10), so the latency is 10 edges for
+every request. The specification allows 13 cycles, and the three spare cycles
+are kept for retiming. Any stage added between cycles 7 and 9 widens the
+window below.
+
+Configuration requests go to the banks and the arbiter as ``bc_op`` none,
+except a flush (a ``CONTROL`` flush or a ``HASH_SEED`` write), which goes as
+``bc_op`` flush. The top reads and writes
+``STAMP`` and ``HASH_SEED`` in cycle 1, where they are used, and reads and
+writes the event counters in cycle 9, where they count. Because every slot
+passes each of those points in order, a read sees the effect of every earlier
+slot and of no later one.
+
+Requests in flight
+------------------
+
+Window
+~~~~~~
+
+Every decision is a consume, an allocate or a drop on one bank and way (or
+on one list slot), or a flush of everything. The
+arbiter's decision for slot j is in its decision register at E(j+8), and the
+bank loads it straight into its valid bits and write buffer at E(j+9). The
+bank therefore has no separate decision register. For slot k:
+
+==================  ============================================  =======
+Decisions of slots  Applied by                                    When
+==================  ============================================  =======
+up to k-7           the valid bits and write buffer as read       cycle 3
+k-6 to k-3          the bank, from its in-flight table            cycle 7
+k-2 and k-1         the arbiter, replayed on the bank candidates  cycle 8
+==================  ============================================  =======
+
+The decision of slot k-3 reaches the bank at E(k+6), in time for the
+candidate register at E(k+7). Those of k-2 and k-1 come one and two cycles
+too late. Each bank therefore sends its three oldest live hits, because two
+decisions can remove at most two of them.
+
+Decision rules
+~~~~~~~~~~~~~~
+
+The bank in cycle 7 and the arbiter in cycle 8 apply the same rules, one
+decision at a time, oldest first, whatever the kinds. A consume, allocate or
+drop acts only when its bin is the bin of slot k. A flush always acts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Hits
+     - Uncorrectable and corrected flags
+     - Free ways
+   * - consume (bank, way)
+     - removes the hit at that bank and way, or the held post placed there
+     - clears those of that way
+     - frees that way
+   * - allocate (bank, way)
+     - the post becomes a hit at that way if it matches slot k
+     - clears those of that way
+     - takes that way
+   * - drop (bank, way)
+     - removes any hit at that way
+     - clears those of that way
+     - frees that way
+   * - flush
+     - removes every hit and every held post older than the flush
+     - clears every flag
+     - frees every way
+
+In the bank, an allocating post's hit comes from the cycle-6 compare against
+the in-flight table. In the arbiter it comes from the held posts. A flag that
+survives a flush or an allocate would make a later arrival drop a good
+receive, so the flag rules must be applied as strictly as the hit rules.
+
+After the replay the arbiter decides slot k:
+
+* An arrival with a flagged live way in any bank drops the flagged way with
+  the lowest slot number ``bank x WAYS + way`` and returns uncorrectable.
+* Otherwise an arrival consumes the oldest surviving hit of the four banks,
+  the list and the held posts.
+* A bin post allocates the free way with the lowest slot number, or returns
+  bin full with no decision.
+* An any-tag post takes the lowest free list slot, or returns list full.
+* A flush sends a flush to every bank and clears the list.
+
+``res_corr`` is set for an arrival when a corrected flag survives the replay
+in any bank, and the top counts it once.
+
+List and held posts
+~~~~~~~~~~~~~~~~~~~
+
+The list lives in the arbiter and is updated by the arbiter's own decisions
+at E(j+8). Its compare for slot k in cycle 7 therefore already holds the
+decisions up to k-2, and only slot k-1 is replayed on it. The list offers its
+two oldest live hits, of which that decision can remove one, and the older
+survivor enters the tournament as one candidate.
+
+A post in slot k-1 or k-2 is not yet visible to the banks for slot k, and a
+list post in slot k-1 not yet visible to the list. The arbiter keeps the
+match field, any-source flag, handle and placement of each such post that was
+placed, and offers them to slot k as held posts. Bin posts are matched by the
+bin rule and list posts by the list rule of *Riverview-TME interface*,
+section Matching. A held post is younger than every bank and list candidate,
+so it wins only when no other candidate survives, and the post of k-2 wins
+over that of k-1. This needs no age compare. Its age is 1 or 2, so it is
+never aged.
+
+The tournament compares the ages of its five candidates (four banks and the
+list) all pairs at once, ten 32-bit compares in one level, and the larger age
+wins. Inside the age limit no two live receives have the same age, so the
+tree needs no tie rule. The testbench does not check the order beyond the
+limit.
+
+In-flight table
+~~~~~~~~~~~~~~~
+
+The valid bits read in cycle 3 of arrival k show the decisions of slots up to
+k-7. The posts of slots k-6 to k-3 are decided after that read and before
+cycle 7, and their words are in neither the SRAM nor the buffer as read. Each
+bank therefore keeps a record of every slot from its input register until
+the last arrival that can need it has compared against it. That is slot
+j+6, in its cycle 6, so the record of slot j lives from E(j+2) to cycle j+12.
+
+* A record holds ``bc_op``, the bin, and for a post the 117 entry bits and
+  the 8 check bits. It collects its slot's decision at E(j+9).
+* The table is a shift line of ten records, one for each of cycles 3 to 12.
+  The check bits are needed only up to the buffer load at E(j+9).
+* In cycle 6 arrival k compares its match field with the posts of slots k-6
+  to k-3. In cycle 7 each of them that was allocated in this bank and
+  matches becomes a hit at the way that its decision names, by the rules
+  above.
+* A valid bit set after the read never turns the SRAM word into a hit.
+
+The records of cycles 10 to 12 add about 350 flops per bank to the count that
+the scan plan started from.
+
+Write buffer
+~~~~~~~~~~~~
+
+The SRAMs have one port. The port in cycle t serves slot t-3. If that slot is
+an arrival the port reads the arrival's bin. Otherwise the cycle is free and
+the oldest waiting write is written. Bubbles, posts, flushes and
+configuration requests all leave their cycle free. An allocate of slot j
+enters the buffer at E(j+9) and can be written at E(j+10) at the earliest.
+Its own slot j is a post, so cycle j+3 is free, seven cycles before its write
+can go.
+
+The buffer of each bank has 8 entries and never holds more than 7 writes:
+
+1. Take a cycle t in which the buffer holds writes, and let cycle s start the
+   unbroken run of such cycles that ends at t. The buffer is empty in cycle
+   s-1.
+2. Every write held in cycle t entered during the run, so it belongs to a
+   post of a slot j with s <= j+10 <= t, that is, j from s-10 to t-10.
+3. The buffer is not empty from s to t, so every free cycle from s to t-1
+   writes one entry.
+4. Every post of a slot from s-3 to t-10 has its free cycle j+3 between s and
+   t-7, inside the run. So the run writes at least as many entries as there
+   are posts in slots s-3 to t-10.
+5. The writes still held in cycle t are therefore at most the posts of slots
+   s-10 to s-4, which is seven slots and at most seven posts.
+
+A slot carries at most one post and a post allocates in at most one bank, so
+the bound holds for each bank separately. The buffer never fills and no
+request is ever stalled for it. The bound is reached by seven posts to one
+bank followed by arrivals only. Their seven free cycles come before the
+writes are ready, and from then on no cycle is free.
+
+An unbroken run of arrivals stops the draining altogether. The waiting
+writes stay in the buffer for as long as the run lasts, and arrivals read
+them there. Counting only slots without a request, a post's write reaches its
+SRAM within 13 of them (up to six before its write is ready, then at most
+seven writes with its own), which is inside the 16 that the interface allows.
+
+An arrival searches the buffer in cycle 3, the cycle of its read, for the
+newest entry of each way of its bin. The search sees the buffer as it stands
+in cycle 3, which matches the valid bits read in the same cycle, and the
+words it finds replace the SRAM words at the raw register with those ways'
+ECC flags cleared. A write that drains after the read is therefore not lost
+to the arrival.
+
+The testbench binds an assertion to each bank that its buffer never holds
+more than 7 writes, in every run, and the pipeline model checks the same
+bound at its size. The proof rests on one post per free read slot and on the
+decision reaching the buffer at E(j+9). A change to either must redo it.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The matching rules and this pipeline are model-checked before the RTL with
+rumur (``make model``, outside CI). ``model/pipeline.m`` follows the pipeline
+cycle by cycle with its window, in-flight table, held posts, write buffer and
+replay, with flush and drop in its alphabet, at two banks of three ways, one
+bin and a two-entry list. The models have not been run yet. Their findings,
+and what they leave out, will be added here, and each counterexample becomes
+a testbench case.
+
+Memory errors
+-------------
+
+The top computes the 8 check bits of every post in cycle 1 and broadcasts
+them on ``bc_check``, so the bank writes 125 coded bits and three zero bits
+without an encoder of its own. The code and its matrix are given in
+*Riverview-TME interface*, section Memory errors.
+
+The decoder sits in cycle 5, between the raw register and the corrected
+register of each way. Each syndrome bit is the exclusive OR of about 61
+stored bits (491 ones in the matrix over 8 rows), a tree six XOR2 levels
+deep. Matching the syndrome against the 125 columns takes two or three more
+levels, and the correction one XOR, so the decoder is about ten levels in
+all. It is expected to fit well inside the cycle but has not been timed.
+
+The flags are qualified in the same cycle. A way raises its corrected or
+uncorrectable flag only if its valid bit was set at the read and its word
+came from the SRAM, not from the buffer. The SRAM word is never rewritten
+after a correction.
+
+Age order
+---------
+
+Every candidate carries ``age = (now - stamp) mod 2^32``, where ``now`` is
+the arrival's ``bc_now``, and the larger age is older. The banks compute the
+ages in cycle 6 for their ways and in-flight posts, and the list in cycle 7.
+
+The compare is right while every live receive is younger than 2^32 posts,
+and the specification states the limit at 2^31, so that the aged status
+appears while the order is still correct. A hit aged 2^31 or more has bit 31
+of its age set. If the winner has it, the result keeps its normal hit and
+handle with status aged, and the top counts it in ``AGED``. Re-stamping old
+entries was rejected, because flooring their stamps loses the order among
+them.
+
+Memory built-in self-test
+-------------------------
+
+The MBIST controller in the top runs March C- on all 4 x ``WAYS`` SRAMs at
+once on raw 128-bit words, one operation per cycle: 10 operations on each of
+256 words, 2,560 cycles. The controller drives the ``bist_`` signals of
+*Partition ports* to every bank. The bank registers them once and drives the
+collar muxes in front of each SRAM, and delays ``bist_cmp`` and ``bist_xbit``
+by two cycles so that they meet the read data at the raw register. A
+difference there sets that SRAM's sticky flag. The path from the controller
+register to the flag is four cycles long.
+
+A test runs as follows:
+
+1. The host reads the BIST data register until ready is 1 and then writes run
+   as 1. An update while ready is 0 is ignored, and the run bit is held at 0.
+2. The run bit reaches ``clk`` through a two-flop synchronizer. The
+   controller starts on its rising edge. The edge detector's register is set
+   to 1 by a core reset, so a run bit that is already 1 starts nothing.
+3. The controller takes ``req_ready`` low and waits until the last accepted
+   slot has returned its result and every write buffer is empty.
+4. ``bist_en`` rises, and the banks clear their flags in the next cycle.
+5. The march runs.
+6. The top copies the 16 bank flags into its own fail register and sets done.
+7. ``bist_en`` falls. The controller places one flush in the broadcast slot,
+   with no result, and raises ``req_ready`` in the next cycle. A request
+   accepted then is behind the flush in the pipeline and sees an empty
+   engine by the window rules.
+8. Done reaches ``tck`` through a two-flop synchronizer, and the fail flags
+   are captured with it as qualified data. The host then writes run as 0,
+   which clears done.
+
+The drain in step 3 is short. The last slot's result leaves ten cycles after
+its acceptance, and its write enters the buffer after nine. Every SRAM cycle
+from the last slot's cycle 4 on is free, so the buffer, which never holds
+more than seven writes, is empty 17 cycles after the last acceptance. The
+controller allows 19 for the drain, which also covers the bank's register on
+``bist_en``, and 10 after the last march operation for the four cycles that
+the read takes to reach the flags.
+
+.. table:: Start to done, in ``clk`` cycles (planned)
+
+   =============================================================  ======
+   Step                                                           Cycles
+   =============================================================  ======
+   run through the ``clk`` synchronizer, with the ``tck`` phase   3
+   edge detection, ``req_ready`` low                              1
+   drain of results and write buffers (17 needed)                 19
+   March C-                                                       2,560
+   last read to final flags (4 needed)                            10
+   fail register and done                                         1
+   done through the ``tck`` synchronizer (three ``tck`` periods)  60
+   total, against 3,000                                           2,654
+   =============================================================  ======
+
+The testbench measures this figure in ``+test=mbist``.
+
+The BIST data register of *Riverview-TME interface*, section Memory built-in
+self-test, sits in the top on ``tck``, next to the controller. Its shift
+register is 3 + 4 x ``WAYS`` = 19 bits. The ready bit comes from a ``clk``
+register that a core reset clears and that is set when ``req_ready`` first
+rises, through a two-flop synchronizer on ``tck``.
+
+The bank's flags are cleared by a core reset, but the top's fail register,
+which the ``tck`` side reads, is set to all ones by it. The ``tck`` side sees
+done fall two or three ``tck`` cycles after the flags have become ones, so a
+capture that still sees done reads a failure. A capture that samples a flag
+while it changes gets either the finished test's value or a one, and both
+are correct.
+
+Clocks
+------
+
+=========  ====================  ==========  ===================================
+Clock      Period                Pin         Loads
+=========  ====================  ==========  ===================================
+``clk``    1.0 ns, 5 ns in       south edge  every register and SRAM, and the
+           shift                             ``tck`` registers in test mode
+``tck``    20 ns, asynchronous   south edge  BIST data register and its
+           to ``clk``                        synchronizers, in the top
+=========  ====================  ==========  ===================================
+
+.. table:: Modes
+
+   ===========  =======  ==================  =============  ===========  =========
+   Mode         ``clk``  ``tck`` registers   ``test_mode``  ``scan_en``  Levels
+   ===========  =======  ==================  =============  ===========  =========
+   ``func``     1 ns     on ``tck``, 20 ns   0              0            all
+   ``mbist``    1 ns     on ``tck``, 20 ns   0              0            top, bank
+   ``shift``    5 ns     on ``clk``          1              1            all
+   ``capture``  1 ns     on ``clk``          1              0            all
+   ===========  =======  ==================  =============  ===========  =========
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Cells and wires take a
+5% derate, and the SRAM's typical-only Liberty view takes 10%, so every SRAM
+figure is an estimate.
+
+.. table:: Crossings
+
+   ==========  ======================  ======================  ==============================
+   Signal      From                    To                      Scheme
+   ==========  ======================  ======================  ==============================
+   run         ``tck`` data register   MBIST controller        two-flop synchronizer
+                                                               (``tme_sync``), then the edge
+                                                               detector
+   done        MBIST controller        ``tck`` data register   two-flop synchronizer
+   ready       ``clk`` ready register  ``tck`` data register   two-flop synchronizer
+   fail flags  top fail register       ``tck`` shift register  qualified data, stable from
+                                                               before done rises
+   ``rst_n``   pin                     ``clk``                 two-flop synchronizer
+   ``trst_n``  pin                     ``tck``                 two-flop synchronizer
+   ==========  ======================  ======================  ==============================
+
+The fail flags need only reach the shift register within one ``tck`` period,
+because done takes at least that long to follow them. Their paths get a
+datapath-only maximum delay of one ``clk`` period for that reason, and
+``clk`` and ``tck`` are otherwise asynchronous groups.
+
+With ``test_mode`` high, every ``tck`` register is clocked from ``clk``
+through ``tme_clock_mux``, so every chain shifts on ``clk``. In capture the
+crossings then become ordinary 1 ns paths and are timed as such.
+
+Every load-enabled register is clocked through ``tme_clock_gate`` (the kit's
+``ICGx1``), with its load enable on the enable pin and ``scan_en`` on the
+test enable, so that shift reaches every flop. SRAM clocks are never gated.
+Access is controlled on the SRAM's chip enable, and the ungated clock keeps
+the Liberty's clock energy on every cycle, which the power limit assumes.
+
+Each partition builds its own clock tree from its ``clk`` pin, and its
+Liberty view carries the resulting insertion delay. The top builds its tree
+from the south pin and balances the partitions' ``clk`` pins, at their view
+latency, against its own registers. Port registers are kept near the mean
+arrival of their tree. Skew between separately built trees is covered by the
+40 ps allowance in the port budgets.
+
+SRAM clock pins hang on the register tree, not on a tree of their own. The
+SRAM's 50 ps hold is met mainly by clocking the SRAMs slightly early, which
+their short input paths allow, and the hold buffers that remain are counted
+in the bank's estimate.
+
+Resets
+------
+
+Both resets are synchronous, because the scan flop (SDFH) has no reset pin.
+Only control state is reset: valid bits, the valid flag of every pipeline
+stage and record, write-buffer and list valid bits, the stamp counter, hash
+seed, event counters, MBIST state, done, and the fail register (to ones).
+Data registers carry no reset. A four-state simulation shows that no control
+output is unknown after reset.
+
+``rst_n`` enters a two-flop synchronizer in the top. The synchronized reset
+clears the top and, through one register per partition placed near that
+partition's port edge, drives each partition's ``rst_n`` pin. The partition
+captures it in a port register and buffers it from there. The partitions are
+therefore in reset four or five cycles after the pin.
+
+``trst_n`` enters a two-flop synchronizer on ``tck`` and clears the BIST data
+register and its run bit. In test mode its synchronizer is clocked from
+``clk`` like the other ``tck`` registers.
+
+The minimum lengths are those of *Riverview-TME interface*, section Resets.
+The ``rst_n`` length of 64 cycles must let ready be seen low on the ``tck``
+side. The ready register is cleared by the synchronized reset directly,
+within 3 cycles of the pin, and the ``tck`` synchronizer sees it within three
+``tck`` periods, 60 cycles, so 63 of the 64 cycles are used. Ready must not
+be cleared through the partition reset pipeline, which would add two cycles
+and overrun the 64. The ``trst_n`` length of 4 ``tck`` cycles covers its
+synchronizer with one cycle to spare.
+
+Scan
+----
+
+Every flop is an ASAP7 SDFH scan flop. Scan is inserted after synthesis by
+our own OpenDB script, which replaces each flop with its SDFH equivalent,
+because the kit's scan replacement fails on ASAP7. Chains are stitched after
+placement in placement order, never leave one partition instance or the top,
+and hold at most 200 flops each, with lengths as even as the count allows.
+
+.. table:: Chains (planned)
+
+   ===============  ======  =================  ===================  ===============
+   Level            Chains  ``scan_in`` and    Flops (estimate)     Flops held with
+                    a copy  ``scan_out`` bits                       15% headroom
+   ===============  ======  =================  ===================  ===============
+   ``tme_bank``     28      28i to 28i+27      4,500, plus 350 for  4,869
+                            for ``u_bank<i>``  the in-flight table
+   ``tme_arbiter``  16      112 to 127         about 2,750          2,782
+   ``tme_top``      8       128 to 135         about 1,000          1,391
+   ===============  ======  =================  ===================  ===============
+
+C = 4 x 28 + 16 + 8 = 136. The bank and arbiter estimates are close to what
+their chains hold. The counts are set again from the flop counts of the first
+synthesis, as the smallest number of chains that keeps 15% headroom under
+200 flops, before the partitions' scan ports are fixed. A change moves the
+scan port map of the integration notes.
+
+The chains shift at 200 MHz on ``clk``. The SRAMs are not on any chain, and
+ATPG treats their read data as unknown in capture. The path from the SRAM
+through the collar to the raw register is covered by the MBIST, which reads
+through it.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+We size each level from 0.36 um2 per scan flop (``SDFHx1``) and 0.09 um2 per
+other cell, plus about 10% for tap cells and hold buffers. Utilization is
+standard cells (taps included, fill and decap excluded) plus macros, over the
+core area, on the final routed database. Every size is redone from the first
+synthesis.
+
+===============  ==========  ===============  ===============  ===========  ============
+Level            Cells       Standard cells   Macros           Utilization  Outline
+===============  ==========  ===============  ===============  ===========  ============
+``tme_bank``     20,000      about 3,300 um2  4 x 1,404.5 um2  56% target   140 x 117 um
+``tme_arbiter``  19,000      about 2,600 um2  none             62%          65 x 65 um
+``tme_top``      12,000 own  about 1,500 um2  five partitions  by outline   508 x 254 um
+===============  ==========  ===============  ===============  ===========  ============
+
+The bank has 4,500 flops at 0.36 um2 (1,620 um2) and 15,500 other cells at
+0.09 um2 (1,395 um2), which is 3,015 um2 and about 3,300 um2 with taps and
+hold buffers. The SRAM's LEF is 16.72 x 84 um, 1,404.5 um2 each and
+5,618 um2 for four. The Liberty's area attribute (1,376 um2) is not used.
+At 56% the bank needs (3,300 + 5,618) / 0.56 = 15,925 um2, which at 1.2:1 is
+about 138 x 115 um. We round up to 140 x 117 um (16,380 um2, 1.2:1). That
+outline holds 0.56 x 16,380 - 5,618 = 3,555 um2 of standard cells at 56%, so
+at the estimate it sits at 54%, and the first synthesis sets the final width.
+
+The arbiter needs 2,600 / 0.62 = 4,194 um2, so 65 x 65 um (4,225 um2, 61.5%).
+
+The top's height is set by the two stacked banks: 5 + 117 + 10 + 117 + 5 =
+254 um, with 5 um to each die edge and a 10-um channel between the banks. The
+2:1 outline then gives 508 um of width, and the middle column between the two
+bank columns is 508 - 2 x (5 + 140) = 218 um wide.
+
+Top
+~~~
+
+.. table:: Placement (planned, lower-left corner in um)
+
+   =============  ==========  =============  ===========  ===============
+   Instance       Position    Corner         Orientation  Port edge faces
+   =============  ==========  =============  ===========  ===============
+   ``u_bank0``    north-west  (5, 132)       MY           east
+   ``u_bank1``    north-east  (363, 132)     R0           west
+   ``u_bank2``    south-west  (5, 5)         MY           east
+   ``u_bank3``    south-east  (363, 5)       R0           west
+   ``u_arbiter``  die centre  (221.5, 94.5)  R0           none
+   =============  ==========  =============  ===========  ===============
+
+* The two banks of each column are separated by a plain channel of 10 um.
+* The arbiter sits at the die centre, 76.5 um from each bank's port edge.
+* The ingress (input register, decode, hash, encoder and broadcast register)
+  sits directly west of the arbiter. The request enters on the west edge
+  through the channel between ``u_bank0`` and ``u_bank2``, about 140 um
+  long, whose 10 um hold some 200 tracks on each horizontal layer.
+* The result stage sits north of the arbiter near the north edge, with the
+  ``res_`` pins above the middle column.
+* The MBIST controller and the BIST data register sit south of the arbiter,
+  near the test and scan pins on the south edge, where ``clk`` also enters.
+* The middle column is far wider than the top's logic needs, because the 2:1
+  outline and the 1.2:1 banks fix it. The top's logic is held in it by
+  placement regions, and the rest carries the grid and decap.
+
+The banks are not mirrored north to south, so a pin has the same height
+within the north and the south banks. The ``cand_`` and ``dec_`` pins
+therefore sit at the middle of the port edge, and the arbiter's groups for
+bank i sit at the end of its side nearest bank i. The candidate wire is then
+76.5 um across and about 31 um along, about 108 um for every bank. The
+broadcast reaches the two near banks over about 140 um and the two far banks
+over about 205 um, routed around the arbiter.
+
+Bank
+~~~~
+
+The bank is drawn with its port edge west, and every signal pin is on that
+117-um edge. Its four SRAMs, each with every signal pin on one long edge in
+M4, stand flush with the north core edge over the east 91 um, in two facing
+pairs with their pins inward:
+
+* The east region is 4 x 16.72 + 2 x 12 = 90.9 um wide. Each 12-um channel
+  holds the collars, raw and corrected registers, ECC decoders and compares
+  of its pair's two ways, about 530 um2 or 53% of 12 x 84 um.
+* The west region is 140 - 91 = 49 um wide, next to the port edge. It holds
+  the input registers, valid bits, in-flight table, write buffer, ranking and
+  candidate register.
+* The strip under the SRAMs is 117 - 84 = 33 um high and holds the rest of
+  the shared logic.
+
+An odd ``WAYS`` breaks the facing pairs and needs another arrangement.
+
+Arbiter
+~~~~~~~
+
+The candidate and decision pins for bank i are on the side facing bank i
+(west for banks 0 and 2, east for banks 1 and 3), at the end nearest that
+bank. The broadcast pins take the middle of the west side, between the
+groups of banks 0 and 2 and facing the ingress. The result pins are on the
+north side, and scan, clock and reset on the south side.
+
+Layers
+~~~~~~
+
+* Partitions route on M1 to M6, with supply straps on M5 and M6 and supply
+  pins on M6.
+* The top routes on M1 to M7 and crosses partitions on M7 only, so
+  crossings run north to south.
+* M8 and M9 carry only power.
+
+Power grid
+----------
+
+* Standard cells have their rails on M1 and M2 at every level. Partitions
+  strap on M5 and M6, and the top adds M7 straps down to the partitions' M6
+  supply pins, then M8 and M9.
+* The top is fed at the chip's bumps. VDD and VSS each lie on a 50-um grid,
+  and the VSS grid is offset 25 um from the VDD grid in both directions. M9
+  straps run at a 25-um pitch with alternating rails, so every bump lies over
+  a strap of its own rail.
+* Feed points are placed on the M9 straps under each bump and spread over
+  its pad, not put at one point.
+* Static IR drop is at most 3% per rail. The drops of the levels add, so the
+  top takes 2% and each partition 1%.
+* Each SRAM is charged 4 mW at full access. Its Liberty gives 1.345 pJ on
+  each clock edge and 0.13 mW of leakage, about 2.8 mW at 1 GHz, and the
+  bank's sign-off limits add 1.2 mW per macro. That share holds only with the
+  clock running every cycle, which is one reason SRAM clocks are never gated.
+* The power of the logic comes from the activity of ``+test=workload``,
+  which has not been run.
+
+Budgets
+-------
+
+Every transfer between partitions is one register-to-register cycle. Its
+1000 ps less 30 ps of setup uncertainty and 40 ps for skew between separately
+built clock trees leaves 930 ps, which is split as in *Partition ports*,
+section Port budgets. Each partition's own constraints count the 30 ps once.
+The budgets are set in each partition's sign-off configuration, and flat
+timing of the assembled top, with every level's netlist and parasitics,
+decides.
+
+.. table:: External ports
+
+   ===================  ===================  ================================
+   Port                 Budget outside       Left in the top
+   ===================  ===================  ================================
+   ``req_``             400 ps input delay   570 ps to the input register
+   ``res_``             500 ps output delay  470 ps from the result register
+   ``tap_``             8 ns each way
+   ``scan_`` in shift   2 ns each way
+   ===================  ===================  ================================
+
+Paths into and out of each SRAM keep at least 30 ps of setup slack at SS, in
+``func`` mode, with the collar in place. The SRAM's access time is 218 ps in
+its typical view, about 240 ps with the derate, and its setup and hold are
+50 ps, about 55 ps with the derate. The early SRAM clock takes margin from
+the short input paths in cycle 3 and gives it to the read path in cycle 4.
+
+The candidate transfer into the tournament is the tightest path. The bank
+has 140 ps for an RVT SDFH with the inverter that its QN output needs. The
+top has 140 ps for about 108 um of wire. The arbiter has 650 ps for the
+replay masks, the 3:1 select of each bank's oldest surviving hit, the
+ten-way age compare, the select against the list and held posts, and the
+decision and result encoding. The replay masks depend only on registers
+inside the arbiter, so they are ready before the candidates arrive. This path
+has not been timed.
+
+If it cannot close, an input register is added in the arbiter. The decision
+then reaches the banks one cycle later, the latency becomes 11 edges, the
+window grows to three slots, and each bank must send all its live hits. The
+write-buffer bound becomes 8, which the 8 entries hold with none to spare,
+and the in-flight table grows by one record.
+
+Threshold voltage
+-----------------
+
+Synthesis maps to RVT cells, and timing repair may use LVT and SLVT cells.
+SLVT cells stay at or below 35% of the cells of each partition and of the
+top, counted on each level's final netlist by our own check.
+
+Targets
+-------
+
+=====================  ====================  ===================  ===========================
+Target                 Limit                 Planned              Measured by
+=====================  ====================  ===================  ===========================
+throughput             1 request per cycle   1, no stall          ``+test=workload``
+arrival to result      13 cycles             10                   every testbench run
+write buffer           8 entries             at most 7 writes     testbench assertion,
+                                                                  pipeline model
+MBIST start to done    3,000 cycles          2,654                ``+test=mbist``
+utilization            bank 56%,             54% and 61.5% at     final routed databases
+                       arbiter 62%           the estimates
+SRAM path slack at SS  30 ps                                      bank timing in ``func``
+static IR drop         3%, as top 2% and                          IR check at each level
+                       partitions 1%
+chain length           200 flops             under 174            chain report
+SLVT share             35% per level                              final netlists
+=====================  ====================  ===================  ===========================
+
+None of these has been measured yet.
+
+Known risks
+-----------
+
+* The candidate transfer may not close in one cycle. The fallback above
+  costs a cycle of latency, wider candidates and a redone buffer proof.
+* The broadcast register drives about 140 bits into five partitions, the far
+  banks over about 205 um. If it misses its 610 ps, the register is
+  duplicated for the west and the east banks.
+* The bank loads the decision straight into 256 x ``WAYS`` valid bits and the
+  write buffer within its 320 ps. The bin decode can be prepared from the
+  in-flight record, but the fanout of ``dec_`` is large. A decision register
+  in the bank would widen the window.
+* The bank's read path runs from the SRAM through its collar and the
+  buffer-forwarding mux to the raw register, then through the decoder and a
+  64-bit compare. Cycles 5 and 6 can be rebalanced inside the bank. At 56%
+  the collars and scan logic compete for the same area near the SRAM pins.
+* The scan estimates of the bank and the arbiter are within 1% of what 28
+  and 16 chains hold with headroom. More chains would change C and the
+  ``scan_in`` and ``scan_out`` width.
+* Every SRAM figure rests on a typical-only model with a flat derate.
+* The MBIST budget keeps 346 cycles of margin, and 60 of its cycles assume
+  that ``tck`` runs at 50 MHz.
