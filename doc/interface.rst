@@ -303,6 +303,12 @@ Order by age is exact while every live receive is younger than 2^31 posts.
 This is a limit of the engine. A host that keeps a receive posted across 2^31
 later posts must expect the order among such receives to be lost.
 
+A ``STAMP`` write moves the ages of receives posted before it against those
+posted after it. Where an arrival matches receives from both sides of such a
+write, the engine consumes one of them and reports it correctly, but which
+one is not specified. Hosts write ``STAMP`` only on an empty engine or for
+test.
+
 Bins
 ~~~~
 
@@ -572,11 +578,11 @@ reset is cleared. The ready bit is cleared straight from the synchronized
 reset, ahead of the reset pipeline into the partitions.
 
 The engine sees ``rst_n`` through its synchronizer, so the reset takes
-effect at the third rising edge of ``clk`` after ``rst_n`` falls. From that
+effect at the third rising edge of ``clk`` after ``rst_n`` falls. After that
 edge, and until the engine has finished its clear after release,
-``req_ready`` and ``res_valid`` are low. Requests accepted in the two edges
-before it are discarded with every other request in flight, and their
-results are never presented. ``req_ready`` rises within 16 cycles of
+``req_ready`` and ``res_valid`` are low. Requests accepted at that edge or
+the two before it are discarded with every other request in flight, and
+their results are never presented. ``req_ready`` rises within 16 cycles of
 ``rst_n`` going high. The first request can be accepted at the first edge at
 which ``req_ready`` is high, and sees an empty engine.
 

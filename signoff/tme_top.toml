@@ -1,0 +1,27 @@
+include = "signoff/tme_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/tme_top/1_synth.v"
+odb = "build/flow/tme_top/6_final.odb"
+gds = "build/flow/tme_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tme_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tme_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tme_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tme_top/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]

@@ -1,0 +1,2201 @@
+// Self-checking top-level testbench of tme_top against the reference model.
+module tme_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tme_ref_pkg::*;
+
+  // SIZES AND TIMES
+  localparam int  WAYS          = 4;
+  localparam int  SLOTS         = BANKS * WAYS;
+  localparam int  TAP_BITS      = 3 + SLOTS;
+  localparam int  SCAN_CHAINS   = 136;
+  localparam int  LATENCY       = 10;
+  localparam int  LATE_WINDOW   = 6;       // cycles past the latency before a result counts as lost
+  localparam int  RESET_CYCLES  = 64;
+  localparam int  TRST_CYCLES   = 4;
+  localparam int  READY_RISE    = 16;
+  localparam int  MBIST_LIMIT   = 3000;
+  localparam int  SETTLE_CYCLES = 24;
+  localparam int  DONE_CLEAR_TCK = 6;      // tck cycles allowed for a cleared run bit to clear done
+  localparam real TCK_PERIOD    = 20.0;
+  localparam real TCK_PHASE     = 7.3;     // keeps tck edges clear of clk edges
+
+  // A falling rst_n takes effect at the third rising edge. In the two edges before it requests
+  // may still be accepted and results presented, and every request then in flight is dropped.
+  localparam int  RESET_TAKE    = 3;
+
+  // CLOCKS
+  real  clk_period = 1.0;
+  logic clk = 1'b0;
+  logic tck = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(TCK_PHASE);
+    forever begin
+      tck = 1'b1;
+      #(TCK_PERIOD / 2.0);
+      tck = 1'b0;
+      #(TCK_PERIOD / 2.0);
+    end
+  end
+
+  // PORTS
+  logic                   rst_n = 1'b0;
+  logic                   trst_n = 1'b0;
+  logic                   test_mode = 1'b0;
+  logic                   scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   req_valid = 1'b0;
+  logic                   req_ready;
+  logic [95:0]            req_data = '0;
+  logic                   res_valid;
+  logic [39:0]            res_data;
+  logic                   tap_sel = 1'b0;
+  logic                   tap_capture = 1'b0;
+  logic                   tap_shift = 1'b0;
+  logic                   tap_update = 1'b0;
+  logic                   tap_tdi = 1'b0;
+  logic                   tap_tdo;
+
+  // DESIGN
+  tme_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_data    (req_data),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .tap_sel     (tap_sel),
+    .tap_capture (tap_capture),
+    .tap_shift   (tap_shift),
+    .tap_update  (tap_update),
+    .tap_tdi     (tap_tdi),
+    .tap_tdo     (tap_tdo)
+  );
+
+  // REFERENCE MODEL
+  tme_ref model;
+
+  initial begin
+    model = new(WAYS);
+  end
+
+  // MISSES
+  int    misses = 0;
+  string test_name = "";
+  string phase = "";
+
+  function automatic void miss(string text);
+    misses++;
+    if (misses <= 40)
+      $display("BENCH MISS %0.1f ns %s [%s]: %s", $realtime, test_name, phase, text);
+    else if (misses == 41)
+      $display("BENCH NOTE further misses are counted and not printed");
+  endfunction
+
+  function automatic void note(string text);
+    $display("BENCH NOTE %s: %s", test_name, text);
+  endfunction
+
+  // STIMULUS
+  typedef struct {
+    bit          idle;
+    logic [95:0] request;
+    string       label;
+    int          want_status;      // -1 where the case does not care
+    int          want_hit;
+    int          want_handle;
+    longint      want_data;        // configuration read data, -1 where the case does not care
+  } stimulus_t;
+
+  typedef struct {
+    logic [95:0] request;
+    logic [39:0] expected;
+    longint      accept_cycle;
+    int          number;
+    string       label;
+  } pending_t;
+
+  stimulus_t stimulus [$];
+  pending_t  pending [$];
+  string     generator = "";
+  int        generator_left = 0;
+
+  // DRIVER STATE
+  longint    cycle = 0;
+  bit        holding = 0;
+  stimulus_t held;
+  bit        core_reset = 1;       // requested level of reset, applied at the next falling edge
+  int        reset_low_cycles = 0;
+  bit        judging = 0;          // set once the first reset has acted
+  bit        awaiting_ready = 0;
+  bit        ready_late_reported = 0;
+  longint    release_cycle = 0;
+  bit        ready_fall_reported = 0;
+  bit        mbist_armed = 0;      // a run bit was written, so req_ready may fall
+  bit        mbist_active = 0;
+  bit        flush_due = 0;
+  logic      ready_at_drive = 1'b0;
+
+  // COUNTS
+  int     request_number = 0;
+  int     accepted = 0;
+  longint offered = 0;
+  int     results_checked = 0;
+  int     max_latency = 0;
+  int     predicted_status [8];
+  int     predicted_arrivals = 0;
+  int     predicted_hits = 0;
+  int     predicted_list_hits = 0;
+  int     rtag_counter = 0;
+  int     handle_counter = 0;
+
+  initial begin
+    foreach (predicted_status[i])
+      predicted_status[i] = 0;
+    held = '{idle: 1, request: '0, label: "", want_status: -1, want_hit: -1, want_handle: -1,
+             want_data: -1};
+  end
+
+  // RESULT CHECK
+  function automatic void compare_result(pending_t head, logic [39:0] got);
+    string differences;
+    logic [39:0] want;
+    want = head.expected;
+    if (got === want)
+      return;
+    differences = "";
+    if (got[39:38] !== want[39:38])
+      differences = {differences, $sformatf(" op %0d/%0d", want[39:38], got[39:38])};
+    if (got[37:35] !== want[37:35])
+      differences = {differences, $sformatf(" status %0d/%0d", want[37:35], got[37:35])};
+    if (want[39:38] == OP_CONFIG) begin
+      if (got[34:32] !== 3'b000)
+        differences = {differences, $sformatf(" zero bits %b", got[34:32])};
+      if (got[31:0] !== want[31:0])
+        differences = {differences, $sformatf(" data %h/%h", want[31:0], got[31:0])};
+    end else begin
+      if (got[34] !== want[34])
+        differences = {differences, $sformatf(" hit %0d/%0d", want[34], got[34])};
+      if (got[33] !== want[33])
+        differences = {differences, $sformatf(" list %0d/%0d", want[33], got[33])};
+      if (got[32:28] !== 5'b0)
+        differences = {differences, $sformatf(" zero bits %b", got[32:28])};
+      if (got[27:20] !== want[27:20])
+        differences = {differences, $sformatf(" rtag %h/%h", want[27:20], got[27:20])};
+      if (got[19:0] !== want[19:0])
+        differences = {differences, $sformatf(" handle %h/%h", want[19:0], got[19:0])};
+    end
+    miss($sformatf("request #%0d %s (%s): expected/got%s; expected %s",
+                   head.number, head.label, describe_request(head.request), differences,
+                   describe_result(want)));
+  endfunction
+
+  function automatic void check_result();
+    pending_t head;
+    int       latency;
+    bit       reset_window;
+    reset_window = !rst_n && reset_low_cycles <= RESET_TAKE;
+    if (res_valid === 1'b1) begin
+      if (pending.size() == 0) begin
+        if (!reset_window)
+          miss($sformatf("result %h presented with no request in flight", res_data));
+        return;
+      end
+      head = pending.pop_front();
+      latency = int'(cycle - head.accept_cycle);
+      results_checked++;
+      if (latency > max_latency)
+        max_latency = latency;
+      if (latency != LATENCY)
+        miss($sformatf("request #%0d %s (%s): result after %0d cycles", head.number, head.label,
+                       describe_request(head.request), latency));
+      compare_result(head, res_data);
+    end else if (res_valid !== 1'b0) begin
+      miss("res_valid is unknown");
+    end else if (!reset_window && pending.size() != 0 &&
+                 cycle - pending[0].accept_cycle > LATENCY + LATE_WINDOW) begin
+      head = pending.pop_front();
+      miss($sformatf("request #%0d %s (%s): no result", head.number, head.label,
+                     describe_request(head.request)));
+    end
+  endfunction
+
+  // ACCEPTANCE
+  function automatic void accept(stimulus_t item);
+    pending_t entry;
+    logic [39:0] expected;
+    if (flush_due) begin
+      model.flush();
+      flush_due = 0;
+    end
+    expected = model.step(item.request);
+    request_number++;
+    accepted++;
+    entry.request      = item.request;
+    entry.expected     = expected;
+    entry.accept_cycle = cycle;
+    entry.number       = request_number;
+    entry.label        = item.label;
+    pending.push_back(entry);
+
+    predicted_status[expected[37:35]]++;
+    if (expected[39:38] == OP_ARRIVAL) begin
+      predicted_arrivals++;
+      predicted_hits += expected[34];
+      predicted_list_hits += expected[34] & expected[33];
+    end
+
+    // The case's own expectation, which guards the bench against cases that test nothing
+    if ((item.want_status >= 0 && expected[37:35] != item.want_status[2:0]) ||
+        (item.want_hit >= 0 && expected[34] != item.want_hit[0]) ||
+        (item.want_handle >= 0 && expected[19:0] != item.want_handle[19:0]) ||
+        (item.want_data >= 0 && expected[31:0] != item.want_data[31:0]))
+      miss($sformatf("bench case %s (%s): model gives %s, case wants status %0d hit %0d handle %0h data %0h",
+                     item.label, describe_request(item.request), describe_result(expected),
+                     item.want_status, item.want_hit, item.want_handle, item.want_data));
+  endfunction
+
+  // GENERATORS
+  match_t recent [$];
+
+  function automatic stimulus_t plain(logic [95:0] request, string label);
+    stimulus_t item;
+    item.idle        = 0;
+    item.request     = request;
+    item.label       = label;
+    item.want_status = -1;
+    item.want_hit    = -1;
+    item.want_handle = -1;
+    item.want_data   = -1;
+    return item;
+  endfunction
+
+  function automatic logic [7:0] next_rtag();
+    rtag_counter++;
+    return 8'(rtag_counter);
+  endfunction
+
+  function automatic logic [19:0] next_handle();
+    handle_counter++;
+    if (handle_counter[19:0] == 20'h0)
+      handle_counter++;
+    return 20'(handle_counter);
+  endfunction
+
+  function automatic stimulus_t workload_request();
+    int     pick;
+    match_t key;
+    int     index;
+    pick = $urandom_range(0, 999);
+    if (pick < 480) begin
+      key.context_id = 16'h0100 + 16'($urandom_range(0, 7));
+      key.source     = 24'($urandom_range(0, 63));
+      key.tag        = 24'($urandom);
+      recent.push_back(key);
+      if (recent.size() > 96)
+        void'(recent.pop_front());
+      return plain(make_post(key.context_id, key.source, key.tag, next_handle(),
+                             $urandom_range(0, 99) < 15, pick < 15, next_rtag()),
+                   "workload post");
+    end
+    if (pick < 965) begin
+      if (recent.size() != 0 && $urandom_range(0, 99) < 78) begin
+        index = $urandom_range(0, recent.size() - 1);
+        key = recent[index];
+        recent.delete(index);
+      end else begin
+        key.context_id = 16'h0100 + 16'($urandom_range(0, 7));
+        key.source     = 24'($urandom_range(0, 63));
+        key.tag        = 24'($urandom);
+      end
+      return plain(fill_ignored(make_arrival(key.context_id, key.source, key.tag, next_rtag())),
+                   "workload arrival");
+    end
+    if (pick < 995)
+      return plain(fill_ignored(make_config(0, 8'($urandom_range(0, 7)), $urandom)), "workload read");
+    return plain({OP_RESERVED, 94'({$urandom, $urandom, $urandom})}, "workload reserved");
+  endfunction
+
+  // Keys of the random run, spread over few bins
+  match_t random_keys [$];
+  int     random_seed = 1;
+  bit     random_seeded = 0;
+  int     random_jumps = 0;
+
+  function automatic stimulus_t random_request();
+    int          pick;
+    match_t      key;
+    stimulus_t   item;
+    logic [31:0] value;
+    if (!random_seeded) begin
+      void'($urandom(random_seed));
+      random_seeded = 1;
+    end
+    pick = $urandom_range(0, 999);
+    key = random_keys[$urandom_range(0, random_keys.size() - 1)];
+    key.source = 24'($urandom_range(0, 2));
+    if (pick < 80) begin
+      item = plain('0, "random idle");
+      item.idle = 1;
+      return item;
+    end
+    if (pick < 460)
+      return plain(make_post(key.context_id, key.source, key.tag, next_handle(),
+                             $urandom_range(0, 99) < 25, $urandom_range(0, 99) < 8, next_rtag()),
+                   "random post");
+    if (pick < 900)
+      return plain(fill_ignored(make_arrival(key.context_id, key.source, key.tag, next_rtag())),
+                   "random arrival");
+    if (pick < 940)
+      return plain(fill_ignored(make_config(0, 8'($urandom_range(0, 9)), $urandom)), "random read");
+    if (pick < 946)
+      return plain(fill_ignored(make_config(1, REG_CONTROL, 32'h1)), "random flush");
+    if (pick < 950)
+      return plain(fill_ignored(make_config(1, REG_CONTROL, 32'hFFFF_FFFE)), "random control write 0");
+    if (pick < 953)
+      return plain(fill_ignored(make_config(1, REG_HASH_SEED, $urandom)), "random seed write");
+    if (pick < 960) begin
+      value = model.stamp + 32'($urandom_range(1, 100000));
+      return plain(fill_ignored(make_config(1, REG_STAMP, value)), "random stamp write");
+    end
+    if (pick < 961 && random_jumps == 0) begin
+      random_jumps++;
+      value = model.stamp + 32'h8000_0000 - 32'($urandom_range(0, 40));
+      return plain(fill_ignored(make_config(1, REG_STAMP, value)), "random stamp jump");
+    end
+    if (pick < 975)
+      return plain(fill_ignored(make_config(1, 8'($urandom_range(4, 6)), $urandom)), "random counter clear");
+    if (pick < 985)
+      return plain(fill_ignored(make_config(1, 8'($urandom_range(8, 255)), $urandom)), "random bad write");
+    return plain({OP_RESERVED, 94'({$urandom, $urandom, $urandom})}, "random reserved");
+  endfunction
+
+  function automatic stimulus_t generated_request();
+    case (generator)
+      "workload": return workload_request();
+      "random":   return random_request();
+      default: begin
+        miss($sformatf("unknown generator %s", generator));
+        generator_left = 0;
+        return plain('0, "none");
+      end
+    endcase
+  endfunction
+
+  // DRIVER AND CHECKER
+  // Everything on the clk side happens at the falling edge: outputs are read for the cycle that
+  // the next rising edge ends, and inputs are set for that edge.
+  always @(negedge clk) begin
+    cycle++;
+
+    // Core reset
+    rst_n = !core_reset;
+    if (!rst_n) begin
+      reset_low_cycles++;
+      if (reset_low_cycles == RESET_TAKE + 1) begin
+        judging = 1;
+        pending.delete();
+        model.reset();
+        mbist_armed  = 0;
+        mbist_active = 0;
+        flush_due    = 0;
+      end
+      if (reset_low_cycles > RESET_TAKE && judging) begin
+        if (req_ready !== 1'b0)
+          miss($sformatf("req_ready is %b in reset cycle %0d", req_ready, reset_low_cycles));
+        if (res_valid !== 1'b0)
+          miss($sformatf("res_valid is %b in reset cycle %0d", res_valid, reset_low_cycles));
+      end
+    end else if (reset_low_cycles != 0) begin
+      if (reset_low_cycles < RESET_CYCLES)
+        miss($sformatf("bench released rst_n after %0d cycles", reset_low_cycles));
+      reset_low_cycles    = 0;
+      awaiting_ready      = 1;
+      ready_late_reported = 0;
+      ready_fall_reported = 0;
+      release_cycle       = cycle;
+    end
+
+    if (judging) begin
+      check_result();
+
+      // Ready rules
+      if (rst_n && awaiting_ready) begin
+        if (req_ready === 1'b1) begin
+          awaiting_ready = 0;
+        end else if (cycle - release_cycle > READY_RISE && !ready_late_reported) begin
+          miss($sformatf("req_ready still low %0d cycles after rst_n rose", cycle - release_cycle));
+          ready_late_reported = 1;
+        end
+      end else if (rst_n) begin
+        if (req_ready !== 1'b1) begin
+          if (mbist_armed) begin
+            mbist_active = 1;
+          end else if (!ready_fall_reported) begin
+            miss("req_ready fell outside reset and memory test");
+            ready_fall_reported = 1;
+          end
+        end else begin
+          ready_fall_reported = 0;
+          if (mbist_active) begin
+            mbist_active = 0;
+            mbist_armed  = 0;
+            flush_due    = 1;
+          end
+        end
+      end
+    end
+
+    // Next request
+    if (!holding) begin
+      if (stimulus.size() != 0) begin
+        held = stimulus.pop_front();
+        holding = !held.idle;
+      end else if (generator_left > 0) begin
+        held = generated_request();
+        holding = !held.idle;
+        generator_left--;
+      end
+    end
+    ready_at_drive = req_ready;
+    req_valid = holding;
+    req_data  = holding ? held.request : {$urandom, $urandom, $urandom};
+    if (holding)
+      offered++;
+    if (holding && req_ready === 1'b1) begin
+      accept(held);
+      holding = 0;
+    end
+  end
+
+  // req_ready must not follow req_valid, which changes at the falling edge, and must hold until
+  // the rising edge that the acceptance above assumes
+  always @(posedge clk) begin
+    if (judging && req_ready !== ready_at_drive)
+      miss($sformatf("req_ready changed from %b to %b between the falling edge and the rising edge",
+                     ready_at_drive, req_ready));
+  end
+
+  // TAP SIDE STATE
+  int  trst_low_run = 0;
+  int  trst_high_run = 0;
+  int  trst_last_low = 0;
+
+  always @(posedge tck) begin
+    if (!trst_n) begin
+      trst_low_run++;
+      trst_high_run = 0;
+      trst_last_low = trst_low_run;
+    end else begin
+      trst_low_run = 0;
+      trst_high_run++;
+    end
+  end
+
+  // The register holds tap_tdo at 0 from the third edge of trst_n until 2 edges after its release.
+  // The third edge after release is left to either reading.
+  always @(negedge tck) begin
+    if (((!trst_n && trst_low_run >= 3) || (trst_n && trst_high_run <= 2 && trst_last_low >= 3)) &&
+        tap_tdo !== 1'b0)
+      miss($sformatf("tap_tdo is %b while the test reset holds the register", tap_tdo));
+  end
+
+  // PORT ASSERTIONS
+  a_reset_quiet: assert property (@(posedge clk) disable iff (!judging)
+    (!rst_n && reset_low_cycles > RESET_TAKE) |-> (!req_ready && !res_valid));
+
+  a_ready_known: assert property (@(posedge clk) disable iff (!judging)
+    !$isunknown(req_ready) && !$isunknown(res_valid));
+
+  a_result_known: assert property (@(posedge clk) disable iff (!judging)
+    res_valid |-> !$isunknown(res_data));
+
+  a_status_code: assert property (@(posedge clk) disable iff (!judging)
+    res_valid |-> res_data[37:35] <= ST_BAD_REQUEST);
+
+  a_zero_bits: assert property (@(posedge clk) disable iff (!judging)
+    res_valid |-> (res_data[39:38] == OP_CONFIG ? res_data[34:32] == 3'b000 : res_data[32:28] == 5'b0));
+
+  a_config_status: assert property (@(posedge clk) disable iff (!judging)
+    (res_valid && res_data[39:38] == OP_CONFIG) |-> (res_data[37:35] == ST_OK || res_data[37:35] == ST_BAD_REQUEST));
+
+  a_post_no_hit: assert property (@(posedge clk) disable iff (!judging)
+    (res_valid && res_data[39:38] == OP_POST) |-> !res_data[34] &&
+    res_data[37:35] <= ST_LIST_FULL);
+
+  a_reserved_status: assert property (@(posedge clk) disable iff (!judging)
+    (res_valid && res_data[39:38] == OP_RESERVED) |-> res_data[37:35] == ST_BAD_REQUEST &&
+    res_data[34:33] == 2'b00 && res_data[19:0] == 20'h0);
+
+  a_arrival_miss_empty: assert property (@(posedge clk) disable iff (!judging)
+    (res_valid && res_data[39:38] == OP_ARRIVAL && !res_data[34]) |-> res_data[33] == 1'b0 &&
+    res_data[19:0] == 20'h0 && (res_data[37:35] == ST_OK || res_data[37:35] == ST_UNCORRECTABLE));
+
+  a_scan_quiet: assert property (@(posedge clk) disable iff (!judging)
+    (!test_mode && !scan_en) |-> scan_out == '0);
+
+  // TAP DRIVER
+  event    tap_updated;
+  realtime tap_update_time = 0;
+
+  typedef struct packed {
+    logic [SLOTS-1:0] fail;
+    logic             ready;
+    logic             done;
+    logic             run;
+  } tap_status_t;
+
+  // Capture, shift all bits out and in, then update. The first bit shifted in becomes the run
+  // bit, so a plain read shifts the captured run bit back in.
+  task automatic tap_scan(input bit write_run, input bit run_value, output tap_status_t status,
+                          input bit select = 1);
+    logic [TAP_BITS-1:0] captured;
+    @(negedge tck);
+    tap_sel     = select;
+    tap_capture = 1'b1;
+    tap_shift   = 1'b0;
+    tap_update  = 1'b0;
+    @(posedge tck);
+    for (int i = 0; i < TAP_BITS; i++) begin
+      @(negedge tck);
+      captured[i] = tap_tdo;
+      tap_capture = 1'b0;
+      tap_shift   = 1'b1;
+      tap_tdi     = (i == 0) ? (write_run ? run_value : captured[0]) : 1'b0;
+    end
+    @(negedge tck);
+    tap_shift  = 1'b0;
+    tap_update = 1'b1;
+    tap_tdi    = 1'b0;
+    @(posedge tck);
+    tap_update_time = $realtime;
+    ->tap_updated;
+    @(negedge tck);
+    tap_update = 1'b0;
+    tap_sel    = 1'b0;
+    status = captured;
+  endtask
+
+  task automatic tap_read(output tap_status_t status);
+    tap_scan(0, 0, status);
+  endtask
+
+  task automatic tap_write_run(input bit value);
+    tap_status_t status;
+    tap_scan(1, value, status);
+  endtask
+
+  // Clearing run reaches done through both synchronizers, so done is read a few tck cycles later
+  task automatic tap_clear_run();
+    tap_write_run(0);
+    repeat (DONE_CLEAR_TCK) @(posedge tck);
+  endtask
+
+  // Capture and one shift, which puts done on tap_tdo, repeated until done reads 1. The update is
+  // left out, so the run bit is never rewritten by a probe.
+  task automatic tap_wait_done(input int limit_cycles, output bit seen, output realtime capture_time);
+    realtime start;
+    start = $realtime;
+    seen = 0;
+    capture_time = 0;
+    while (!seen && ($realtime - start) < limit_cycles * clk_period) begin
+      @(negedge tck);
+      tap_sel     = 1'b1;
+      tap_capture = 1'b1;
+      tap_shift   = 1'b0;
+      @(posedge tck);
+      capture_time = $realtime;
+      @(negedge tck);
+      tap_capture = 1'b0;
+      tap_shift   = 1'b1;
+      @(negedge tck);
+      seen = tap_tdo;
+      tap_shift = 1'b0;
+      tap_sel   = 1'b0;
+    end
+  endtask
+
+  task automatic tap_reset(input int cycles);
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (cycles) @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  function automatic void check_tap(tap_status_t status, int run, int done, int ready,
+                                    string what, logic [SLOTS-1:0] fail = '0, bit check_fail = 0);
+    if ((run >= 0 && status.run !== run[0]) || (done >= 0 && status.done !== done[0]) ||
+        (ready >= 0 && status.ready !== ready[0]) || (check_fail && status.fail !== fail))
+      miss($sformatf("%s: TAP read run=%b done=%b ready=%b fail=%h, expected run=%0d done=%0d ready=%0d%s",
+                     what, status.run, status.done, status.ready, status.fail, run, done, ready,
+                     check_fail ? $sformatf(" fail=%h", fail) : ""));
+  endfunction
+
+  // TEST HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic void push(stimulus_t item);
+    stimulus.push_back(item);
+  endfunction
+
+  function automatic void idle(int cycles);
+    stimulus_t item;
+    item = plain('0, "idle");
+    item.idle = 1;
+    repeat (cycles) stimulus.push_back(item);
+  endfunction
+
+  function automatic void send(logic [95:0] request, string label, int want_status = -1,
+                               int want_hit = -1, int want_handle = -1);
+    stimulus_t item;
+    item = plain(request, label);
+    item.want_status = want_status;
+    item.want_hit    = want_hit;
+    item.want_handle = want_handle;
+    stimulus.push_back(item);
+  endfunction
+
+  function automatic logic [19:0] send_post(match_t key, string label, int want_status = ST_OK,
+                                            bit any_source = 0, bit any_tag = 0);
+    logic [19:0] handle;
+    handle = next_handle();
+    send(make_post(key.context_id, key.source, key.tag, handle, any_source, any_tag, next_rtag()),
+         label, want_status, 0, handle);
+    return handle;
+  endfunction
+
+  function automatic void send_arrival(match_t key, string label, int want_hit = -1,
+                                       int want_handle = -1, int want_status = -1);
+    send(fill_ignored(make_arrival(key.context_id, key.source, key.tag, next_rtag())), label,
+         want_status, want_hit, want_handle);
+  endfunction
+
+  function automatic void send_read(logic [7:0] address, string label, int want_status = -1);
+    send(fill_ignored(make_config(0, address, $urandom)), label, want_status);
+  endfunction
+
+  function automatic void send_write(logic [7:0] address, logic [31:0] data, string label,
+                                     int want_status = -1);
+    send(fill_ignored(make_config(1, address, data)), label, want_status);
+  endfunction
+
+  function automatic void send_flush(string label);
+    send_write(REG_CONTROL, 32'h1 | ($urandom & 32'hFFFF_FFFE), label, ST_OK);
+  endfunction
+
+  // A register read whose value the case states, so that the model is held to the case too
+  function automatic void expect_register(logic [7:0] address, logic [31:0] value, string label);
+    stimulus_t item;
+    item = plain(fill_ignored(make_config(0, address, $urandom)), label);
+    item.want_status = ST_OK;
+    item.want_data   = value;
+    stimulus.push_back(item);
+  endfunction
+
+  // Filler requests that touch no bin of a case: arrivals read the SRAMs, posts use their slots
+  function automatic match_t filler_key(int avoid_bin, int index, bit arrival = 0);
+    match_t key;
+    key.context_id = 16'hF00D;
+    key.source     = arrival ? 24'h00F2 : 24'h00F1;
+    key.tag        = model.tag_for_bin(8'(avoid_bin + 128 + (index % 64)), key.context_id,
+                                       16'(16'h4000 + index));
+    return key;
+  endfunction
+
+  function automatic void send_fillers(int count, bit posts, int avoid_bin, string label);
+    match_t key;
+    for (int i = 0; i < count; i++) begin
+      key = filler_key(avoid_bin, $urandom_range(0, 4000), !posts);
+      if (posts)
+        void'(send_post(key, {label, " filler post"}, -1));
+      else
+        send_arrival(key, {label, " filler arrival"}, 0);
+    end
+  endfunction
+
+  // Distinct keys that share one bin under the current seed
+  function automatic match_t bin_key(int bin, int index, int source = 1);
+    match_t key;
+    key.context_id = 16'h2000 + 16'(index % 4);
+    key.source     = 24'(source);
+    key.tag        = model.tag_for_bin(8'(bin), key.context_id, 16'(16'h0100 + index / 4));
+    return key;
+  endfunction
+
+  task automatic drain();
+    longint start;
+    start = cycle;
+    while (stimulus.size() != 0 || holding || generator_left != 0 || pending.size() != 0) begin
+      @(posedge clk);
+      if (cycle - start > 40000) begin
+        miss($sformatf("requests stalled: %0d queued, %0d in flight", stimulus.size(), pending.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // A posted receive reaches its SRAM word within 16 cycles in which no request is accepted
+  task automatic settle();
+    drain();
+    idle(SETTLE_CYCLES);
+    drain();
+  endtask
+
+  function automatic void intent(bit condition, string what);
+    if (!condition)
+      miss($sformatf("bench case does not do what it says: %s", what));
+  endfunction
+
+  function automatic void require_sram_model();
+    if (!tme_tb_pkg::complete(BANKS, WAYS))
+      miss($sformatf("SRAM model not attached to every macro: %0d attached, %0d without bank and way",
+                     tme_tb_pkg::attached, tme_tb_pkg::attach_errors));
+  endfunction
+
+  task automatic corrupt(int bin, int slot, logic [127:0] mask);
+    @(negedge clk);
+    tme_tb_pkg::flip(slot / WAYS, slot % WAYS, bin, mask);
+    model.flip(bin, slot, mask);
+  endtask
+
+  function automatic logic [127:0] bit_mask(int first, int second = -1, int third = -1);
+    logic [127:0] mask;
+    mask = '0;
+    mask[first] = 1'b1;
+    if (second >= 0)
+      mask[second] = 1'b1;
+    if (third >= 0)
+      mask[third] = 1'b1;
+    return mask;
+  endfunction
+
+  // The stored word of every live slot of a bin against the model's word, which is encoded as
+  // the SRAM word table gives
+  function automatic void check_stored(int bin, string what);
+    logic [127:0] word;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!model.bin_live[bin][s])
+        continue;
+      word = tme_tb_pkg::stored(s / WAYS, s % WAYS, bin);
+      if (word !== model.bin_word[bin][s])
+        miss($sformatf("%s: bin %0d slot %0d (u_bank%0d way %0d) holds %h, expected %h", what, bin,
+                       s, s / WAYS, s % WAYS, word, model.bin_word[bin][s]));
+    end
+  endfunction
+
+  task automatic core_reset_pulse(int cycles);
+    @(posedge clk);
+    core_reset = 1;
+    wait_cycles(cycles);
+    core_reset = 0;
+    @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    while (!(rst_n && req_ready === 1'b1 && !awaiting_ready)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        miss("req_ready never rose");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Both resets at their minimum lengths, then the ready bit on the tck side
+  task automatic power_on();
+    tap_status_t status;
+    fork
+      begin
+        repeat (TRST_CYCLES) @(negedge tck);
+        trst_n = 1'b1;
+      end
+      begin
+        wait_cycles(RESET_CYCLES + 1);
+        core_reset = 0;
+      end
+    join
+    wait_ready();
+    repeat (4) @(posedge tck);
+    tap_read(status);
+    check_tap(status, 0, 0, 1, "after power-on reset");
+  endtask
+
+  task automatic wait_mbist_return(int limit_cycles);
+    longint start;
+    start = cycle;
+    while (mbist_armed || mbist_active) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        miss("memory test did not return req_ready");
+        return;
+      end
+    end
+  endtask
+
+  // Memory test from its update to the capture that reads done, in clk cycles
+  task automatic run_mbist(input string what, input logic [SLOTS-1:0] want_fail, output int cycles);
+    tap_status_t status;
+    bit          seen;
+    realtime     capture_time;
+    realtime     update_time;
+    mbist_armed = 1;
+    tap_write_run(1);
+    update_time = tap_update_time;
+    tap_wait_done(MBIST_LIMIT + 2000, seen, capture_time);
+    cycles = seen ? int'((capture_time - update_time) / clk_period + 0.5) : -1;
+    if (!seen)
+      miss($sformatf("%s: done never read 1", what));
+    else if (cycles > MBIST_LIMIT)
+      miss($sformatf("%s: done read after %0d cycles", what, cycles));
+    tap_read(status);
+    check_tap(status, 1, 1, -1, what, want_fail, 1);
+    wait_mbist_return(MBIST_LIMIT * 2);
+    wait_ready();
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint      start_offered;
+    int          start_accepted;
+    int          start_arrivals;
+    int          start_hits;
+    int          arrivals;
+    real         ops;
+    phase = "sustained traffic";
+    start_offered  = offered;
+    start_accepted = accepted;
+    start_arrivals = predicted_arrivals;
+    start_hits     = predicted_hits;
+    generator      = "workload";
+    @(posedge clk);
+    generator_left = 3000;
+    while (generator_left != 0 || holding)
+      @(posedge clk);
+    ops = real'(accepted - start_accepted) / real'(offered - start_offered);
+    arrivals = predicted_arrivals - start_arrivals;
+    drain();
+    $display("FIGURE ops_per_cycle %.2f", ops);
+    note($sformatf("%0d requests over %0d offered cycles, %0d arrivals, %0d hits, %0d live receives",
+                   accepted - start_accepted, offered - start_offered, arrivals,
+                   predicted_hits - start_hits, model.live_total()));
+    intent(arrivals > 1000 && predicted_hits - start_hits > arrivals / 2, "a realistic hit rate");
+    if (accepted - start_accepted != offered - start_offered)
+      miss($sformatf("accepted %0d requests in %0d offered cycles", accepted - start_accepted,
+                     offered - start_offered));
+
+    phase = "counters";
+    for (int address = 0; address < 8; address++)
+      send_read(8'(address), "final register read");
+    drain();
+  endtask
+
+  task automatic case_start(string name);
+    phase = name;
+    send_flush({name, " flush"});
+    settle();
+  endtask
+
+  task automatic test_conflicts();
+    match_t      key;
+    match_t      old_key;
+    match_t      keys [SLOTS];
+    logic [19:0] handle;
+    logic [19:0] old_handle;
+    logic [19:0] handles [SLOTS];
+    int          bin;
+    string       name;
+
+    require_sram_model();
+
+    // Post and matching arrival 1 to 7 operations apart
+    for (int gap = 1; gap <= 7; gap++) begin
+      for (int fill = 0; fill < 2; fill++) begin
+        bin = 10 + gap * 2 + fill;
+        name = $sformatf("post then arrival %0d apart, filler %s", gap, fill ? "posts" : "arrivals");
+        case_start(name);
+        key = bin_key(bin, 0);
+        handle = send_post(key, {name, " post"});
+        send_fillers(gap - 1, fill, bin, name);
+        send_arrival(key, {name, " arrival"}, 1, handle);
+        send_arrival(key, {name, " second arrival"}, 0);
+        drain();
+
+        // With an older settled receive of the same key in front
+        name = {name, ", older receive"};
+        case_start(name);
+        old_handle = send_post(key, {name, " older post"});
+        settle();
+        handle = send_post(key, {name, " post"});
+        send_fillers(gap - 1, fill, bin, name);
+        send_arrival(key, {name, " arrival"}, 1, old_handle);
+        send_arrival(key, {name, " second arrival"}, 1, handle);
+        send_arrival(key, {name, " third arrival"}, 0);
+        drain();
+      end
+    end
+
+    // Post waiting in the write buffer while an arrival to its bin reads, drained after the read
+    for (int reads = 6; reads <= 11; reads++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        bin = 40 + reads;
+        name = $sformatf("write buffer, %0d arrivals behind the post, %s first%s", reads,
+                         variant[0] ? "replaced receive" : "post", variant[1] ? ", stale double error" : "");
+        case_start(name);
+        old_key = bin_key(bin, 1);
+        key = bin_key(bin, 2);
+        old_handle = send_post(old_key, {name, " old post"});
+        settle();
+        send_arrival(old_key, {name, " consume old"}, 1, old_handle);
+        settle();
+        intent(model.bin_live[bin][0] == 0, {name, ": slot 0 free"});
+        if (variant[1])
+          corrupt(bin, 0, bit_mask(5, 70));
+        handle = send_post(key, {name, " post"});
+        send_fillers(reads - 1, 0, bin, name);
+        if (variant[0])
+          send_arrival(old_key, {name, " arrival for the replaced receive"}, 0, -1, ST_OK);
+        else
+          send_arrival(key, {name, " arrival for the post"}, 1, handle, ST_OK);
+        void'(send_post(filler_key(bin, 1), {name, " draining post"}, ST_OK));
+        if (variant[0])
+          send_arrival(key, {name, " arrival for the post"}, 1, handle, ST_OK);
+        else
+          send_arrival(old_key, {name, " arrival for the replaced receive"}, 0, -1, ST_OK);
+        handle = send_post(key, {name, " post again"}, ST_OK);
+        void'(send_post(filler_key(bin, 2), {name, " second draining post"}, ST_OK));
+        settle();
+        check_stored(bin, name);
+        send_arrival(key, {name, " last arrival"}, 1, handle, ST_OK);
+      end
+    end
+
+    // Flush or seed write one or two operations ahead of a post or arrival to a full bin
+    for (int gap = 1; gap <= 2; gap++) begin
+      for (int seed_write = 0; seed_write < 2; seed_write++) begin
+        bin = 60 + gap * 2 + seed_write;
+        name = $sformatf("%s %0d ahead", seed_write ? "seed write" : "flush", gap);
+        case_start(name);
+        for (int s = 0; s < SLOTS; s++)
+          void'(send_post(bin_key(bin, s), {name, " fill"}));
+        void'(send_post(bin_key(bin, SLOTS), {name, " full post"}, ST_BIN_FULL));
+        if (seed_write)
+          send_write(REG_HASH_SEED, model.seed, {name, " seed write"}, ST_OK);
+        else
+          send_flush({name, " flush"});
+        send_fillers(gap - 1, 0, bin, name);
+        send_arrival(bin_key(bin, 0), {name, " arrival for a flushed receive"}, 0);
+        key = bin_key(bin, SLOTS + 1);
+        handle = send_post(key, {name, " post after"}, ST_OK);
+        send_fillers(gap - 1, 1, bin, name);
+        send_arrival(key, {name, " arrival for the new post"}, 1, handle);
+        drain();
+      end
+    end
+
+    // Drop of an uncorrectable entry ahead of an arrival or post to its bin
+    for (int variant = 0; variant < 4; variant++) begin
+      bin = 70 + variant;
+      name = $sformatf("drop %0d ahead of %s", variant % 2 + 1, variant < 2 ? "an arrival" : "a post");
+      case_start(name);
+      for (int s = 0; s < SLOTS; s++) begin
+        keys[s] = bin_key(bin, s);
+        handles[s] = send_post(keys[s], {name, " fill"});
+      end
+      settle();
+      corrupt(bin, 5, bit_mask(10, 90));
+      send_arrival(keys[9], {name, " arrival meeting the error"}, 0, -1, ST_UNCORRECTABLE);
+      send_fillers(variant % 2, 0, bin, name);
+      key = bin_key(bin, SLOTS);
+      if (variant < 2) begin
+        send_arrival(keys[9], {name, " arrival after the drop"}, 1, handles[9], ST_OK);
+        handle = send_post(key, {name, " post into the dropped slot"}, ST_OK);
+        void'(send_post(bin_key(bin, SLOTS + 1), {name, " post into the consumed slot"}, ST_OK));
+      end else begin
+        handle = send_post(key, {name, " post into the dropped slot"}, ST_OK);
+        void'(send_post(bin_key(bin, SLOTS + 1), {name, " post to the full bin"}, ST_BIN_FULL));
+        send_arrival(keys[9], {name, " arrival after the drop"}, 1, handles[9], ST_OK);
+        void'(send_post(bin_key(bin, SLOTS + 3), {name, " post into the consumed slot"}, ST_OK));
+      end
+      void'(send_post(bin_key(bin, SLOTS + 2), {name, " post to the full bin"}, ST_BIN_FULL));
+      send_arrival(key, {name, " arrival for the new post"}, 1, handle, ST_OK);
+      settle();
+      check_stored(bin, name);
+      expect_register(REG_UNCORRECTABLE, 1, {name, " count"});
+      send_write(REG_UNCORRECTABLE, 0, {name, " clear count"});
+      drain();
+    end
+
+    // Consume followed by an allocate of the same way, then a post or arrival
+    for (int first_gap = 0; first_gap < 2; first_gap++) begin
+      for (int second_gap = 0; second_gap < 2; second_gap++) begin
+        for (int then_arrival = 0; then_arrival < 2; then_arrival++) begin
+          bin = 80 + first_gap * 4 + second_gap * 2 + then_arrival;
+          name = $sformatf("consume, %0d, allocate, %0d, %s", first_gap, second_gap,
+                           then_arrival ? "arrival" : "post");
+          case_start(name);
+          for (int s = 0; s < SLOTS; s++) begin
+            keys[s] = bin_key(bin, s);
+            handles[s] = send_post(keys[s], {name, " fill"});
+          end
+          if (first_gap + second_gap == 0)
+            settle();
+          send_arrival(keys[6], {name, " consume"}, 1, handles[6]);
+          send_fillers(first_gap, 0, bin, name);
+          key = bin_key(bin, SLOTS);
+          handle = send_post(key, {name, " allocate"}, ST_OK);
+          send_fillers(second_gap, 1, bin, name);
+          if (then_arrival) begin
+            send_arrival(key, {name, " arrival for the allocated receive"}, 1, handle);
+            send_arrival(keys[6], {name, " arrival for the consumed receive"}, 0);
+          end else begin
+            void'(send_post(bin_key(bin, SLOTS + 1), {name, " post to the full bin"}, ST_BIN_FULL));
+          end
+          settle();
+          intent(model.bin_live[bin][6] == !then_arrival, {name, ": slot 6 reused"});
+          check_stored(bin, name);
+        end
+      end
+    end
+
+    // Uncorrectable entry, flush, post to that bin and a matching arrival right after
+    for (int gap = 0; gap < 2; gap++) begin
+      bin = 100 + gap;
+      name = $sformatf("error, flush, post, arrival %0d later", gap + 1);
+      case_start(name);
+      void'(send_post(bin_key(bin, 0), {name, " bad receive"}));
+      settle();
+      corrupt(bin, 0, bit_mask(1, 2));
+      send_flush({name, " flush"});
+      key = bin_key(bin, 3);
+      handle = send_post(key, {name, " post"}, ST_OK);
+      send_fillers(gap, 0, bin, name);
+      send_arrival(key, {name, " arrival"}, 1, handle, ST_OK);
+      settle();
+    end
+
+    // List slots in consecutive cycles
+    for (int gap = 1; gap <= 4; gap++) begin
+      name = $sformatf("list post then arrival %0d apart", gap);
+      case_start(name);
+      key = bin_key(110, 0, 7);
+      handle = send_post(key, {name, " post"}, ST_OK, 0, 1);
+      send_fillers(gap - 1, 0, 110, name);
+      key.tag = key.tag ^ 24'h5A5A5A;
+      send_arrival(key, {name, " arrival with another tag"}, 1, handle);
+      send_arrival(key, {name, " second arrival"}, 0);
+      drain();
+    end
+
+    name = "list full, consume, allocate, post";
+    case_start(name);
+    for (int l = 0; l < LIST_SLOTS; l++) begin
+      keys[l % SLOTS] = bin_key(111, l, 100 + l);
+      handles[l % SLOTS] = send_post(keys[l % SLOTS], {name, " fill"}, ST_OK, 0, 1);
+    end
+    send_arrival(keys[4], {name, " consume"}, 1, handles[4]);
+    handle = send_post(bin_key(112, 0, 55), {name, " allocate"}, ST_OK, 0, 1);
+    void'(send_post(bin_key(112, 1, 56), {name, " post to the full list"}, ST_LIST_FULL, 0, 1));
+    send_arrival(bin_key(113, 0, 55), {name, " arrival for the allocated receive"}, 1, handle);
+    void'(send_post(bin_key(112, 2, 57), {name, " post into the freed slot"}, ST_OK, 0, 1));
+    drain();
+
+    // Oldest of bin and list receives posted back to back
+    name = "oldest of bin and list";
+    case_start(name);
+    key = bin_key(120, 0, 9);
+    handles[0] = send_post(key, {name, " bin post 1"});
+    handles[1] = send_post(key, {name, " list post"}, ST_OK, 1, 1);
+    handles[2] = send_post(key, {name, " bin post 2"}, ST_OK, 1);
+    handles[3] = send_post(key, {name, " bin post 3"});
+    for (int i = 0; i < 4; i++)
+      send_arrival(key, $sformatf("%s arrival %0d", name, i), 1, handles[i]);
+    send_arrival(key, {name, " last arrival"}, 0);
+    drain();
+
+    // Several hits of one bin, in flight and settled, taken oldest first
+    for (int settled = 0; settled < 2; settled++) begin
+      name = $sformatf("eight receives of one key, %s", settled ? "settled" : "in flight");
+      bin = 125 + settled;
+      case_start(name);
+      key = bin_key(bin, 0);
+      for (int s = 0; s < SLOTS; s++)
+        void'(send_post(bin_key(bin, s + 1), {name, " other key"}));
+      for (int s = 0; s < 8; s++)
+        send_arrival(bin_key(bin, (s * 5) % SLOTS + 1), {name, " free a slot"}, 1);
+      for (int s = 0; s < 8; s++)
+        handles[s] = send_post(key, {name, " post"});
+      if (settled)
+        settle();
+      for (int s = 0; s < 8; s++)
+        send_arrival(key, $sformatf("%s arrival %0d", name, s), 1, handles[s]);
+      send_arrival(key, {name, " last arrival"}, 0);
+      drain();
+    end
+  endtask
+
+  task automatic test_capacity();
+    match_t      keys [SLOTS + 4];
+    logic [19:0] handles [SLOTS + 4];
+    match_t      key;
+    int          bin;
+    string       name;
+
+    require_sram_model();
+
+    name = "fill a bin";
+    phase = name;
+    bin = 33;
+    for (int s = 0; s < SLOTS; s++) begin
+      keys[s] = bin_key(bin, s, s);
+      handles[s] = send_post(keys[s], {name, " post"}, ST_OK, s % 3 == 0);
+    end
+    void'(send_post(bin_key(bin, SLOTS), {name, " post to the full bin"}, ST_BIN_FULL));
+    void'(send_post(bin_key(bin, SLOTS + 1), {name, " second post to the full bin"}, ST_BIN_FULL, 1));
+    void'(send_post(bin_key(bin + 1, 0), {name, " post to another bin"}, ST_OK));
+    void'(send_post(bin_key(bin, SLOTS + 2), {name, " list post beside the full bin"}, ST_OK, 0, 1));
+    settle();
+    check_stored(bin, name);
+    check_stored(bin + 1, name);
+
+    name = "free and refill";
+    phase = name;
+    send_arrival(keys[11], {name, " consume slot 11"}, 1, handles[11]);
+    send_arrival(keys[2], {name, " consume slot 2"}, 1, handles[2]);
+    key = keys[7];
+    key.source = 24'h77;
+    send_arrival(key, {name, " wrong source for slot 7"}, 0);
+    key = keys[6];
+    key.source = 24'h77;
+    send_arrival(key, {name, " any source for slot 6"}, 1, handles[6]);
+    for (int i = 0; i < 3; i++) begin
+      keys[SLOTS + i] = bin_key(bin, SLOTS + 3 + i, 40 + i);
+      handles[SLOTS + i] = send_post(keys[SLOTS + i], {name, " refill"}, ST_OK);
+    end
+    void'(send_post(bin_key(bin, SLOTS + 7), {name, " post to the full bin"}, ST_BIN_FULL));
+    settle();
+    intent(model.bin_live[bin][2] && model.bin_live[bin][6] && model.bin_live[bin][11],
+           {name, ": freed slots reused"});
+    check_stored(bin, name);
+
+    name = "one key fills a bin";
+    phase = name;
+    send_flush({name, " flush"});
+    key = bin_key(44, 3, 12);
+    for (int s = 0; s < SLOTS; s++)
+      handles[s] = send_post(key, {name, " post"}, ST_OK);
+    void'(send_post(key, {name, " post to the full bin"}, ST_BIN_FULL));
+    for (int s = 0; s < SLOTS; s++)
+      send_arrival(key, $sformatf("%s arrival %0d", name, s), 1, handles[s]);
+    send_arrival(key, {name, " last arrival"}, 0);
+    drain();
+
+    name = "several full bins";
+    phase = name;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLOTS; s++)
+        for (int b = 0; b < 4; b++)
+          void'(send_post(bin_key(200 + b, s + 20 * round, b), {name, " post"}, ST_OK));
+      for (int b = 0; b < 4; b++)
+        void'(send_post(bin_key(200 + b, 99, b), {name, " post to the full bin"}, ST_BIN_FULL));
+      drain();
+      for (int b = 0; b < 4; b++)
+        intent(model.live_in_bin(200 + b) == SLOTS, {name, ": bins full"});
+      send_flush({name, " flush"});
+      drain();
+    end
+
+    name = "fill the list";
+    phase = name;
+    for (int l = 0; l < LIST_SLOTS; l++) begin
+      keys[l] = bin_key(l, 0, 300 + l);
+      handles[l] = send_post(keys[l], {name, " post"}, ST_OK, 0, 1);
+    end
+    void'(send_post(bin_key(50, 0, 1), {name, " post to the full list"}, ST_LIST_FULL, 0, 1));
+    void'(send_post(bin_key(50, 1, 1), {name, " bin post beside the full list"}, ST_OK));
+    key = keys[3];
+    key.tag = 24'hABCDEF;
+    send_arrival(key, {name, " consume list slot 3"}, 1, handles[3]);
+    key = keys[12];
+    key.tag = 24'h000001;
+    send_arrival(key, {name, " consume list slot 12"}, 1, handles[12]);
+    handles[3] = send_post(bin_key(51, 0, 400), {name, " refill"}, ST_OK, 1, 1);
+    handles[12] = send_post(bin_key(52, 0, 401), {name, " refill"}, ST_OK, 0, 1);
+    void'(send_post(bin_key(53, 0, 402), {name, " post to the full list"}, ST_LIST_FULL, 0, 1));
+    drain();
+    intent(model.list_live[3] && model.list_live[12] && model.live_in_list() == LIST_SLOTS,
+           {name, ": refilled slots 3 and 12"});
+    key = bin_key(51, 0, 999);
+    send_arrival(key, {name, " any-source list receive"}, 1, handles[3]);
+    for (int l = 0; l < LIST_SLOTS; l++)
+      if (l != 3 && l != 12) begin
+        key = keys[l];
+        key.tag = 24'($urandom);
+        send_arrival(key, $sformatf("%s empty the list %0d", name, l), 1, handles[l]);
+      end
+    key = bin_key(52, 0, 401);
+    send_arrival(key, {name, " empty the list"}, 1, handles[12]);
+    drain();
+    intent(model.live_in_list() == 0, {name, ": list empty"});
+  endtask
+
+  task automatic test_ecc();
+    match_t      keys [SLOTS];
+    logic [19:0] handles [SLOTS];
+    match_t      key;
+    int          bin;
+    string       name;
+    int          positions [$];
+    logic [31:0] corrected_count;
+
+    require_sram_model();
+
+    // Stored words follow the SRAM word table
+    name = "stored words";
+    phase = name;
+    for (int s = 0; s < SLOTS; s++) begin
+      keys[s] = bin_key(5, s, $urandom_range(0, 1000));
+      handles[s] = send_post(keys[s], {name, " post"}, ST_OK, s % 2);
+    end
+    settle();
+    check_stored(5, name);
+
+    // Single-bit errors in a live receive, corrected and counted once per arrival
+    positions = '{0, 3, 23, 30, 47, 50, 63, 64, 70, 96, 97, 110, 116, 117, 120, 124};
+    foreach (positions[i]) begin
+      bin = 140 + i;
+      name = $sformatf("single error in bit %0d", positions[i]);
+      case_start(name);
+      key = bin_key(bin, 0, 21);
+      handles[0] = send_post(key, {name, " post"});
+      handles[1] = send_post(bin_key(bin, 1, 22), {name, " other post"});
+      settle();
+      corrupt(bin, 0, bit_mask(positions[i]));
+      corrected_count = model.corrected;
+      send_arrival(key, {name, " arrival"}, 1, handles[0], ST_OK);
+      send_arrival(bin_key(bin, 1, 22), {name, " arrival for the clean receive"}, 1, handles[1], ST_OK);
+      expect_register(REG_CORRECTED, corrected_count + 1, {name, " count"});
+      drain();
+      intent(model.corrected == corrected_count + 1, {name, ": counted once"});
+    end
+
+    name = "any_source bit flipped to 1";
+    case_start(name);
+    key = bin_key(160, 0, 30);
+    handles[0] = send_post(key, {name, " post"});
+    settle();
+    corrupt(160, 0, bit_mask(64));
+    key.source = key.source + 24'd1;
+    send_arrival(key, {name, " arrival from another source"}, 0);
+    key.source = key.source - 24'd1;
+    send_arrival(key, {name, " arrival"}, 1, handles[0]);
+    drain();
+
+    name = "stamp error reverses age";
+    case_start(name);
+    key = bin_key(161, 0, 31);
+    handles[0] = send_post(key, {name, " older post"});
+    handles[1] = send_post(key, {name, " younger post"});
+    settle();
+    corrupt(161, 1, bit_mask(65 + 30));
+    send_arrival(key, {name, " arrival"}, 1, handles[0]);
+    send_arrival(key, {name, " second arrival"}, 1, handles[1]);
+    drain();
+
+    name = "unchecked bits";
+    case_start(name);
+    key = bin_key(162, 0, 32);
+    handles[0] = send_post(key, {name, " post"});
+    settle();
+    corrected_count = model.corrected;
+    corrupt(162, 0, bit_mask(125, 126, 127));
+    send_arrival(bin_key(162, 1, 32), {name, " arrival missing"}, 0);
+    send_arrival(key, {name, " arrival"}, 1, handles[0]);
+    drain();
+    intent(model.corrected == corrected_count, {name, ": not counted"});
+
+    name = "unchecked bit with a data bit";
+    case_start(name);
+    key = bin_key(163, 0, 33);
+    handles[0] = send_post(key, {name, " post"});
+    settle();
+    corrected_count = model.corrected;
+    corrupt(163, 0, bit_mask(126, 12));
+    send_arrival(key, {name, " arrival"}, 1, handles[0], ST_OK);
+    drain();
+    intent(model.corrected == corrected_count + 1, {name, ": counted as corrected"});
+
+    name = "two corrected receives, one arrival";
+    case_start(name);
+    for (int s = 0; s < 3; s++)
+      handles[s] = send_post(bin_key(164, s, 34), {name, " post"});
+    settle();
+    corrupt(164, 0, bit_mask(40));
+    corrupt(164, 2, bit_mask(100));
+    corrected_count = model.corrected;
+    send_arrival(bin_key(164, 9, 34), {name, " arrival with no match"}, 0);
+    send_arrival(bin_key(164, 2, 34), {name, " arrival"}, 1, handles[2]);
+    send_arrival(bin_key(164, 0, 34), {name, " arrival"}, 1, handles[0]);
+    send_arrival(bin_key(164, 0, 34), {name, " arrival on a clean bin"}, 0);
+    drain();
+    intent(model.corrected == corrected_count + 3, {name, ": three counts"});
+
+    name = "errors in free slots";
+    case_start(name);
+    for (int s = 0; s < 3; s++)
+      handles[s] = send_post(bin_key(165, s, 35), {name, " post"});
+    send_arrival(bin_key(165, 1, 35), {name, " free slot 1"}, 1, handles[1]);
+    send_arrival(bin_key(165, 2, 35), {name, " free slot 2"}, 1, handles[2]);
+    settle();
+    corrected_count = model.corrected;
+    corrupt(165, 1, bit_mask(3));
+    corrupt(165, 2, bit_mask(3, 4));
+    send_arrival(bin_key(165, 5, 35), {name, " arrival with no match"}, 0, -1, ST_OK);
+    handles[1] = send_post(bin_key(165, 3, 35), {name, " post into the corrupted slot"});
+    handles[2] = send_post(bin_key(165, 4, 35), {name, " post into the second corrupted slot"});
+    send_arrival(bin_key(165, 4, 35), {name, " arrival"}, 1, handles[2], ST_OK);
+    send_arrival(bin_key(165, 3, 35), {name, " arrival"}, 1, handles[1], ST_OK);
+    send_arrival(bin_key(165, 0, 35), {name, " arrival"}, 1, handles[0], ST_OK);
+    drain();
+    intent(model.corrected == corrected_count, {name, ": not counted"});
+
+    // Uncorrectable errors
+    name = "double error";
+    case_start(name);
+    for (int s = 0; s < 4; s++)
+      handles[s] = send_post(bin_key(170, s, 36), {name, " post"});
+    handles[4] = send_post(bin_key(171, 0, 36), {name, " post to another bin"});
+    settle();
+    corrupt(170, 1, bit_mask(20, 21));
+    send_arrival(bin_key(171, 0, 36), {name, " arrival to another bin"}, 1, handles[4], ST_OK);
+    send_arrival(bin_key(170, 0, 36), {name, " arrival meeting the error"}, 0, -1, ST_UNCORRECTABLE);
+    send_arrival(bin_key(170, 1, 36), {name, " arrival for the dropped receive"}, 0, -1, ST_OK);
+    send_arrival(bin_key(170, 0, 36), {name, " arrival"}, 1, handles[0], ST_OK);
+    send_arrival(bin_key(170, 3, 36), {name, " arrival"}, 1, handles[3], ST_OK);
+    expect_register(REG_UNCORRECTABLE, 1, {name, " count"});
+    drain();
+
+    name = "two bad receives";
+    case_start(name);
+    for (int s = 0; s < 4; s++)
+      handles[s] = send_post(bin_key(172, s, 37), {name, " post"});
+    settle();
+    corrupt(172, 3, bit_mask(100, 101));
+    corrupt(172, 1, bit_mask(0, 117));
+    send_arrival(bin_key(172, 0, 37), {name, " first arrival"}, 0, -1, ST_UNCORRECTABLE);
+    send_arrival(bin_key(172, 0, 37), {name, " second arrival"}, 0, -1, ST_UNCORRECTABLE);
+    send_arrival(bin_key(172, 0, 37), {name, " third arrival"}, 1, handles[0], ST_OK);
+    send_arrival(bin_key(172, 2, 37), {name, " fourth arrival"}, 1, handles[2], ST_OK);
+    send_arrival(bin_key(172, 3, 37), {name, " arrival for a dropped receive"}, 0, -1, ST_OK);
+    drain();
+
+    // Errors of three or seven bits, decoded by the syndrome alone
+    name = "three check bits, read as data bit 0";
+    case_start(name);
+    key = bin_key(174, 0, 38);
+    handles[0] = send_post(key, {name, " post"});
+    settle();
+    corrected_count = model.corrected;
+    corrupt(174, 0, bit_mask(117, 118, 119));
+    send_arrival(key, {name, " arrival with the stored tag"}, 0, -1, ST_OK);
+    drain();
+    intent(model.corrected == corrected_count + 1, {name, ": counted as corrected"});
+
+    name = "seven check bits, not a column";
+    case_start(name);
+    key = bin_key(175, 0, 39);
+    handles[0] = send_post(key, {name, " post"});
+    settle();
+    corrupt(175, 0, 128'hFE << 117);
+    send_arrival(key, {name, " arrival"}, 0, -1, ST_UNCORRECTABLE);
+    drain();
+
+    name = "seven check bits, read as data bit 112";
+    case_start(name);
+    key = bin_key(176, 0, 40);
+    handles[0] = send_post(key, {name, " post"});
+    settle();
+    corrupt(176, 0, 128'h7F << 117);
+    send_arrival(key, {name, " arrival"}, 1, handles[0] ^ 20'h0_8000, ST_OK);
+    drain();
+
+    name = "counter writes";
+    phase = name;
+    send_write(REG_CORRECTED, 32'hFFFF_FFFF, {name, " clear corrected"}, ST_OK);
+    send_write(REG_UNCORRECTABLE, 32'h1234, {name, " clear uncorrectable"}, ST_OK);
+    expect_register(REG_CORRECTED, 0, {name, " read"});
+    expect_register(REG_UNCORRECTABLE, 0, {name, " read"});
+    drain();
+  endtask
+
+  task automatic test_aged();
+    match_t      key;
+    logic [19:0] handles [4];
+    logic [31:0] base;
+    string       name;
+
+    name = "aged at 2^31";
+    phase = name;
+    key = bin_key(90, 0, 3);
+    handles[0] = send_post(key, {name, " post at stamp 0"});
+    handles[1] = send_post(bin_key(91, 0, 3), {name, " list post at stamp 1"}, ST_OK, 0, 1);
+    send_write(REG_STAMP, 32'h8000_0000, {name, " stamp write"}, ST_OK);
+    send_arrival(key, {name, " arrival"}, 1, handles[0], ST_AGED);
+    key = bin_key(91, 0, 3);
+    key.tag = 24'h1;
+    send_arrival(key, {name, " list arrival at age 2^31 - 1"}, 1, handles[1], ST_OK);
+    expect_register(REG_AGED, 1, {name, " count"});
+    expect_register(REG_STAMP, 32'h8000_0000, {name, " stamp"});
+    drain();
+
+    name = "age 2^31 - 1";
+    phase = name;
+    key = bin_key(92, 0, 4);
+    handles[0] = send_post(key, {name, " post"});
+    send_write(REG_STAMP, 32'h8000_0000 + 32'h7FFF_FFFF, {name, " stamp write"}, ST_OK);
+    send_arrival(key, {name, " arrival"}, 1, handles[0], ST_OK);
+    drain();
+
+    name = "aged list receive";
+    phase = name;
+    key = bin_key(93, 0, 5);
+    handles[0] = send_post(key, {name, " list post"}, ST_OK, 1, 1);
+    send_write(REG_STAMP, model.stamp + 32'h8000_0000, {name, " stamp write"}, ST_OK);
+    key.source = 24'h99;
+    send_arrival(key, {name, " arrival"}, 1, handles[0], ST_AGED);
+    drain();
+
+    name = "aged receive against a young one";
+    phase = name;
+    key = bin_key(94, 0, 6);
+    handles[0] = send_post(key, {name, " old post"});
+    send_write(REG_STAMP, model.stamp + 32'h8000_0005, {name, " stamp write"}, ST_OK);
+    handles[1] = send_post(key, {name, " young post"}, ST_OK, 0, 1);
+    send_arrival(key, {name, " arrival"}, 1, handles[0], ST_AGED);
+    send_arrival(key, {name, " second arrival"}, 1, handles[1], ST_OK);
+    drain();
+
+    name = "aged in flight";
+    phase = name;
+    key = bin_key(95, 0, 7);
+    base = model.stamp;
+    handles[0] = send_post(key, {name, " post"});
+    send_write(REG_STAMP, base + 32'h8000_0000, {name, " stamp write"}, ST_OK);
+    send_arrival(key, {name, " arrival"}, 1, handles[0], ST_AGED);
+    handles[1] = send_post(key, {name, " second post"});
+    send_write(REG_STAMP, base + 32'hFFFF_FFFF, {name, " second stamp write"}, ST_OK);
+    send_arrival(key, {name, " second arrival"}, 1, handles[1], ST_OK);
+    drain();
+
+    name = "stamp wraps";
+    phase = name;
+    send_write(REG_STAMP, 32'hFFFF_FFFE, {name, " stamp write"}, ST_OK);
+    key = bin_key(96, 0, 8);
+    handles[0] = send_post(key, {name, " post at FFFFFFFE"});
+    handles[1] = send_post(key, {name, " list post at FFFFFFFF"}, ST_OK, 0, 1);
+    handles[2] = send_post(key, {name, " post at 0"});
+    expect_register(REG_STAMP, 32'h1, {name, " stamp"});
+    for (int i = 0; i < 3; i++)
+      send_arrival(key, $sformatf("%s arrival %0d", name, i), 1, handles[i], ST_OK);
+    drain();
+
+    name = "full bin takes a stamp";
+    phase = name;
+    for (int s = 0; s < SLOTS; s++)
+      void'(send_post(bin_key(97, s, 9), {name, " fill"}));
+    void'(send_post(bin_key(97, SLOTS, 9), {name, " post to the full bin"}, ST_BIN_FULL));
+    expect_register(REG_STAMP, 32'h1 + SLOTS + 1, {name, " stamp"});
+    drain();
+
+    name = "aged count";
+    phase = name;
+    expect_register(REG_AGED, 4, {name, " read"});
+    send_write(REG_AGED, 32'h5, {name, " clear"}, ST_OK);
+    expect_register(REG_AGED, 0, {name, " read after clear"});
+    drain();
+    intent(model.aged == 0 && predicted_status[ST_AGED] == 4, {name, ": four aged results"});
+  endtask
+
+  task automatic test_config();
+    match_t      key;
+    logic [19:0] handle;
+    logic [31:0] value;
+    logic [95:0] request;
+    string       name;
+
+    name = "reset values and every address";
+    phase = name;
+    for (int address = 0; address < 256; address++)
+      send_read(8'(address), $sformatf("%s read %h", name, address), address < 8 ? ST_OK : ST_BAD_REQUEST);
+    drain();
+
+    name = "writes";
+    phase = name;
+    key = bin_key(20, 0, 1);
+    handle = send_post(key, {name, " receive kept"});
+    send_write(REG_ID, 32'hFFFF_FFFF, {name, " ID"}, ST_OK);
+    send_write(REG_PARAMS, 32'h0, {name, " PARAMS"}, ST_OK);
+    send_write(REG_CONTROL, 32'hFFFF_FFFE, {name, " CONTROL bit 0 low"}, ST_OK);
+    for (int address = 0; address < 8; address++)
+      send_read(8'(address), $sformatf("%s read %h", name, address), ST_OK);
+    value = $urandom;
+    send_write(REG_STAMP, value, {name, " STAMP"}, ST_OK);
+    expect_register(REG_STAMP, value, {name, " STAMP read"});
+    send_write(REG_CORRECTED, $urandom, {name, " CORRECTED"}, ST_OK);
+    send_write(REG_UNCORRECTABLE, $urandom, {name, " UNCORRECTABLE"}, ST_OK);
+    send_write(REG_AGED, $urandom, {name, " AGED"}, ST_OK);
+    for (int address = 8; address < 256; address += 7)
+      send_write(8'(address), $urandom, $sformatf("%s unused %h", name, address), ST_BAD_REQUEST);
+    for (int i = 0; i < 8; i++)
+      send({OP_RESERVED, 94'({$urandom, $urandom, $urandom})}, {name, " reserved"}, ST_BAD_REQUEST);
+    request = make_post(key.context_id, key.source, key.tag, 20'h12345, 0, 0, 8'h77);
+    request[95:94] = OP_RESERVED;
+    send(request, {name, " reserved shaped as a post"}, ST_BAD_REQUEST);
+    expect_register(REG_STAMP, value, {name, " STAMP after reserved requests"});
+    send_arrival(key, {name, " arrival for the kept receive"}, 1, handle);
+    send_arrival(key, {name, " arrival"}, 0);
+    drain();
+
+    name = "hash seed";
+    phase = name;
+    handle = send_post(key, {name, " receive before the seed"});
+    value = 32'hC3A5_1E69;
+    send_write(REG_HASH_SEED, value, {name, " seed write"}, ST_OK);
+    send_arrival(key, {name, " arrival for the flushed receive"}, 0);
+    expect_register(REG_HASH_SEED, value, {name, " seed read"});
+    drain();
+    for (int s = 0; s < SLOTS; s++)
+      void'(send_post(bin_key(77, s, 2), {name, " fill with the new seed"}, ST_OK));
+    void'(send_post(bin_key(77, SLOTS, 2), {name, " post to the full bin"}, ST_BIN_FULL));
+    drain();
+
+    // Posts right behind a seed write use the new seed
+    value = 32'h0000_00FF;
+    send_write(REG_HASH_SEED, value, {name, " second seed write"}, ST_OK);
+    for (int s = 0; s < SLOTS; s++) begin
+      key = bin_key(78, s, 2);
+      key.tag = model.tag_for_bin_seed(8'd78, key.context_id, key.tag[23:8], value);
+      void'(send_post(key, {name, " fill with the second seed"}, ST_OK));
+    end
+    key.tag = model.tag_for_bin_seed(8'd78, key.context_id, 16'h7777, value);
+    void'(send_post(key, {name, " post to the full bin"}, ST_BIN_FULL));
+    drain();
+
+    name = "flush and seed writes in traffic";
+    phase = name;
+    generator = "workload";
+    for (int round = 0; round < 8; round++) begin
+      generator_left = 150;
+      wait_cycles($urandom_range(40, 120));
+      case (round % 4)
+        0: send_flush({name, " flush"});
+        1: send_write(REG_HASH_SEED, $urandom, {name, " seed write"}, ST_OK);
+        2: send_write(REG_CONTROL, 32'h0, {name, " control write 0"}, ST_OK);
+        default: send_write(REG_STAMP, model.stamp + 32'd1000, {name, " stamp write"}, ST_OK);
+      endcase
+      for (int address = 0; address < 8; address++)
+        send_read(8'(address), {name, " read"}, ST_OK);
+      wait_cycles(20);
+      generator_left = 0;
+      drain();
+    end
+
+    name = "flush mid-stream";
+    phase = name;
+    key = bin_key(30, 0, 5);
+    handle = send_post(key, {name, " post"});
+    send_flush({name, " flush"});
+    send_arrival(key, {name, " arrival after the flush"}, 0);
+    handle = send_post(key, {name, " post after the flush"});
+    send_arrival(key, {name, " arrival"}, 1, handle);
+    expect_register(REG_CONTROL, 0, {name, " CONTROL read"});
+    expect_register(REG_ID, ID_VALUE, {name, " ID read"});
+    expect_register(REG_PARAMS, 32'h0010_0404, {name, " PARAMS read"});
+    drain();
+  endtask
+
+  task automatic test_resets();
+    tap_status_t status;
+    match_t      key;
+    logic [19:0] handle;
+    string       name;
+
+    name = "core reset in traffic";
+    phase = name;
+    send_write(REG_HASH_SEED, 32'h0000_0F0F, {name, " seed"}, ST_OK);
+    drain();
+    key = bin_key(9, 0, 3);
+    handle = send_post(key, {name, " receive before the reset"});
+    send_write(REG_STAMP, 32'h8000_0010, {name, " stamp"}, ST_OK);
+    send_arrival(bin_key(9, 1, 3), {name, " arrival"}, 0);
+    drain();
+    generator = "workload";
+    generator_left = 100000;
+    wait_cycles(300 + $urandom_range(0, 20));
+    fork
+      core_reset_pulse(RESET_CYCLES);
+      begin
+        wait_cycles(RESET_CYCLES - 10);
+        generator_left = 0;
+        stimulus.delete();
+        send_arrival(key, {name, " arrival for a receive from before the reset"}, 0);
+        expect_register(REG_HASH_SEED, 0, {name, " seed after the reset"});
+        expect_register(REG_CORRECTED, 0, {name, " count after the reset"});
+        expect_register(REG_UNCORRECTABLE, 0, {name, " count after the reset"});
+        expect_register(REG_AGED, 0, {name, " count after the reset"});
+        send_read(REG_STAMP, {name, " stamp after the reset"});
+        void'(send_post(key, {name, " post after the reset"}, ST_OK));
+      end
+    join
+    drain();
+    intent(predicted_status[ST_OK] > 0, name);
+
+    name = "test reset in traffic";
+    phase = name;
+    generator_left = 100000;
+    wait_cycles(100);
+    fork
+      tap_read(status);
+      begin
+        repeat (6) @(posedge tck);
+        tap_reset(TRST_CYCLES);
+      end
+    join
+    tap_read(status);
+    check_tap(status, 0, 0, 1, {name, ", access after release"});
+    wait_cycles(50);
+    generator_left = 0;
+    drain();
+
+    // A capture in the synchronizer's cycles after release is ignored and reads as zeros
+    tap_reset(TRST_CYCLES);
+    tap_read(status);
+    check_tap(status, 0, 0, 0, {name, ", access at the second edge after release"}, '0, 1);
+    tap_read(status);
+    check_tap(status, 0, 0, 1, {name, ", next access"});
+
+    name = "both resets at their minimum lengths";
+    phase = name;
+    for (int round = 0; round < 3; round++) begin
+      generator_left = 100000;
+      wait_cycles(150 + $urandom_range(0, 60));
+      fork
+        core_reset_pulse(RESET_CYCLES);
+        begin
+          repeat (round) @(posedge clk);
+          tap_reset(TRST_CYCLES);
+        end
+        begin
+          tap_read(status);
+        end
+      join
+      wait_ready();
+      wait_cycles(30);
+      generator_left = 0;
+      drain();
+      repeat (4) @(posedge tck);
+      tap_read(status);
+      check_tap(status, 0, 0, 1, {name, ", after release"});
+      expect_register(REG_STAMP, model.stamp, {name, " stamp"});
+      drain();
+    end
+
+    name = "core reset with gaps in traffic";
+    phase = name;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 60; i++) begin
+        if ($urandom_range(0, 3) == 0)
+          idle($urandom_range(1, 4));
+        push(workload_request());
+      end
+      wait_cycles(20 + round * 7);
+      core_reset_pulse(RESET_CYCLES + round);
+      stimulus.delete();
+      push(workload_request());
+      drain();
+    end
+  endtask
+
+  // Reset in each cycle of the start handshake
+  task automatic handshake_start_resets();
+    tap_status_t status;
+    int          offsets [$];
+    string       name;
+
+    offsets = '{0, 1, 2, 3, 4, 5, 6, 8, 12, 20};
+    foreach (offsets[i]) begin
+      name = $sformatf("core reset %0d cycles after the run update", offsets[i]);
+      phase = name;
+      mbist_armed = 1;
+      fork
+        tap_write_run(1);
+        begin
+          @(tap_updated);
+          repeat (offsets[i]) @(posedge clk);
+          core_reset_pulse(RESET_CYCLES);
+        end
+      join
+      wait_ready();
+      repeat (4) @(posedge tck);
+      tap_read(status);
+      check_tap(status, 0, 0, 1, name);
+      generator = "workload";
+      generator_left = 120;
+      drain();
+    end
+
+    offsets = '{-3, -2, -1, 0, 1, 2, 3};
+    foreach (offsets[i]) begin
+      name = $sformatf("test reset %0d tck cycles from the run update", offsets[i]);
+      phase = name;
+      mbist_armed = 1;
+      fork
+        tap_write_run(1);
+        begin
+          // The update is the 21st rising tck edge after the scan's first falling edge
+          @(negedge tck);
+          repeat (21 + offsets[i]) @(posedge tck);
+          tap_reset(TRST_CYCLES);
+        end
+      join
+      wait_cycles(400);
+      if (mbist_active)
+        wait_mbist_return(MBIST_LIMIT * 2);
+      else
+        mbist_armed = 0;
+      wait_ready();
+      repeat (4) @(posedge tck);
+      tap_read(status);
+      check_tap(status, 0, 0, 1, name);
+      generator_left = 120;
+      drain();
+    end
+  endtask
+
+  // Reset around done, with one stuck bit so that a pass can never be the real result
+  task automatic handshake_done_resets();
+    tap_status_t      status;
+    logic [SLOTS-1:0] genuine;
+    int               reference_cycles;
+    int               fault_slot;
+    string            name;
+    int               iterations;
+    int               reset_pattern_reads;
+    int               genuine_reads;
+
+    require_sram_model();
+    fault_slot = 9;
+    genuine = SLOTS'(1) << fault_slot;
+    name = "reference run with a stuck bit";
+    phase = name;
+    tme_tb_pkg::set_stuck(fault_slot / WAYS, fault_slot % WAYS, 77, 1'b1);
+    run_mbist(name, genuine, reference_cycles);
+    tap_write_run(0);
+    tme_tb_pkg::clear_stuck();
+    core_reset_pulse(RESET_CYCLES);
+    wait_ready();
+
+    iterations = 0;
+    reset_pattern_reads = 0;
+    genuine_reads = 0;
+    for (int offset = reference_cycles - 90; offset <= reference_cycles + 30; offset += 6) begin
+      for (int reset_kind = 0; reset_kind < 2; reset_kind++) begin
+        if (reset_kind == 1 && (offset - reference_cycles) % 24 != 0)
+          continue;
+        iterations++;
+        name = $sformatf("%s reset %0d cycles after the run update", reset_kind ? "test" : "core", offset);
+        phase = name;
+        tme_tb_pkg::set_stuck(fault_slot / WAYS, fault_slot % WAYS, 77, 1'b1);
+        repeat (4) @(posedge tck);
+        mbist_armed = 1;
+        tap_write_run(1);
+        while ($realtime < tap_update_time + offset * clk_period)
+          @(posedge clk);
+        fork
+          if (reset_kind)
+            tap_reset(TRST_CYCLES);
+          else
+            core_reset_pulse(RESET_CYCLES);
+          begin
+            if (reset_kind) begin
+              wait (!trst_n);
+              wait (trst_n);
+              repeat (4) @(posedge tck);
+            end
+            // A plain read would write back a run bit captured before the reset and start a new test
+            for (int scan = 0; scan < 2; scan++) begin
+              tap_scan(1, 0, status);
+              if (status.done && status.fail !== genuine && status.fail !== '1)
+                miss($sformatf("%s: capture %0d reads done with fail=%h", name, scan, status.fail));
+              reset_pattern_reads += status.done && status.fail === '1;
+              genuine_reads += status.done && status.fail === genuine;
+              if (status.done && reset_kind)
+                miss($sformatf("%s: capture %0d reads done after the run bit was cleared", name, scan));
+            end
+          end
+        join
+        if (reset_kind)
+          wait_mbist_return(MBIST_LIMIT * 2);
+        wait_ready();
+        repeat (4) @(posedge tck);
+        tap_read(status);
+        check_tap(status, 0, 0, 1, {name, ", after the reset"});
+        tme_tb_pkg::clear_stuck();
+        if (!reset_kind) begin
+          generator = "workload";
+          generator_left = 40;
+          drain();
+        end
+      end
+    end
+    note($sformatf("reset placed around done in %0d runs, reference done read after %0d cycles; done read with the reset's fail flags %0d times, with the real ones %0d times",
+                   iterations, reference_cycles, reset_pattern_reads, genuine_reads));
+  endtask
+
+  // Run bit written while the core is in reset, and edges with tap_sel low
+  task automatic handshake_write_in_reset();
+    tap_status_t status;
+    string       name;
+
+    name = "run written in core reset";
+    phase = name;
+    fork
+      core_reset_pulse(RESET_CYCLES * 30);
+      begin
+        repeat (4) @(posedge tck);
+        tap_read(status);
+        check_tap(status, 0, 0, 0, {name, ", ready in reset"});
+        tap_write_run(1);
+        tap_read(status);
+        check_tap(status, 0, 0, 0, {name, ", run after the write"});
+        tap_write_run(1);
+      end
+    join
+    wait_ready();
+    generator = "workload";
+    generator_left = 300;
+    repeat (4) @(posedge tck);
+    tap_read(status);
+    check_tap(status, 0, 0, 1, {name, ", after release"});
+    drain();
+
+    name = "update with tap_sel low";
+    phase = name;
+    begin
+      tap_scan(1, 1, status, 0);
+      tap_read(status);
+      check_tap(status, 0, 0, 1, name);
+      generator_left = 100;
+      drain();
+    end
+  endtask
+
+  task automatic test_handshake();
+    handshake_write_in_reset();
+    handshake_start_resets();
+    handshake_done_resets();
+  endtask
+
+  task automatic test_mbist();
+    tap_status_t status;
+    match_t      key;
+    logic [19:0] handle;
+    int          cycles;
+    int          ignored_cycles;
+    string       name;
+
+    require_sram_model();
+    name = "memory test in traffic";
+    phase = name;
+    send_write(REG_HASH_SEED, 32'h0102_0304, {name, " seed"}, ST_OK);
+    send_write(REG_STAMP, 32'h7FFF_FF00, {name, " stamp"}, ST_OK);
+    drain();
+    key = bin_key(61, 0, 4);
+    handle = send_post(key, {name, " receive before the test"});
+    for (int s = 0; s < SLOTS; s++)
+      void'(send_post(bin_key(62, s, 4), {name, " fill"}));
+    void'(send_post(bin_key(63, 0, 4), {name, " list receive before the test"}, ST_OK, 1, 1));
+    send_write(REG_STAMP, 32'hFFFF_FF10, {name, " stamp"}, ST_OK);
+    send_arrival(bin_key(62, 0, 4), {name, " aged arrival"}, 1, -1, ST_AGED);
+    drain();
+    generator = "workload";
+    generator_left = 100000;
+    wait_cycles(50);
+    run_mbist(name, '0, cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    generator_left = 0;
+    stimulus.delete();
+    send_arrival(key, {name, " arrival for a receive from before the test"}, 0);
+    send_arrival(bin_key(63, 0, 4), {name, " list arrival for a receive from before the test"}, 0);
+    drain();
+    send_read(REG_HASH_SEED, {name, " seed kept"});
+    send_read(REG_STAMP, {name, " stamp kept"});
+    send_read(REG_AGED, {name, " count kept"});
+    for (int s = 0; s < SLOTS; s++)
+      void'(send_post(bin_key(62, s, 5), {name, " fill after the test"}, ST_OK));
+    void'(send_post(bin_key(62, SLOTS, 5), {name, " post to the full bin"}, ST_BIN_FULL));
+    drain();
+    intent(model.aged == 1, {name, ": aged count before the test"});
+    generator_left = 400;
+    drain();
+
+    name = "clearing run clears done";
+    phase = name;
+    tap_clear_run();
+    tap_read(status);
+    check_tap(status, 0, 0, 1, name);
+
+    name = "run cleared and set during a test";
+    phase = name;
+    generator_left = 100000;
+    mbist_armed = 1;
+    tap_write_run(1);
+    tap_write_run(0);
+    tap_write_run(1);
+    tap_read(status);
+    check_tap(status, 1, 0, -1, {name, ", during the test"});
+    wait_mbist_return(MBIST_LIMIT * 2);
+    wait_cycles(MBIST_LIMIT);
+    tap_read(status);
+    check_tap(status, 1, 0, 1, {name, ", after the test"});
+    generator_left = 0;
+    drain();
+
+    name = "second test";
+    phase = name;
+    tap_write_run(0);
+    run_mbist(name, '0, ignored_cycles);
+    tap_write_run(0);
+    generator_left = 300;
+    drain();
+  endtask
+
+  task automatic test_mbist_fault();
+    int          seed;
+    int          slot;
+    int          position;
+    logic        value;
+    int          cycles;
+    tap_status_t status;
+    string       name;
+
+    require_sram_model();
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    slot     = seed % SLOTS;
+    position = (seed * 37 + 11) % 128;
+    value    = seed[4];
+    name = $sformatf("stuck-at-%0d bit %0d in u_bank%0d way %0d", value, position, slot / WAYS, slot % WAYS);
+    phase = name;
+    generator = "workload";
+    generator_left = 300;
+    drain();
+    tme_tb_pkg::set_stuck(slot / WAYS, slot % WAYS, position, value);
+    run_mbist(name, SLOTS'(1) << slot, cycles);
+    tme_tb_pkg::clear_stuck();
+    tap_clear_run();
+    tap_read(status);
+    check_tap(status, 0, 0, 1, {name, ", run cleared"});
+    generator_left = 300;
+    drain();
+  endtask
+
+  task automatic test_random();
+    int     seed;
+    int     chosen_bins [4];
+    match_t key;
+    int     bin;
+    int     slot;
+    int     injected;
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    random_seed = seed;
+    require_sram_model();
+    foreach (chosen_bins[i])
+      chosen_bins[i] = $urandom_range(0, 255);
+    for (int context_number = 0; context_number < 2; context_number++)
+      foreach (chosen_bins[i])
+        for (int upper = 0; upper < 3; upper++) begin
+          key.context_id = 16'h0A00 + 16'(context_number);
+          key.source     = '0;
+          key.tag        = model.tag_for_bin(8'(chosen_bins[i]), key.context_id, 16'(upper));
+          random_keys.push_back(key);
+        end
+    phase = $sformatf("mix over bins %0d %0d %0d %0d, seed %0d", chosen_bins[0], chosen_bins[1], chosen_bins[2], chosen_bins[3], seed);
+    generator = "random";
+    injected = 0;
+    for (int round = 0; round < 8; round++) begin
+      generator_left = 500;
+      drain();
+      settle();
+
+      // Errors only in bins that hold none, so every arrival meets at most one kind
+      for (int tries = 0; tries < 20; tries++) begin
+        key = random_keys[$urandom_range(0, random_keys.size() - 1)];
+        bin = model.bin_of(key.context_id, key.tag);
+        slot = $urandom_range(0, SLOTS - 1);
+        if (!model.bin_live[bin][slot] || model.bin_has_error(bin))
+          continue;
+        if ($urandom_range(0, 2) == 0)
+          corrupt(bin, slot, bit_mask($urandom_range(0, 124), $urandom_range(0, 124)));
+        else
+          corrupt(bin, slot, bit_mask($urandom_range(0, 127)));
+        injected++;
+        break;
+      end
+    end
+    for (int address = 0; address < 8; address++)
+      send_read(8'(address), "final register read");
+    drain();
+    note($sformatf("%0d errors injected; %0d arrivals, %0d hits, %0d list hits, %0d bin full, %0d list full, %0d uncorrectable, %0d aged",
+                   injected, predicted_arrivals, predicted_hits, predicted_list_hits,
+                   predicted_status[ST_BIN_FULL], predicted_status[ST_LIST_FULL],
+                   predicted_status[ST_UNCORRECTABLE], predicted_status[ST_AGED]));
+    intent(predicted_status[ST_BIN_FULL] > 0 && predicted_hits > 200, "a mix that fills its chosen_bins");
+  endtask
+
+  // PIPELINE MODEL CASES
+  // Counterexamples of the cycle-by-cycle pipeline model are kept in tests/cases and written with
+  // the steps below, one case from case_begin to case_end. Receives and messages are named by a
+  // tag number and a source number within the case's own bin. case_other adds operations on other
+  // bins, case_idle adds cycles with req_valid low, and the model predicts every result.
+  int case_bin = 0;
+  int case_count = 0;
+
+  function automatic match_t case_key(int tag_number, int source_number);
+    match_t key;
+    key = bin_key(case_bin, tag_number, 16 + source_number);
+    return key;
+  endfunction
+
+  task automatic case_begin(string name);
+    case_count++;
+    case_bin = (case_count * 29) % 256;
+    case_start(name);
+  endtask
+
+  function automatic void case_post(int tag_number, int source_number, bit any_source = 0,
+                                    bit any_tag = 0);
+    void'(send_post(case_key(tag_number, source_number), {phase, " post"}, -1, any_source, any_tag));
+  endfunction
+
+  function automatic void case_arrival(int tag_number, int source_number);
+    send_arrival(case_key(tag_number, source_number), {phase, " arrival"});
+  endfunction
+
+  function automatic void case_other(int count, bit posts);
+    send_fillers(count, posts, case_bin, phase);
+  endfunction
+
+  function automatic void case_flush();
+    send_flush({phase, " flush"});
+  endfunction
+
+  function automatic void case_idle(int cycles);
+    idle(cycles);
+  endfunction
+
+  task automatic case_settle();
+    settle();
+  endtask
+
+  task automatic case_corrupt(int slot, int first_bit, int second_bit = -1);
+    settle();
+    corrupt(case_bin, slot, bit_mask(first_bit, second_bit));
+  endtask
+
+  task automatic case_end();
+    settle();
+    check_stored(case_bin, phase);
+  endtask
+
+  task automatic test_model_cases();
+    require_sram_model();
+    `include "tests/cases/pipeline_model_cases.svh"
+    note($sformatf("%0d pipeline model cases", case_count));
+    intent(case_count > 0, "pipeline model cases present");
+  endtask
+
+  // RUN CONTROL
+  task automatic finish_run();
+    if (model.ties != 0)
+      miss($sformatf("the bench made %0d arrivals with two candidates of equal age", model.ties));
+    if (results_checked == 0)
+      miss("no result was checked");
+    else
+      $display("FIGURE latency_cycles %0d", max_latency);
+    $display("BENCH NOTE %s: %0d requests accepted, %0d results checked, %0d arrivals with %0d hits, statuses ok %0d bin full %0d list full %0d uncorrectable %0d aged %0d bad %0d",
+             test_name, accepted, results_checked, predicted_arrivals, predicted_hits,
+             predicted_status[ST_OK], predicted_status[ST_BIN_FULL], predicted_status[ST_LIST_FULL],
+             predicted_status[ST_UNCORRECTABLE], predicted_status[ST_AGED],
+             predicted_status[ST_BAD_REQUEST]);
+    if (misses == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d misses", misses);
+    $finish;
+  endtask
+
+  function automatic int time_limit_us(string name);
+    case (name)
+      "handshake": return 400;
+      "mbist":     return 60;
+      "random":    return 60;
+      "conflicts": return 60;
+      default:     return 40;
+    endcase
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    phase = "power-on";
+    fork
+      begin
+        #(time_limit_us(test_name) * 1000.0);
+        miss($sformatf("watchdog: %s still running after %0d us", test_name, time_limit_us(test_name)));
+        finish_run();
+      end
+    join_none
+    power_on();
+    case (test_name)
+      "workload":    test_workload();
+      "conflicts":   test_conflicts();
+      "capacity":    test_capacity();
+      "ecc":         test_ecc();
+      "aged":        test_aged();
+      "config":      test_config();
+      "resets":      test_resets();
+      "handshake":   test_handshake();
+      "mbist":       test_mbist();
+      "mbist_fault": test_mbist_fault();
+      "random":      test_random();
+      "model_cases": test_model_cases();
+      default:       miss($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    finish_run();
+  end
+
+endmodule
