@@ -97,10 +97,11 @@ pipeline model is ``model/pipeline.m``, run by ``make model``.
      - The bank has about 4,500 flops, so 24 chains of 200 leave no
        headroom, and at ``WAYS`` = 5 not even enough.
      - medium
-     - 28 chains per bank (C = 136), scan flops sized at 0.36 um2, and the
-       counts set again from the first synthesis with 15% headroom before
-       the scan ports are fixed.
-     - Chain report at each level (planned).
+     - The counts were set from the first synthesis with 15% headroom:
+       30 chains per bank for 5,136 flops, 16 in the arbiter and 9 in the
+       top (C = 145).
+     - Generic synthesis flop counts of each level (done); chain report at
+       each level (planned).
    * - R9. The bank's far half cannot hold the SRAMs and their channels.
      - Four 16.72-um SRAMs take 66.9 um of a 70-um half, leaving 1.6 um per
        channel where each pair's collars, decoders and compares need about

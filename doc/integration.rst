@@ -182,28 +182,27 @@ one partition instance or the top.
      - Chains
      - Length
    * - ``u_bank0``
-     - 0 to 27
+     - 0 to 29
      - from the chain report
    * - ``u_bank1``
-     - 28 to 55
+     - 30 to 59
      - from the chain report
    * - ``u_bank2``
-     - 56 to 83
+     - 60 to 89
      - from the chain report
    * - ``u_bank3``
-     - 84 to 111
+     - 90 to 119
      - from the chain report
    * - ``u_arbiter``
-     - 112 to 127
+     - 120 to 135
      - from the chain report
    * - ``tme_top``
-     - 128 to 135
+     - 136 to 144
      - from the chain report
 
-Bank i owns chains 28i to 28i+27. No chain is longer than 200 flops. The
+Bank i owns chains 30i to 30i+29. No chain is longer than 200 flops. The
 chain report does not exist yet, so the lengths are not filled in. The chain
-counts are planned and are set again from the first synthesis, and a change
-there moves these indices and the width of ``scan_in`` and ``scan_out``.
+counts were set from the flop counts of the first synthesis.
 
 Test mode and scan enable
 -------------------------

@@ -114,12 +114,12 @@ clock ``clk``. Inputs are sampled and outputs change on the rising edge.
      - scan shift enable; low in functional use
    * - ``scan_in``
      - in
-     - 136
+     - 145
      - south
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 136
+     - 145
      - south
      - scan chain outputs
 

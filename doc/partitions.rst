@@ -226,7 +226,7 @@ Reset, clock and scan
 ---------------------
 
 Each partition has ``clk``, ``rst_n`` (synchronous, active low, driven by a
-register in the top), ``scan_en``, ``scan_in`` and ``scan_out`` (28 chains
+register in the top), ``scan_en``, ``scan_in`` and ``scan_out`` (30 chains
 in a bank, 16 in the arbiter). The scan ports are declared in the RTL with
 ``scan_out`` tied low, and the chains are stitched after placement.
 

@@ -226,37 +226,40 @@ Write buffer
 The SRAMs have one port. The port in cycle t serves slot t-3. If that slot is
 an arrival the port reads the arrival's bin. Otherwise the cycle is free and
 the oldest waiting write is written. Bubbles, posts, flushes and
-configuration requests all leave their cycle free. An allocate of slot j
-enters the buffer at E(j+9) and can be written at E(j+10) at the earliest.
-Its own slot j is a post, so cycle j+3 is free, seven cycles before its write
-can go.
+configuration requests all leave their cycle free. The bank registers the
+decision at E(j+9) and commits it at E(j+10), so an allocate of slot j enters
+the buffer at E(j+10) and can be written at E(j+11) at the earliest. Its own
+slot j is a post, so cycle j+3 is free, eight cycles before its write can go.
 
-The buffer of each bank has 8 entries and never holds more than 7 writes:
+The buffer of each bank has 8 entries and never holds more than 8 writes:
 
 1. Take a cycle t in which the buffer holds writes, and let cycle s start the
    unbroken run of such cycles that ends at t. The buffer is empty in cycle
    s-1.
 2. Every write held in cycle t entered during the run, so it belongs to a
-   post of a slot j with s <= j+10 <= t, that is, j from s-10 to t-10.
+   post of a slot j with s <= j+11 <= t, that is, j from s-11 to t-11.
 3. The buffer is not empty from s to t, so every free cycle from s to t-1
    writes one entry.
-4. Every post of a slot from s-3 to t-10 has its free cycle j+3 between s and
-   t-7, inside the run. So the run writes at least as many entries as there
-   are posts in slots s-3 to t-10.
+4. Every post of a slot from s-3 to t-11 has its free cycle j+3 between s and
+   t-8, inside the run. So the run writes at least as many entries as there
+   are posts in slots s-3 to t-11.
 5. The writes still held in cycle t are therefore at most the posts of slots
-   s-10 to s-4, which is seven slots and at most seven posts.
+   s-11 to s-4, which is eight slots and at most eight posts.
 
 A slot carries at most one post and a post allocates in at most one bank, so
-the bound holds for each bank separately. The buffer never fills and no
-request is ever stalled for it. The bound is reached by seven posts to one
-bank followed by arrivals only. Their seven free cycles come before the
-writes are ready, and from then on no cycle is free.
+the bound holds for each bank separately. The buffer never overflows and no
+request is ever stalled for it, but it can fill completely: eight posts to
+one bank followed by arrivals only reach the bound, because their eight free
+cycles come before the writes are ready and from then on no cycle is free.
+A write that enters in a free cycle drains in the same cycle, which the
+bound needs. The buffer has no spare entry, so any change that delays the
+commit by a cycle needs a ninth entry.
 
 An unbroken run of arrivals stops the draining altogether. The waiting
 writes stay in the buffer for as long as the run lasts, and arrivals read
 them there. Counting only slots without a request, a post's write reaches its
-SRAM within 13 of them (up to six before its write is ready, then at most
-seven writes with its own), which is inside the 16 that the interface allows.
+SRAM within 15 of them (up to seven before its write is ready, then at most
+eight writes with its own), which is inside the 16 that the interface allows.
 
 An arrival searches the buffer in cycle 3, the cycle of its read, for the
 newest entry of each way of its bin. The search sees the buffer as it stands
@@ -265,10 +268,10 @@ words it finds replace the SRAM words at the raw register with those ways'
 ECC flags cleared. A write that drains after the read is therefore not lost
 to the arrival.
 
-The testbench binds an assertion to each bank that its buffer never holds
-more than 7 writes, in every run, and the pipeline model checks the same
-bound at its size. The proof rests on one post per free read slot and on the
-decision reaching the buffer at E(j+9). A change to either must redo it.
+An assertion in each bank's write buffer fails on a push into a full
+buffer, in every testbench run, and the pipeline model checks the bound at
+its size. The proof rests on one post per free read slot and on the decision
+reaching the buffer at E(j+10). A change to either must redo it.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -351,7 +354,7 @@ A test runs as follows:
 The drain in step 3 is short. The last slot's result leaves ten cycles after
 its acceptance, and its write enters the buffer after nine. Every SRAM cycle
 from the last slot's cycle 4 on is free, so the buffer, which never holds
-more than seven writes, is empty 17 cycles after the last acceptance. The
+more than eight writes, is empty 18 cycles after the last acceptance. The
 controller allows 19 for the drain, which also covers the bank's register on
 ``bist_en``, and 10 after the last march operation for the four cycles that
 the read takes to reach the flags.
@@ -496,21 +499,22 @@ and hold at most 200 flops each, with lengths as even as the count allows.
 
 .. table:: Chains (planned)
 
-   ===============  ======  =================  ===================  ===============
-   Level            Chains  ``scan_in`` and    Flops (estimate)     Flops held with
-                    a copy  ``scan_out`` bits                       15% headroom
-   ===============  ======  =================  ===================  ===============
-   ``tme_bank``     28      28i to 28i+27      4,500, plus 350 for  4,869
-                            for ``u_bank<i>``  the in-flight table
-   ``tme_arbiter``  16      112 to 127         about 2,750          2,782
-   ``tme_top``      8       128 to 135         about 1,000          1,391
-   ===============  ======  =================  ===================  ===============
+   ===============  ======  =================  ==================  ===============
+   Level            Chains  ``scan_in`` and    Flops, first        Flops held with
+                    a copy  ``scan_out`` bits  synthesis           15% headroom
+   ===============  ======  =================  ==================  ===============
+   ``tme_bank``     30      30i to 30i+29      5,136               5,217
+                            for ``u_bank<i>``
+   ``tme_arbiter``  16      120 to 135         2,604               2,782
+   ``tme_top``      9       136 to 144         1,409               1,565
+   ===============  ======  =================  ==================  ===============
 
-C = 4 x 28 + 16 + 8 = 136. The bank and arbiter estimates are close to what
-their chains hold. The counts are set again from the flop counts of the first
-synthesis, as the smallest number of chains that keeps 15% headroom under
-200 flops, before the partitions' scan ports are fixed. A change moves the
-scan port map of the integration notes.
+C = 4 x 30 + 16 + 9 = 145. The plan had 28 chains in a bank and 8 in the top
+(C = 136). The first synthesis counted more flops than the estimates (the
+bank's in-flight table and port registers, the top's five broadcast copies),
+so the counts were set again as the smallest number of chains that keeps 15%
+headroom under 200 flops. The flop counts come from the generic synthesis of
+each level's RTL.
 
 The chains shift at 200 MHz on ``clk``. The SRAMs are not on any chain, and
 ATPG treats their read data as unknown in capture. The path from the SRAM
@@ -706,7 +710,7 @@ Target                 Limit                 Planned              Measured by
 =====================  ====================  ===================  ===========================
 throughput             1 request per cycle   1, no stall          ``+test=workload``
 arrival to result      13 cycles             10                   every testbench run
-write buffer           8 entries             at most 7 writes     testbench assertion,
+write buffer           8 entries             at most 8 writes     testbench assertion,
                                                                   pipeline model
 MBIST start to done    3,000 cycles          2,654                ``+test=mbist``
 utilization            bank 56%,             54% and 61.5% at     final routed databases
@@ -736,9 +740,9 @@ Known risks
   buffer-forwarding mux to the raw register, then through the decoder and a
   64-bit compare. Cycles 5 and 6 can be rebalanced inside the bank. At 56%
   the collars and scan logic compete for the same area near the SRAM pins.
-* The scan estimates of the bank and the arbiter are within 1% of what 28
-  and 16 chains hold with headroom. More chains would change C and the
-  ``scan_in`` and ``scan_out`` width.
+* The bank's 5,136 flops use 98% of what 30 chains hold with 15% headroom.
+  Flops added in closure would call for a 31st chain and a wider
+  ``scan_in`` and ``scan_out``.
 * Every SRAM figure rests on a typical-only model with a flat derate.
 * The MBIST budget keeps 346 cycles of margin, and 60 of its cycles assume
   that ``tck`` runs at 50 MHz.

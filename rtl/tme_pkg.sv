@@ -20,9 +20,9 @@ package tme_pkg;
   localparam int RES_W       = 40;
 
   // SCAN CHAINS
-  localparam int BANK_CHAINS    = 28;
+  localparam int BANK_CHAINS    = 30;
   localparam int ARBITER_CHAINS = 16;
-  localparam int TOP_CHAINS     = 8;
+  localparam int TOP_CHAINS     = 9;
   localparam int CHAINS         = BANKS * BANK_CHAINS + ARBITER_CHAINS + TOP_CHAINS;
 
   // REQUEST FIELDS

@@ -35,3 +35,9 @@ input_ns = [0.0, 0.65]
 name = ["cand_*", "bist_fail*"]
 modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.83]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan_en stays low in functional use"

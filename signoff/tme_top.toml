@@ -25,3 +25,9 @@ sdc = ["constraints/tme_top/mbist.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan_en and test_mode stay low in functional use"

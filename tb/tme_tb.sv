@@ -9,7 +9,7 @@ module tme_tb;
   localparam int  WAYS          = 4;
   localparam int  SLOTS         = BANKS * WAYS;
   localparam int  TAP_BITS      = 3 + SLOTS;
-  localparam int  SCAN_CHAINS   = 136;
+  localparam int  SCAN_CHAINS   = 145;
   localparam int  LATENCY       = 10;
   localparam int  LATE_WINDOW   = 6;       // cycles past the latency before a result counts as lost
   localparam int  RESET_CYCLES  = 64;
