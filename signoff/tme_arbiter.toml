@@ -19,19 +19,21 @@ name = "capture"
 sdc = ["constraints/tme_arbiter/capture.sdc"]
 
 [[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
 name = ["cand*"]
-modes = ["func", "capture"]
 input_ns = [0.0, 0.32]
 
 [[timing.port]]
-name = ["bc_*"]
-modes = ["func", "capture"]
+name = ["*"]
 input_ns = [0.0, 0.65]
-
-[[timing.port]]
-name = ["dec*", "res_*"]
-modes = ["func", "capture"]
 output_ns = [0.0, 0.83]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -27,14 +27,21 @@ name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
 [[timing.port]]
-name = ["bc_*", "dec_*", "bist_*"]
-modes = ["func", "capture", "mbist"]
-input_ns = [0.0, 0.65]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["cand_*", "bist_fail*"]
-modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.83]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.83]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -26,6 +26,16 @@ sdc = ["constraints/tme_top/mbist.sdc"]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
+[[macro]]
+name = "tme_bank"
+lef = "build/flow/tme_bank/views/tme_bank.lef"
+gds = "build/flow/tme_bank/6_final.gds"
+
+[[macro]]
+name = "tme_arbiter"
+lef = "build/flow/tme_arbiter/views/tme_arbiter.lef"
+gds = "build/flow/tme_arbiter/6_final.gds"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
