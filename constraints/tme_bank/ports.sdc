@@ -1,0 +1,20 @@
+# SRAM DERATE
+# fakeram_256x128 has a typical view only, so it takes twice the cells' derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# DRIVERS AND LOADS
+# A timing view is written without the driving cell, because the top times its
+# own driver into the partition pin.
+if {![info exists ::tme_timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay  {*}$outside -max $input_budget  [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0              [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $output_budget [all_outputs]
+set_output_delay {*}$outside -min 0              [all_outputs]

@@ -1,0 +1,33 @@
+# CLOCK CROSSINGS
+# clk and tck are asynchronous. Every crossing enters a two-flop synchronizer
+# or carries data that is held steady behind one, so each direction is bounded
+# to one clk period and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] ;# done and fail flags to tck
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]                     ;# asynchronous, bounded above
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] ;# run bit to clk
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]                     ;# asynchronous, bounded above
+
+source [file join [file dirname [info script]] .. derates.sdc]
+source [file join [file dirname [info script]] sram.sdc]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# REQUEST, RESULT AND SCAN PORTS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {req_valid req_data* rst_n test_mode scan_en scan_in*}]
+set core_outputs [get_ports {req_ready res_* scan_out*}]
+set_input_delay  {*}$core -max 400 $core_inputs
+set_input_delay  {*}$core -min 0   $core_inputs
+set_output_delay {*}$core -max 500 $core_outputs
+set_output_delay {*}$core -min 0   $core_outputs
+
+# TEST ACCESS PORT
+set test [at_mean_arrival tck]
+set tap_inputs [get_ports {tap_sel tap_capture tap_shift tap_update tap_tdi trst_n}]
+set_input_delay  {*}$test -max 8000 $tap_inputs
+set_input_delay  {*}$test -min 0    $tap_inputs
+set_output_delay {*}$test -max 8000 [get_ports tap_tdo]
+set_output_delay {*}$test -min 0    [get_ports tap_tdo]

@@ -1,0 +1,149 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(TME_LEVEL)
+set build $::env(TME_BUILD)
+set root $::env(TME_ROOT)
+source $root/flow/$level/settings.tcl
+
+# LIBRARIES
+# The releases are the platform's own. The cell libraries are read before
+# any macro view, so that the session's units are the cells' ps and fF and
+# not the SRAM's ns and pF.
+proc liberty_files {corner} {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      lappend files $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+  }
+  return $files
+}
+
+proc read_kit {corners} {
+  source $::platform/liberty_suppressions.tcl
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set kit_corner [dict get {slow SS fast FF} $corner]
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach file [liberty_files $kit_corner] {
+      read_liberty {*}$option $file
+    }
+    foreach file [macro_views $corner] {
+      read_liberty {*}$option $file
+    }
+  }
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach file [macro_lefs] {
+    read_lef $file
+  }
+}
+
+# The SRAM has a typical view only, which serves every corner. A hardened
+# partition has one view per corner.
+proc macro_views {corner} {
+  set views {}
+  if {$::level eq "tme_bank"} {
+    lappend views $::platform/lib/NLDM/fakeram_256x128.lib
+  }
+  if {$::level eq "tme_top"} {
+    foreach partition {tme_bank tme_arbiter} {
+      lappend views $::root/build/flow/$partition/views/${partition}_$corner.lib
+    }
+  }
+  return $views
+}
+
+proc macro_lefs {} {
+  switch $::level {
+    tme_bank { return [list $::platform/lef/fakeram_256x128.lef] }
+    tme_top { return [list $::root/build/flow/tme_bank/views/tme_bank.lef $::root/build/flow/tme_arbiter/views/tme_arbiter.lef] }
+  }
+  return {}
+}
+
+# Scan flops stay free for sizing here, unlike in synthesis, because a port
+# register must be sized up to drive its pin in time.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
+
+proc read_stage {odb {corners slow}} {
+  read_kit $corners
+  read_db $odb
+  read_sdc $::root/constraints/$::level/func.sdc
+  source $::platform/setRC.tcl
+}
+
+# Cells added since the grid was built join the supply nets here.
+proc write_stage {name} {
+  global_connect
+  write_db $::build/$name.odb
+}
+
+# PINS
+# Places the named ports in order along one die edge, spread evenly from
+# first to last (um along the edge) and snapped to the layer's tracks.
+set track_grid {M3 {0.009 0.036} M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}}
+
+proc place_pin_row {names edge first last layer} {
+  lassign [dict get $::track_grid $layer] offset pitch
+  set die [[ord::get_db_block] getDieArea]
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0}]
+  if {$count > 1 && abs($step) < 2 * $pitch} {
+    error "place_pin_row: $count pins on [expr {abs($last - $first)}] um of the $edge edge"
+  }
+  set size [expr {$edge in {west east} ? {0.24 0.024} : {0.024 0.24}}]
+  set index 0
+  foreach name $names {
+    set along [expr {$offset + $pitch * round(($first + $index * $step - $offset) / $pitch)}]
+    switch $edge {
+      west  { set location [list [expr {[$die xMin] / 1e3}] $along] }
+      east  { set location [list [expr {[$die xMax] / 1e3}] $along] }
+      south { set location [list $along [expr {[$die yMin] / 1e3}]] }
+      north { set location [list $along [expr {[$die yMax] / 1e3}]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+proc port_names {patterns} {
+  return [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
+}
+
+# FLOORPLAN SIZE
+# Cell and macro area of the linked netlist in um2. Every DFFHQN becomes the
+# SDFH of the same drive in the scan stage, so the difference is counted now.
+proc measured_area {} {
+  set cell_area 0.0
+  set macro_area 0.0
+  set flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    if {[regexp {^DFFHQN(x[0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
+      set width [[[ord::get_db] findMaster SDFH${drive}_ASAP7_75t_$vt] getWidth]
+      incr flops
+    }
+    set area [expr {$width * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  return [list $cell_area $macro_area $flops]
+}
+
+# Core width and height in um, on the row and site grid, from the area that
+# the cells will take after growth and taps (one site in every 25 um of row,
+# about 0.5%).
+proc core_size {cell_area macro_area} {
+  set core_area [expr {($cell_area * (1 + $::growth + 0.005) + $macro_area) / $::utilization}]
+  set height [expr {0.27 * round(sqrt($core_area / $::aspect) / 0.27)}]
+  set width [expr {0.054 * round($core_area / $height / 0.054)}]
+  return [list $width $height]
+}

@@ -1,0 +1,38 @@
+source $::env(TME_ROOT)/flow/common.tcl
+
+read_kit slow
+read_db $build/2_2_scan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 reach the M7 straps through stacked vias. M8 and M9 carry
+# only power, and each rail's M9 straps lie under its bumps, which stand on a
+# 50 um grid with VDD and VSS 25 um apart.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 10
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 10
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# Each partition's supply pins are its M6 straps. The top's M7 straps cross
+# them, with the via pitch that the deck's V6 spacing needs.
+define_pdn_grid -name partitions -macro -cells {tme_bank tme_arbiter} -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage 2_3_pdn

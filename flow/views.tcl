@@ -1,0 +1,33 @@
+source $::env(TME_ROOT)/flow/common.tcl
+
+set view $::env(TME_VIEW)
+file mkdir $build/views
+
+# ABSTRACT
+# The partition owns every layer up to its top routing layer over its core,
+# so the top crosses it only above. The pins lie in the margin outside the
+# core and stay open.
+if {$view eq "lef"} {
+  read_kit slow
+  read_db $build/3_2_place.odb
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set top_level [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+    odb::dbObstruction_create $block $layer [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+  }
+  write_abstract_lef $build/views/$level.lef
+  exit
+}
+
+# TIMING VIEW
+# Written without the driving cell, so that the top's own driver is timed
+# into the pin once.
+read_kit $view
+read_db $build/3_2_place.odb
+set ::tme_timing_view 1
+read_sdc $root/constraints/$level/func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$view -cell_name $level $build/views/${level}_$view.lib
