@@ -74,7 +74,9 @@
   "spec": "doc/interface.rst",
   "model": "model/tme_ref_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "tme_bank",
+    "tme_arbiter"
   ],
   "platform": "asap7",
   "flow": {

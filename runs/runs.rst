@@ -1,0 +1,57 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow
+corner in func mode with ideal clocks after placement, unless the stage says
+otherwise. A dash means that the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2, cells with taps)
+   * - ``trial-placement``
+     - ``tme_bank``
+     - detailed placement
+     - +0.9
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 4,437 (and 5,618 of SRAM)
+   * - ``trial-placement``
+     - ``tme_arbiter``
+     - detailed placement
+     - -37.5
+     - -1,174
+     - not run
+     - not run
+     - not run
+     - 3,365
+   * - ``trial-placement``
+     - ``tme_top``
+     - detailed placement, partitions as placed views
+     - +98.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 997 (and 83,084 of partitions)
+   * - ``top-mutants``
+     - ``tme_top``
+     - RTL testbench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Records: ``trial-placement.rst``, ``top-mutants.rst``.
