@@ -582,8 +582,9 @@ effect at the third rising edge of ``clk`` after ``rst_n`` falls. After that
 edge, and until the engine has finished its clear after release,
 ``req_ready`` and ``res_valid`` are low. Requests accepted at that edge or
 the two before it are discarded with every other request in flight, and
-their results are never presented. ``req_ready`` rises within 16 cycles of
-``rst_n`` going high. The first request can be accepted at the first edge at
+their results are never presented. For a release of ``rst_n`` clear of a
+rising edge of ``clk``, ``req_ready`` rises at the ninth rising edge that
+samples ``rst_n`` high, so the first request can be accepted at the tenth. The first request can be accepted at the first edge at
 which ``req_ready`` is high, and sees an empty engine.
 
 ``trst_n`` takes effect at the third rising edge of ``tck`` after it falls.

@@ -360,6 +360,7 @@ package tme_ref_pkg;
       int          best_slot;
       logic [31:0] best_age;
       logic [31:0] age;
+      int          oldest_count;     // candidates of the oldest age
       logic [19:0] handle;
       logic [2:0]  status;
       entry_t      entry;
@@ -396,6 +397,7 @@ package tme_ref_pkg;
       found_in_list = 0;
       best_slot = -1;
       best_age = '0;
+      oldest_count = 0;
       for (int s = 0; s < slots; s++) begin
         if (!bin_live[bin][s])
           continue;
@@ -404,8 +406,9 @@ package tme_ref_pkg;
           continue;
         age = stamp - entry.stamp;
         if (found && age == best_age)
-          ties++;
+          oldest_count++;
         if (!found || age > best_age) begin
+          oldest_count = 1;
           found = 1;
           found_in_list = 0;
           best_slot = s;
@@ -418,8 +421,9 @@ package tme_ref_pkg;
           continue;
         age = stamp - list_entry[l].stamp;
         if (found && age == best_age)
-          ties++;
+          oldest_count++;
         if (!found || age > best_age) begin
+          oldest_count = 1;
           found = 1;
           found_in_list = 1;
           best_slot = l;
@@ -428,6 +432,8 @@ package tme_ref_pkg;
         end
       end
 
+      if (oldest_count > 1)
+        ties++;
       if (!found)
         return {OP_ARRIVAL, ST_OK, 2'b00, 5'b0, request[71:64], 20'h0};
 

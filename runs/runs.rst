@@ -46,7 +46,7 @@ otherwise. A dash means that the stage does not give the figure.
      - 997 (and 83,084 of partitions)
    * - ``top-mutants``
      - ``tme_top``
-     - RTL testbench, coverage and mutants
+     - RTL testbench, coverage and mutants (29 of 30, 19 of 20 caught)
      - -
      - -
      - -

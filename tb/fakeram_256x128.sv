@@ -23,6 +23,7 @@ module fakeram_256x128 #(
   // macro gives random data in place of the unknown value that the macro drives then.
   always @(posedge clk) begin
     if (ce_in) begin
+      tme_tb_pkg::record(id, we_in, addr_in, we_in ? wd_in : tme_tb_pkg::memory[id][addr_in]);
       rd_out <= tme_tb_pkg::read_word(id, addr_in);
       if (we_in)
         tme_tb_pkg::memory[id][addr_in] = wd_in;

@@ -14,7 +14,7 @@ module tme_tb;
   localparam int  LATE_WINDOW   = 6;       // cycles past the latency before a result counts as lost
   localparam int  RESET_CYCLES  = 64;
   localparam int  TRST_CYCLES   = 4;
-  localparam int  READY_RISE    = 16;
+  localparam int  READY_EDGE    = 9;       // rising edge after the release of rst_n that raises req_ready
   localparam int  MBIST_LIMIT   = 3000;
   localparam int  SETTLE_CYCLES = 24;
   localparam int  DONE_CLEAR_TCK = 6;      // tck cycles allowed for a cleared run bit to clear done
@@ -121,6 +121,7 @@ module tme_tb;
     int          want_hit;
     int          want_handle;
     longint      want_data;        // configuration read data, -1 where the case does not care
+    int          group;            // tie group of an arrival, else -1
   } stimulus_t;
 
   typedef struct {
@@ -129,6 +130,7 @@ module tme_tb;
     longint      accept_cycle;
     int          number;
     string       label;
+    int          group;
   } pending_t;
 
   stimulus_t stimulus [$];
@@ -145,6 +147,7 @@ module tme_tb;
   bit        judging = 0;          // set once the first reset has acted
   bit        awaiting_ready = 0;
   bit        ready_late_reported = 0;
+  int        ready_rises = 0;
   longint    release_cycle = 0;
   bit        ready_fall_reported = 0;
   bit        mbist_armed = 0;      // a run bit was written, so req_ready may fall
@@ -169,14 +172,32 @@ module tme_tb;
     foreach (predicted_status[i])
       predicted_status[i] = 0;
     held = '{idle: 1, request: '0, label: "", want_status: -1, want_hit: -1, want_handle: -1,
-             want_data: -1};
+             want_data: -1, group: -1};
   end
+
+  // TIE GROUPS
+  // Receives of equal age may be taken in either order. The arrivals of a tie group are held
+  // to the group's remaining handles instead of the model's choice among them.
+  logic [19:0] tie_handles [int][$];
+
+  function automatic void take_tied(int group, inout logic [39:0] want, input logic [39:0] got);
+    if (want[39:38] != OP_ARRIVAL || got[34] !== 1'b1 || !tie_handles.exists(group))
+      return;
+    for (int i = 0; i < tie_handles[group].size(); i++)
+      if (tie_handles[group][i] === got[19:0]) begin
+        want[19:0] = got[19:0];
+        tie_handles[group].delete(i);
+        return;
+      end
+  endfunction
 
   // RESULT CHECK
   function automatic void compare_result(pending_t head, logic [39:0] got);
     string differences;
     logic [39:0] want;
     want = head.expected;
+    if (head.group >= 0)
+      take_tied(head.group, want, got);
     if (got === want)
       return;
     differences = "";
@@ -240,11 +261,15 @@ module tme_tb;
   function automatic void accept(stimulus_t item);
     pending_t entry;
     logic [39:0] expected;
+    int ties_before;
     if (flush_due) begin
       model.flush();
       flush_due = 0;
     end
+    ties_before = model.ties;
     expected = model.step(item.request);
+    if (item.group >= 0)
+      model.ties = ties_before;
     request_number++;
     accepted++;
     entry.request      = item.request;
@@ -252,6 +277,7 @@ module tme_tb;
     entry.accept_cycle = cycle;
     entry.number       = request_number;
     entry.label        = item.label;
+    entry.group        = item.group;
     pending.push_back(entry);
 
     predicted_status[expected[37:35]]++;
@@ -283,6 +309,7 @@ module tme_tb;
     item.want_hit    = -1;
     item.want_handle = -1;
     item.want_data   = -1;
+    item.group       = -1;
     return item;
   endfunction
 
@@ -291,11 +318,15 @@ module tme_tb;
     return 8'(rtag_counter);
   endfunction
 
+  // Handles are spread over all 20 bits, so that two handles merged by a fault rarely give
+  // either of them. The odd multiplier keeps them distinct for 2^20 posts.
   function automatic logic [19:0] next_handle();
-    handle_counter++;
-    if (handle_counter[19:0] == 20'h0)
+    logic [19:0] handle;
+    do begin
       handle_counter++;
-    return 20'(handle_counter);
+      handle = 20'(handle_counter * 32'h0009_E3B5);
+    end while (handle == 20'h0);
+    return handle;
   endfunction
 
   function automatic stimulus_t workload_request();
@@ -398,6 +429,90 @@ module tme_tb;
     endcase
   endfunction
 
+  // MARCH CHECK
+  // Every SRAM must see exactly up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0) from the
+  // first all-zero write of word 0, ahead of which the drain may still write receives. The march
+  // leaves every word at zero. Reads are logged with the stored word, so a stuck bit in the read
+  // path does not show here.
+  localparam int MARCH_OPS = 2560;
+  int marches_checked = 0;
+
+  function automatic logic [10:0] march_op(int index);
+    int element;
+    int step;
+    int address;
+    logic write;
+    logic value;
+    if (index < 256)
+      return {1'b1, 2'd0, 8'(index)};
+    if (index >= 2304)
+      return {1'b0, 2'd0, 8'(index - 2304)};
+    element = (index - 256) / 512 + 1;
+    step    = (index - 256) % 512;
+    address = step / 2;
+    if (element >= 3)
+      address = 255 - address;
+    write = step % 2;
+    value = (element % 2 == 1) ? write : !write;
+    return {write, 1'b0, value, 8'(address)};
+  endfunction
+
+  function automatic string describe_access(logic [10:0] access);
+    string kind;
+    string value;
+    kind = access[10] ? "w" : "r";
+    case (access[9:8])
+      2'd0:    value = "0";
+      2'd1:    value = "1";
+      default: value = "x";
+    endcase
+    return $sformatf("%s%s at word %0d", kind, value, access[7:0]);
+  endfunction
+
+  function automatic void check_march();
+    int          id;
+    int          first;
+    int          zero_words;
+    bit          reported;
+    logic [10:0] accesses [$];
+    tme_tb_pkg::trace_on = 0;
+    marches_checked++;
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS; w++) begin
+        id = tme_tb_pkg::macro_id(b, w);
+        accesses.delete();
+        foreach (tme_tb_pkg::trace[i])
+          if (tme_tb_pkg::trace[i][16:11] == 6'(id))
+            accesses.push_back(tme_tb_pkg::trace[i][10:0]);
+        first = -1;
+        foreach (accesses[i])
+          if (accesses[i] === {1'b1, 2'd0, 8'h00}) begin
+            first = i;
+            break;
+          end
+        if (first < 0) begin
+          miss($sformatf("march: u_bank%0d way %0d saw no all-zero write of word 0", b, w));
+          continue;
+        end
+        if (accesses.size() - first != MARCH_OPS)
+          miss($sformatf("march: u_bank%0d way %0d saw %0d accesses from its first w0, expected %0d",
+                         b, w, accesses.size() - first, MARCH_OPS));
+        reported = 0;
+        for (int i = 0; i < MARCH_OPS && first + i < accesses.size() && !reported; i++)
+          if (accesses[first + i] !== march_op(i)) begin
+            miss($sformatf("march: u_bank%0d way %0d access %0d is %s, expected %s", b, w, i,
+                           describe_access(accesses[first + i]), describe_access(march_op(i))));
+            reported = 1;
+          end
+        zero_words = 0;
+        for (int a = 0; a < 256; a++)
+          zero_words += tme_tb_pkg::memory[id][a] === '0;
+        if (zero_words != 256)
+          miss($sformatf("march: u_bank%0d way %0d holds %0d words that are not zero after the test",
+                         b, w, 256 - zero_words));
+      end
+  endfunction
+
   // DRIVER AND CHECKER
   // Everything on the clk side happens at the falling edge: outputs are read for the cycle that
   // the next rising edge ends, and inputs are set for that edge.
@@ -415,6 +530,7 @@ module tme_tb;
         mbist_armed  = 0;
         mbist_active = 0;
         flush_due    = 0;
+        tme_tb_pkg::trace_on = 0;
       end
       if (reset_low_cycles > RESET_TAKE && judging) begin
         if (req_ready !== 1'b0)
@@ -439,7 +555,11 @@ module tme_tb;
       if (rst_n && awaiting_ready) begin
         if (req_ready === 1'b1) begin
           awaiting_ready = 0;
-        end else if (cycle - release_cycle > READY_RISE && !ready_late_reported) begin
+          ready_rises++;
+          if (cycle - release_cycle != READY_EDGE)
+            miss($sformatf("req_ready rose at rising edge %0d after rst_n rose, expected edge %0d",
+                           cycle - release_cycle, READY_EDGE));
+        end else if (cycle - release_cycle > READY_EDGE && !ready_late_reported) begin
           miss($sformatf("req_ready still low %0d cycles after rst_n rose", cycle - release_cycle));
           ready_late_reported = 1;
         end
@@ -457,6 +577,8 @@ module tme_tb;
             mbist_active = 0;
             mbist_armed  = 0;
             flush_due    = 1;
+            if (tme_tb_pkg::trace_on)
+              check_march();
           end
         end
       end
@@ -561,35 +683,122 @@ module tme_tb;
     logic             run;
   } tap_status_t;
 
-  // Capture, shift all bits out and in, then update. The first bit shifted in becomes the run
-  // bit, so a plain read shifts the captured run bit back in.
-  task automatic tap_scan(input bit write_run, input bit run_value, output tap_status_t status,
-                          input bit select = 1);
-    logic [TAP_BITS-1:0] captured;
+  // TAP controller states. Each call sets the signals at a falling edge and returns after the
+  // rising edge that leaves the state. tap_seen is tap_tdo at that falling edge.
+  logic tap_seen = 1'b0;
+  int   tap_scans = 0;
+  int   tap_pauses = 0;
+
+  task automatic tap_state(input bit select, input bit capture, input bit shift, input bit update,
+                           input logic tdi, input bit echo);
     @(negedge tck);
+    tap_seen    = tap_tdo;
     tap_sel     = select;
-    tap_capture = 1'b1;
-    tap_shift   = 1'b0;
-    tap_update  = 1'b0;
+    tap_capture = capture;
+    tap_shift   = shift;
+    tap_update  = update;
+    tap_tdi     = echo ? tap_seen : tdi;
     @(posedge tck);
-    for (int i = 0; i < TAP_BITS; i++) begin
+  endtask
+
+  // SCAN PROCESS
+  // Every scan is made by the one process below, to which tap_scan hands it. Verilator compiles
+  // a task in place at each call, and the scan is called from many places.
+  typedef enum {TAP_IDLE, TAP_CAPTURE, TAP_SHIFT, TAP_EXIT1, TAP_PAUSE, TAP_UPDATE} tap_step_t;
+
+  bit          tap_busy = 0;
+  bit          tap_write = 0;
+  bit          tap_run_value = 0;
+  bit          tap_select = 1;
+  int          tap_lead = 1;
+  int          tap_pause_after = 0;      // shifts before Exit1-DR and Pause-DR, 0 for none
+  int          tap_pause_cycles = 0;
+  int          tap_idle = 1;
+  tap_status_t tap_result;
+
+  // Capture, shift all bits out and in, then update, with tap_sel held from Run-Test/Idle through
+  // to Run-Test/Idle. The first bit shifted in becomes the run bit, so a plain read shifts the
+  // captured run bit back in. In Pause-DR and Exit2-DR the register must hold. A test reset in
+  // the meantime clears it, so the hold is judged only well clear of one.
+  initial begin
+    tap_step_t           steps [$];
+    logic [TAP_BITS-1:0] captured;
+    int                  shifted;
+    logic                held;
+    forever begin
+      wait (tap_busy);
+      steps.delete();
+      repeat (tap_lead) steps.push_back(TAP_IDLE);
+      steps.push_back(TAP_CAPTURE);
+      for (int i = 0; i <= TAP_BITS; i++) begin
+        if (i == tap_pause_after && i > 0) begin
+          steps.push_back(TAP_EXIT1);
+          repeat (tap_pause_cycles + 1) steps.push_back(TAP_PAUSE);
+        end else if (i == TAP_BITS) begin
+          steps.push_back(TAP_EXIT1);
+        end
+        if (i < TAP_BITS)
+          steps.push_back(TAP_SHIFT);
+      end
+      steps.push_back(TAP_UPDATE);
+      repeat (tap_idle) steps.push_back(TAP_IDLE);
+
+      shifted = 0;
+      held = 1'b0;
+      foreach (steps[k]) begin
+        tap_state(tap_select, steps[k] == TAP_CAPTURE, steps[k] == TAP_SHIFT, steps[k] == TAP_UPDATE,
+                  steps[k] == TAP_SHIFT && shifted == 0 && tap_run_value,
+                  steps[k] == TAP_SHIFT && shifted == 0 && !tap_write);
+        case (steps[k])
+          TAP_SHIFT: begin
+            captured[shifted] = tap_seen;
+            shifted++;
+          end
+          TAP_EXIT1: held = tap_seen;
+          TAP_PAUSE: begin
+            if (tap_select && trst_n && trst_high_run > 3 && tap_seen !== held)
+              miss($sformatf("tap_tdo changed from %b to %b in Pause-DR or Exit2-DR", held, tap_seen));
+            tap_pauses += k + 1 < steps.size() && steps[k + 1] != TAP_PAUSE;
+          end
+          TAP_UPDATE: begin
+            tap_update_time = $realtime;
+            ->tap_updated;
+          end
+          default: ;
+        endcase
+      end
       @(negedge tck);
-      captured[i] = tap_tdo;
-      tap_capture = 1'b0;
-      tap_shift   = 1'b1;
-      tap_tdi     = (i == 0) ? (write_run ? run_value : captured[0]) : 1'b0;
+      tap_sel = 1'b0;
+      tap_result = captured;
+      tap_busy = 0;
     end
-    @(negedge tck);
-    tap_shift  = 1'b0;
-    tap_update = 1'b1;
-    tap_tdi    = 1'b0;
-    @(posedge tck);
-    tap_update_time = $realtime;
-    ->tap_updated;
-    @(negedge tck);
-    tap_update = 1'b0;
-    tap_sel    = 1'b0;
-    status = captured;
+  end
+
+  // Without a shape given, scans take turns at pausing after some shift and at spending more
+  // cycles in Run-Test/Idle
+  localparam int TAP_UPDATE_EDGE = TAP_BITS + 4;   // rising edge of the update in a plain scan
+
+  task automatic tap_scan(input bit write_run, input bit run_value, output tap_status_t status,
+                          input bit select = 1, input int lead = -1, input int pause_after = 0,
+                          input int pause_cycles = 0, input int idle = 1);
+    wait (!tap_busy);
+    tap_scans++;
+    if (lead < 0) begin
+      lead         = 1 + (tap_scans % 3) / 2;
+      pause_after  = tap_scans % 2 ? (tap_scans * 7) % TAP_BITS + 1 : 0;
+      pause_cycles = 1 + tap_scans % 4;
+      idle         = 1 + tap_scans % 3;
+    end
+    tap_write        = write_run;
+    tap_run_value    = run_value;
+    tap_select       = select;
+    tap_lead         = lead;
+    tap_pause_after  = pause_after;
+    tap_pause_cycles = pause_cycles;
+    tap_idle         = idle;
+    tap_busy         = 1;
+    wait (!tap_busy);
+    status = tap_result;
   endtask
 
   task automatic tap_read(output tap_status_t status);
@@ -859,6 +1068,7 @@ module tme_tb;
     realtime     capture_time;
     realtime     update_time;
     mbist_armed = 1;
+    tme_tb_pkg::trace_start();
     tap_write_run(1);
     update_time = tap_update_time;
     tap_wait_done(MBIST_LIMIT + 2000, seen, capture_time);
@@ -986,6 +1196,41 @@ module tme_tb;
         settle();
         check_stored(bin, name);
         send_arrival(key, {name, " last arrival"}, 1, handle, ST_OK);
+      end
+    end
+
+    // Post held in the write buffer of a later bank while arrivals to its bin read. The held
+    // receive has a match field of all zeros or all ones against keys of mixed bits.
+    for (int slot = 4; slot < SLOTS; slot += 3) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        bin = 150 + slot * 2 + variant;
+        name = $sformatf("write buffer of u_bank%0d way %0d, match field of all %0ds", slot / WAYS,
+                         slot % WAYS, variant);
+        case_start(name);
+        for (int s = 0; s < slot; s++) begin
+          keys[s] = bin_key(bin, s, 30 + s);
+          handles[s] = send_post(keys[s], {name, " settled receive"});
+        end
+        settle();
+        key.context_id = variant ? 16'hFFFF : 16'h0000;
+        key.source     = variant ? 24'hFF_FFFF : 24'h00_0000;
+        key.tag        = model.tag_for_bin(8'(bin), key.context_id, variant ? 16'hFFFF : 16'h0000);
+        handle = send_post(key, {name, " post"}, ST_OK);
+        send_fillers(2 + 3 * variant, 0, bin, name);
+        send_arrival(key, {name, " arrival for the buffered receive"}, 1, handle, ST_OK);
+        send_arrival(keys[slot - 1], {name, " arrival for a settled receive"}, 1, handles[slot - 1], ST_OK);
+        handle = send_post(key, {name, " second post"}, ST_OK);
+        send_fillers(3, 0, bin, name);
+        old_key = key;
+        old_key.context_id = key.context_id ^ 16'h0004;
+        old_key.tag = model.tag_for_bin(8'(bin), old_key.context_id, variant ? 16'hFFFF : 16'h0000);
+        send_arrival(old_key, {name, " arrival with context and tag one bit away"}, 0, -1, ST_OK);
+        send_arrival(key, {name, " arrival for the second buffered receive"}, 1, handle, ST_OK);
+        send_arrival(key, {name, " last arrival"}, 0, -1, ST_OK);
+        settle();
+        check_stored(bin, name);
+        expect_register(REG_CORRECTED, 0, {name, " corrected count"});
+        drain();
       end
     end
 
@@ -1256,6 +1501,173 @@ module tme_tb;
     send_arrival(key, {name, " empty the list"}, 1, handles[12]);
     drain();
     intent(model.live_in_list() == 0, {name, ": list empty"});
+
+    capacity_every_bin();
+    capacity_list_order();
+  endtask
+
+  // Refill pattern of a bin or of the list: bit s marks a slot that first holds a receive of its
+  // own key and is refilled after that receive is consumed
+  function automatic logic [15:0] refill_mask(int index);
+    logic [15:0] designed [$];
+    designed = '{16'h0000, 16'hFFFF, 16'h00FF, 16'hFF00, 16'h0F0F, 16'hF0F0, 16'h5555, 16'hAAAA,
+                 16'h3333, 16'hCCCC, 16'hF900, 16'hF100, 16'hF200, 16'hF400, 16'hF800, 16'h0100,
+                 16'h0E00, 16'h0D00, 16'h0B00, 16'h0700, 16'hE0FF, 16'h1FF0, 16'h8421, 16'h4182};
+    if (index < designed.size())
+      return designed[index];
+    return 16'($urandom);
+  endfunction
+
+  // Every slot of every bin under seed 0. Each bin first takes receives of one common key and of
+  // keys of their own, posted slot by slot across all bins so that the ages of a bin's receives
+  // are 256 apart. The own keys are consumed, the freed slots are refilled with the common key in
+  // consecutive posts, and back-to-back arrivals then take all sixteen oldest first.
+  task automatic capacity_every_bin();
+    logic [15:0] mask [BINS];
+    match_t      common [BINS];
+    match_t      own [BINS][SLOTS];
+    logic [19:0] own_handle [BINS][SLOTS];
+    logic [19:0] order [BINS][$];
+    match_t      key;
+    int          refills;
+    string       name;
+
+    name = "every slot of every bin";
+    phase = name;
+    send_flush({name, " flush"});
+    drain();
+    intent(model.seed == 0, {name, ": seed 0"});
+    for (int b = 0; b < BINS; b++) begin
+      mask[b] = refill_mask(b);
+      common[b].context_id = 16'(16'h9C00 ^ (b * 16'h0101));
+      common[b].source     = 24'(b * 24'h010307);
+      common[b].tag        = model.tag_for_bin(8'(b), common[b].context_id, 16'(16'hA000 + b));
+      for (int s = 0; s < SLOTS; s++) begin
+        own[b][s].context_id = common[b].context_id ^ 16'(16'hFFFF >> s);
+        own[b][s].source     = 24'($urandom);
+        own[b][s].tag        = model.tag_for_bin(8'(b), own[b][s].context_id, 16'($urandom));
+      end
+      order[b].delete();
+    end
+
+    for (int s = 0; s < SLOTS; s++)
+      for (int b = 0; b < BINS; b++)
+        if (mask[b][s])
+          own_handle[b][s] = send_post(own[b][s], {name, " own key"}, ST_OK, s % 5 == 0);
+        else
+          order[b].push_back(send_post(common[b], {name, " common key"}, ST_OK, (b + s) % 7 == 0));
+    for (int b = 0; b < BINS; b++) begin
+      key = common[b];
+      key.tag = model.tag_for_bin(8'(b), key.context_id, 16'(16'hB000 + b));
+      void'(send_post(key, {name, " post to the full bin"}, ST_BIN_FULL));
+    end
+    settle();
+    for (int b = 0; b < BINS; b++) begin
+      intent(model.live_in_bin(b) == SLOTS, {name, ": bin full"});
+      check_stored(b, name);
+    end
+
+    for (int b = 0; b < BINS; b++)
+      for (int s = SLOTS - 1; s >= 0; s--)
+        if (mask[(b * 5) % BINS][s])
+          send_arrival(own[(b * 5) % BINS][s], {name, " own key"}, 1, own_handle[(b * 5) % BINS][s], ST_OK);
+    for (int b = 0; b < BINS; b++) begin
+      refills = $countones(mask[b]);
+      for (int i = 0; i < refills; i++)
+        order[b].push_back(send_post(common[b], {name, " refill"}, ST_OK, i % 3 == 1));
+      if (b % 4 == 0)
+        void'(send_post(common[b], {name, " post to the refilled bin"}, ST_BIN_FULL));
+    end
+
+    for (int b = 0; b < BINS; b++) begin
+      for (int i = 0; i < SLOTS; i++)
+        send_arrival(common[b], $sformatf("%s arrival %0d", name, i), 1, order[b][i], ST_OK);
+      send_arrival(common[b], {name, " arrival to the empty bin"}, 0, -1, ST_OK);
+    end
+    drain();
+    intent(model.live_total() == 0, {name, ": engine empty"});
+    expect_register(REG_CORRECTED, 0, {name, " corrected count"});
+    drain();
+  endtask
+
+  // All sixteen list slots with contexts and sources of all ones and all zeros, consumed oldest
+  // first after part of the list was refilled, so that slot order and age order differ
+  task automatic capacity_list_order();
+    logic [15:0] mask;
+    logic [15:0] common_context;
+    logic [23:0] common_source;
+    match_t      own [LIST_SLOTS];
+    logic [19:0] own_handle [LIST_SLOTS];
+    logic [19:0] order [$];
+    int          shuffled [$];
+    match_t      key;
+    string       name;
+    logic [15:0] contexts [6];
+    logic [23:0] sources [6];
+
+    contexts = '{16'hFFFF, 16'h0000, 16'h0000, 16'hFFFF, 16'hA5C3, 16'h5A3C};
+    sources  = '{24'h000000, 24'hFFFFFF, 24'hFFFFFF, 24'h000000, 24'h5A5A5A, 24'hA5A5A5};
+    for (int round = 0; round < 6; round++) begin
+      mask = refill_mask(round < 2 ? round * 2 : 20 + round);
+      common_context = contexts[round];
+      common_source  = sources[round];
+      name = $sformatf("list order, round %0d, refill %h", round, mask);
+      phase = name;
+      send_flush({name, " flush"});
+      if (round == 3)
+        send_write(REG_STAMP, 32'hFFFF_FFF6, {name, " stamp near the wrap"}, ST_OK);
+      order.delete();
+      key.context_id = common_context;
+      key.source     = common_source;
+      for (int l = 0; l < LIST_SLOTS; l++) begin
+        key.tag = 24'($urandom);
+        if (mask[l]) begin
+          own[l].context_id = ~common_context;
+          own[l].source     = 24'($urandom);
+          own[l].tag        = 24'($urandom);
+          own_handle[l] = send_post(own[l], {name, " own key"}, ST_OK, 0, 1);
+        end else begin
+          order.push_back(send_post(key, {name, " common key"}, ST_OK, l % 3 == round % 3, 1));
+        end
+      end
+      void'(send_post(key, {name, " post to the full list"}, ST_LIST_FULL, 0, 1));
+
+      shuffled.delete();
+      for (int l = 0; l < LIST_SLOTS; l++)
+        if (mask[l])
+          shuffled.push_back(l);
+      shuffled.shuffle();
+      foreach (shuffled[i]) begin
+        key = own[shuffled[i]];
+        key.tag = 24'($urandom);
+        send_arrival(key, {name, " own key"}, 1, own_handle[shuffled[i]], ST_OK);
+      end
+      for (int i = 0; i < $countones(mask); i++) begin
+        key.context_id = common_context;
+        key.source     = i % 2 ? common_source : 24'($urandom);
+        key.tag        = 24'($urandom);
+        order.push_back(send_post(key, {name, " refill"}, ST_OK, i % 2 == 0, 1));
+      end
+      void'(send_post(key, {name, " post to the full list"}, ST_LIST_FULL, 1, 1));
+
+      // Contexts one bit away find nothing
+      for (int i = 0; i < 16; i++) begin
+        key.context_id = common_context ^ 16'(1 << i);
+        key.source     = common_source;
+        key.tag        = 24'($urandom);
+        send_arrival(key, {name, " context one bit away"}, 0, -1, ST_OK);
+      end
+
+      key.context_id = common_context;
+      key.source     = common_source;
+      for (int i = 0; i < LIST_SLOTS; i++) begin
+        key.tag = 24'($urandom);
+        send_arrival(key, $sformatf("%s arrival %0d", name, i), 1, order[i]);
+      end
+      send_arrival(key, {name, " arrival to the empty list"}, 0, -1, ST_OK);
+      drain();
+      intent(model.live_in_list() == 0, {name, ": list empty"});
+    end
   endtask
 
   task automatic test_ecc();
@@ -1533,6 +1945,136 @@ module tme_tb;
     expect_register(REG_AGED, 0, {name, " read after clear"});
     drain();
     intent(model.aged == 0 && predicted_status[ST_AGED] == 4, {name, ": four aged results"});
+
+    aged_ties();
+    aged_older_post();
+  endtask
+
+  // A post that a STAMP write makes older than the receives already in its bank, taken at once by
+  // an arrival that matches it alone, then arrivals for the receives that it overtook. A second
+  // STAMP write right behind restores the counter, so those receives are not aged. No arrival
+  // matches receives from both sides of the writes, so every result is exact.
+  task automatic aged_older_post();
+    match_t      key;
+    match_t      post_key;
+    logic [19:0] handles [2];
+    logic [19:0] handle;
+    logic [31:0] stamp;
+    int          bin;
+    string       name;
+
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int gap = 1; gap <= 2; gap++) begin
+        bin = 100 + bank * 2 + gap;
+        name = $sformatf("post made oldest in u_bank%0d, taken %0d places later", bank, gap);
+        case_start(name);
+        key = bin_key(bin, 0, 40);
+        for (int s = 0; s < bank * WAYS; s++)
+          void'(send_post(bin_key(bin, 1 + s, 41), {name, " other key"}, ST_OK));
+        handles[0] = send_post(key, {name, " receive"}, ST_OK);
+        handles[1] = send_post(key, {name, " second receive"}, ST_OK);
+        settle();
+
+        stamp = model.stamp;
+        send_write(REG_STAMP, stamp - 32'h1000, {name, " stamp moved back"}, ST_OK);
+        post_key = key;
+        post_key.source = 24'h99;
+        handle = send_post(post_key, {name, " any-source post"}, ST_OK, 1);
+        if (gap == 2)
+          send_write(REG_STAMP, stamp + 32'h10, {name, " stamp restored"}, ST_OK);
+        post_key.source = 24'h77;
+        send_arrival(post_key, {name, " arrival for the post alone"}, 1, handle, ST_OK);
+        if (gap == 1)
+          send_write(REG_STAMP, stamp + 32'h10, {name, " stamp restored"}, ST_OK);
+        send_arrival(key, {name, " arrival"}, 1, handles[0], ST_OK);
+        send_arrival(key, {name, " second arrival"}, 1, handles[1], ST_OK);
+        send_arrival(key, {name, " last arrival"}, 0, -1, ST_OK);
+        drain();
+        intent(model.live_in_bin(bin) == bank * WAYS, {name, ": other keys left"});
+      end
+  endtask
+
+  function automatic void send_tied_arrival(match_t key, string label, int group);
+    stimulus_t item;
+    item = plain(fill_ignored(make_arrival(key.context_id, key.source, key.tag, next_rtag())), label);
+    item.want_hit    = 1;
+    item.want_status = ST_OK;
+    item.group       = group;
+    stimulus.push_back(item);
+  endfunction
+
+  // STAMP writes give one receive in each bank of a bin, and in some cases one in the list, the
+  // same stamp. Older receives of the same key sit below the tied one in up to two banks, and the
+  // arrivals that take them run just ahead of the tied arrivals, so that a bank offers its second
+  // or third oldest hit. Every tied receive must be taken, in any order.
+  task automatic aged_ties();
+    int          older [BANKS];
+    int          total;
+    int          variant;
+    int          bin;
+    bit          with_list;
+    match_t      key;
+    logic [31:0] tied_stamp;
+    logic [19:0] older_handles [$];
+    logic [19:0] no_handles [$];
+    int          tied_count;
+    string       name;
+
+    variant = 0;
+    for (int code = 0; code < 81; code++) begin
+      total = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        older[b] = (code / (3 ** b)) % 3;
+        total += older[b];
+      end
+      if (total > 2)
+        continue;
+      for (int list_case = 0; list_case < 2; list_case++) begin
+        with_list = list_case;
+        if (with_list && total > 1)
+          continue;
+        variant++;
+        bin = (40 + variant * 7) % BINS;
+        name = $sformatf("tie in four banks, older receives %0d %0d %0d %0d", older[0], older[1],
+                         older[2], older[3]);
+        if (with_list)
+          name = {name, ", tie in the list"};
+        case_start(name);
+        key = bin_key(bin, 0, 70);
+        tied_stamp = 32'h4000_0000 + 32'(variant) * 32'h0001_0000;
+        tie_handles[variant] = no_handles;
+        older_handles.delete();
+        for (int b = 0; b < BANKS; b++)
+          for (int w = 0; w < WAYS; w++) begin
+            if (w < older[b]) begin
+              send_write(REG_STAMP, tied_stamp - 32'h100 + 32'(b * WAYS + w), {name, " older stamp"}, ST_OK);
+              older_handles.push_back(send_post(key, {name, " older receive"}, ST_OK, w % 2));
+            end else if (w == older[b]) begin
+              send_write(REG_STAMP, tied_stamp, {name, " tied stamp"}, ST_OK);
+              tie_handles[variant].push_back(send_post(key, {name, " tied receive"}, ST_OK, b % 2));
+            end else begin
+              void'(send_post(bin_key(bin, 1 + b * WAYS + w, 71), {name, " other key"}, ST_OK));
+            end
+          end
+        if (with_list) begin
+          send_write(REG_STAMP, tied_stamp, {name, " tied stamp"}, ST_OK);
+          tie_handles[variant].push_back(send_post(key, {name, " tied list receive"}, ST_OK, 1, 1));
+        end
+        send_write(REG_STAMP, tied_stamp + 32'h1000, {name, " stamp after the posts"}, ST_OK);
+        settle();
+
+        tied_count = tie_handles[variant].size();
+        foreach (older_handles[i])
+          send_arrival(key, {name, " arrival for an older receive"}, 1, older_handles[i], ST_OK);
+        for (int i = 0; i < tied_count; i++)
+          send_tied_arrival(key, $sformatf("%s tied arrival %0d", name, i), variant);
+        send_arrival(key, {name, " last arrival"}, 0, -1, ST_OK);
+        drain();
+        if (tie_handles[variant].size() != 0)
+          miss($sformatf("%s: %0d tied receives were not returned", name, tie_handles[variant].size()));
+      end
+    end
+    note($sformatf("%0d tie cases", variant));
   endtask
 
   task automatic test_config();
@@ -1688,7 +2230,7 @@ module tme_tb;
 
     // A capture in the synchronizer's cycles after release is ignored and reads as zeros
     tap_reset(TRST_CYCLES);
-    tap_read(status);
+    tap_scan(0, 0, status, 1, 0, 0, 0, 1);
     check_tap(status, 0, 0, 0, {name, ", access at the second edge after release"}, '0, 1);
     tap_read(status);
     check_tap(status, 0, 0, 1, {name, ", next access"});
@@ -1733,6 +2275,93 @@ module tme_tb;
       push(workload_request());
       drain();
     end
+
+    resets_in_flight();
+    resets_first_request();
+  endtask
+
+  // Queued stimulus is dropped, including a request held on req_data
+  function automatic void drop_queued();
+    generator_left = 0;
+    stimulus.delete();
+    holding = 0;
+  endfunction
+
+  // List and bin posts accepted in the cycles before a core reset, none of which may survive it
+  task automatic resets_in_flight();
+    match_t keys [24];
+    string  name;
+
+    for (int round = 0; round < 4; round++) begin
+      name = $sformatf("posts in flight at a core reset, %0d cycles of posts", 6 + 3 * round);
+      phase = name;
+      drain();
+      for (int i = 0; i < 24; i++) begin
+        keys[i] = bin_key(130 + i, i, 600 + i);
+        keys[i].context_id = keys[i].context_id ^ 16'(16'h5A5A << (i % 4));
+        keys[i].tag = model.tag_for_bin(8'(130 + i), keys[i].context_id, 16'(16'h0700 + i));
+        void'(send_post(keys[i], {name, " post"}, -1, i % 3 == 0, i % 4 != 3));
+      end
+      wait_cycles(6 + 3 * round);
+      fork
+        core_reset_pulse(RESET_CYCLES);
+        begin
+          wait_cycles(RESET_CYCLES / 2);
+          drop_queued();
+          for (int i = 0; i < 24; i++)
+            send_arrival(keys[i], {name, " arrival after the reset"}, 0, -1, ST_OK);
+          for (int l = 0; l < LIST_SLOTS; l++)
+            void'(send_post(bin_key(160, l, 700 + l), {name, " list post after the reset"}, ST_OK, 0, 1));
+          void'(send_post(bin_key(160, 99, 799), {name, " post to the full list"}, ST_LIST_FULL, 0, 1));
+          for (int s = 0; s < SLOTS; s++)
+            void'(send_post(bin_key(130, s, 800), {name, " bin post after the reset"}, ST_OK));
+          void'(send_post(bin_key(130, SLOTS, 800), {name, " post to the full bin"}, ST_BIN_FULL));
+        end
+      join
+      drain();
+      intent(model.live_in_list() == LIST_SLOTS, {name, ": list refilled"});
+      send_flush({name, " flush"});
+      drain();
+    end
+  endtask
+
+  // The first requests after a reset, at the first edge with req_ready high, see an empty engine
+  task automatic resets_first_request();
+    match_t      key;
+    match_t      list_key;
+    logic [19:0] handles [2];
+    string       name;
+    int          rises;
+
+    for (int round = 0; round < 3; round++) begin
+      name = $sformatf("first requests after a core reset, round %0d", round);
+      phase = name;
+      generator = "workload";
+      generator_left = 100000;
+      wait_cycles(80 + 13 * round);
+      rises = ready_rises;
+      fork
+        core_reset_pulse(RESET_CYCLES + 5 * round);
+        begin
+          wait_cycles(RESET_CYCLES / 2);
+          drop_queued();
+          key = bin_key(170 + round, 0, 900 + round);
+          list_key = bin_key(180 + round, 1, 910 + round);
+          if (round == 2)
+            send_write(REG_STAMP, 32'hFFFF_FFFF, {name, " stamp write first"}, ST_OK);
+          handles[0] = send_post(key, {name, " first post"}, ST_OK);
+          send_arrival(key, {name, " arrival right behind the post"}, 1, handles[0], ST_OK);
+          handles[1] = send_post(list_key, {name, " list post"}, ST_OK, round == 1, 1);
+          list_key.tag = ~list_key.tag;
+          send_arrival(list_key, {name, " list arrival"}, 1, handles[1], ST_OK);
+          send_arrival(key, {name, " second arrival"}, 0, -1, ST_OK);
+          send_read(REG_STAMP, {name, " stamp read"}, ST_OK);
+          send_read(REG_CORRECTED, {name, " count read"}, ST_OK);
+        end
+      join
+      drain();
+      intent(ready_rises == rises + 1 && model.live_total() == 0, {name, ": one release, engine empty"});
+    end
   endtask
 
   // Reset in each cycle of the start handshake
@@ -1769,11 +2398,10 @@ module tme_tb;
       phase = name;
       mbist_armed = 1;
       fork
-        tap_write_run(1);
+        tap_scan(1, 1, status, 1, 1, 0, 0, 1);
         begin
-          // The update is the 21st rising tck edge after the scan's first falling edge
           @(negedge tck);
-          repeat (21 + offsets[i]) @(posedge tck);
+          repeat (TAP_UPDATE_EDGE + offsets[i]) @(posedge tck);
           tap_reset(TRST_CYCLES);
         end
       join
@@ -1879,7 +2507,7 @@ module tme_tb;
     name = "run written in core reset";
     phase = name;
     fork
-      core_reset_pulse(RESET_CYCLES * 30);
+      core_reset_pulse(RESET_CYCLES * 45);
       begin
         repeat (4) @(posedge tck);
         tap_read(status);
@@ -1985,6 +2613,7 @@ module tme_tb;
     tap_write_run(0);
     run_mbist(name, '0, ignored_cycles);
     tap_write_run(0);
+    intent(marches_checked == 2, {name, ": both marches checked"});
     generator_left = 300;
     drain();
   endtask
@@ -2012,6 +2641,7 @@ module tme_tb;
     tme_tb_pkg::set_stuck(slot / WAYS, slot % WAYS, position, value);
     run_mbist(name, SLOTS'(1) << slot, cycles);
     tme_tb_pkg::clear_stuck();
+    intent(marches_checked == 1, {name, ": march checked"});
     tap_clear_run();
     tap_read(status);
     check_tap(status, 0, 0, 1, {name, ", run cleared"});
@@ -2141,6 +2771,8 @@ module tme_tb;
   task automatic finish_run();
     if (model.ties != 0)
       miss($sformatf("the bench made %0d arrivals with two candidates of equal age", model.ties));
+    $display("BENCH NOTE %s: req_ready rose %0d times, at edge %0d after the release; %0d scans with %0d pauses; %0d marches checked",
+             test_name, ready_rises, READY_EDGE, tap_scans, tap_pauses, marches_checked);
     if (results_checked == 0)
       miss("no result was checked");
     else
@@ -2167,6 +2799,117 @@ module tme_tb;
     endcase
   endfunction
 
+  // TEST PROCESSES
+  // Every test runs in a process of its own, because Verilator compiles each process into one
+  // function and a single process holding every test takes many minutes to compile. The test is
+  // called under an if, which keeps Verilator from splitting the process between a fork and its
+  // join.
+  int test_started = 0;
+  bit test_done = 0;
+
+  function automatic int test_number(string name);
+    case (name)
+      "workload":     return 1;
+      "conflicts":    return 2;
+      "capacity":     return 3;
+      "ecc":          return 4;
+      "aged":         return 5;
+      "config":       return 6;
+      "resets":       return 7;
+      "handshake":    return 8;
+      "mbist":        return 9;
+      "mbist_fault":  return 10;
+      "random":       return 11;
+      "model_cases":  return 12;
+      default:        return 0;
+    endcase
+  endfunction
+
+  initial begin
+    wait (test_started == 1);
+    if (test_started == 1)
+      test_workload();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 2);
+    if (test_started == 2)
+      test_conflicts();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 3);
+    if (test_started == 3)
+      test_capacity();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 4);
+    if (test_started == 4)
+      test_ecc();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 5);
+    if (test_started == 5)
+      test_aged();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 6);
+    if (test_started == 6)
+      test_config();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 7);
+    if (test_started == 7)
+      test_resets();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 8);
+    if (test_started == 8)
+      test_handshake();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 9);
+    if (test_started == 9)
+      test_mbist();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 10);
+    if (test_started == 10)
+      test_mbist_fault();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 11);
+    if (test_started == 11)
+      test_random();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started == 12);
+    if (test_started == 12)
+      test_model_cases();
+    test_done = 1;
+  end
+
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2179,21 +2922,11 @@ module tme_tb;
       end
     join_none
     power_on();
-    case (test_name)
-      "workload":    test_workload();
-      "conflicts":   test_conflicts();
-      "capacity":    test_capacity();
-      "ecc":         test_ecc();
-      "aged":        test_aged();
-      "config":      test_config();
-      "resets":      test_resets();
-      "handshake":   test_handshake();
-      "mbist":       test_mbist();
-      "mbist_fault": test_mbist_fault();
-      "random":      test_random();
-      "model_cases": test_model_cases();
-      default:       miss($sformatf("unknown test %s", test_name));
-    endcase
+    test_started = test_number(test_name);
+    if (test_started == 0)
+      miss($sformatf("unknown test %s", test_name));
+    else
+      wait (test_done);
     drain();
     finish_run();
   end

@@ -18,6 +18,12 @@ package tme_tb_pkg;
   string macro_path [MACRO_IDS];
   int    spare_next = NAMED_IDS;
 
+  // ACCESS TRACE
+  // Each access of a macro as {macro, write, data class, address}. The class is that of the
+  // word written or of the stored word read: 0 all zeros, 1 all ones, 2 anything else.
+  bit          trace_on = 0;
+  logic [16:0] trace [$];
+
   // STUCK-AT FAULT
   bit   stuck_on = 0;
   int   stuck_id = 0;
@@ -83,6 +89,24 @@ package tme_tb_pkg;
     if (stuck_on && stuck_id == id)
       word[stuck_bit] = stuck_value;
     return word;
+  endfunction
+
+  function automatic logic [1:0] word_class(logic [127:0] word);
+    if (word === '0)
+      return 2'd0;
+    if (word === '1)
+      return 2'd1;
+    return 2'd2;
+  endfunction
+
+  function automatic void record(int id, logic write, logic [7:0] address, logic [127:0] word);
+    if (trace_on)
+      trace.push_back({6'(id), write, word_class(word), address});
+  endfunction
+
+  function automatic void trace_start();
+    trace.delete();
+    trace_on = 1;
   endfunction
 
   // FAULT HOOKS
