@@ -52,15 +52,15 @@ excluded):
 Level           Placed    Of which      Placed less buffers
                           buffers       (estimate in brackets)
 ==============  ========  ============  =========================
-``tme_bank``    28,023    5,423         22,600 (20,000)
-``tme_arbiter`` 24,486    6,539         17,947 (19,000)
-``tme_top``     4,832     2,266         2,566 (12,000)
-all levels      141,410   28,920        110,913 (111,000)
+``tme_bank``    28,039    5,439         22,600 (20,000)
+``tme_arbiter`` 24,491    6,544         17,947 (19,000)
+``tme_top``     4,863     2,296         2,567 (12,000)
+all levels      141,510   30,596        110,914 (111,000)
 ==============  ========  ============  =========================
 
-The logic that the function needs comes to 110,913 cells at ``WAYS`` = 4,
+The logic that the function needs comes to 110,914 cells at ``WAYS`` = 4,
 which is the 111,000 of the estimate. The repair buffers of a first
-placement add 28,920, about a fifth, and are a closure target rather than a
+placement add 30,596, about a fifth, and are a closure target rather than a
 property of the function. ``WAYS`` = 3 would bring the placed total to about
 123,000 (a bank of about 23,500), nearer 111,000 with the buffers counted,
 but would leave twelve SRAMs where the requirements call for sixteen and a

@@ -9,27 +9,25 @@ proc fail {message} {
 }
 
 # CONSTRAINTS
-# Every mode is read, and a warning while reading means that a name matched
-# nothing or a command was refused.
-foreach sdc [lsort [glob $root/constraints/$level/{func,shift,capture,mbist}.sdc]] {
-  sta::redirect_string_begin
-  set status [catch {read_sdc $sdc} message]
-  set text [sta::redirect_string_end]
-  if {$status} {
-    fail "sdc [file tail $sdc]: $message"
+# A warning while the mode's SDC is read means that a name matched nothing or
+# a command was refused. Each mode is read in a session of its own.
+set mode $::env(TME_MODE)
+sta::redirect_string_begin
+set status [catch {read_sdc $root/constraints/$level/$mode.sdc} message]
+set text [sta::redirect_string_end]
+if {$status} {
+  fail "sdc $mode: $message"
+}
+foreach line [split $text \n] {
+  if {[regexp {WARNING|ERROR} $line]} {
+    fail "sdc $mode: $line"
   }
-  foreach line [split $text \n] {
-    if {[regexp {WARNING|ERROR} $line]} {
-      fail "sdc [file tail $sdc]: $line"
-    }
-  }
-  sta::redirect_string_begin
-  catch {reset_sdc}
-  sta::redirect_string_end
+}
+if {$mode ne "func"} {
+  puts "ci checks $mode: $failures failures"
+  exit [expr {$failures > 0}]
 }
 
-# The functional mode stays loaded for the endpoint check.
-read_sdc $root/constraints/$level/func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
@@ -92,7 +90,7 @@ foreach net {VDD VSS} {
   }
 }
 
-puts "ci checks: [llength $macros] macros, $failures failures"
+puts "ci checks $mode: [llength $macros] macros, $failures failures"
 if {$failures} {
   exit 1
 }

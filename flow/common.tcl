@@ -51,7 +51,7 @@ proc macro_views {corner} {
   }
   if {$::level eq "tme_top"} {
     foreach partition {tme_bank tme_arbiter} {
-      lappend views $::root/build/flow/$partition/views/${partition}_$corner.lib
+      lappend views [file dirname $::build]/$partition/views/${partition}_$corner.lib
     }
   }
   return $views
@@ -60,7 +60,7 @@ proc macro_views {corner} {
 proc macro_lefs {} {
   switch $::level {
     tme_bank { return [list $::platform/lef/fakeram_256x128.lef] }
-    tme_top { return [list $::root/build/flow/tme_bank/views/tme_bank.lef $::root/build/flow/tme_arbiter/views/tme_arbiter.lef] }
+    tme_top { return [list [file dirname $::build]/tme_bank/views/tme_bank.lef [file dirname $::build]/tme_arbiter/views/tme_arbiter.lef] }
   }
   return {}
 }

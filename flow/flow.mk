@@ -147,8 +147,10 @@ $(eval $(call view_rules,tme_arbiter))
 # pin on no net.
 .PHONY: ci-flow
 ci-flow: $(FLOW_BUILD)/tme_bank/3_1_global.odb
-	cd $(TME_ROOT) && TME_LEVEL=tme_bank TME_BUILD=$(FLOW_BUILD)/tme_bank TME_CHECKED=$< \
-	  $(OPENROAD) -exit $(TME_ROOT)/flow/ci_checks.tcl
+	cd $(TME_ROOT) && for mode in shift capture mbist func; do \
+	  TME_LEVEL=tme_bank TME_BUILD=$(FLOW_BUILD)/tme_bank TME_CHECKED=$< TME_MODE=$$mode \
+	    $(OPENROAD) -exit $(TME_ROOT)/flow/ci_checks.tcl || exit 1; \
+	done
 
 # The floorplan check must fail on a copy of the placed bank with one SRAM
 # turned and one pin moved to the wrong edge.

@@ -25,25 +25,25 @@ otherwise. A dash means that the stage does not give the figure.
      - not run
      - not run
      - not run
-     - 4,437 (and 5,618 of SRAM)
+     - 4,438 (and 5,618 of SRAM)
    * - ``trial-placement``
      - ``tme_arbiter``
      - detailed placement
-     - -37.5
-     - -1,174
+     - -38.3
+     - -1,252
      - not run
      - not run
      - not run
-     - 3,365
+     - 3,364
    * - ``trial-placement``
      - ``tme_top``
      - detailed placement, partitions as placed views
-     - +98.8
+     - +60.1
      - 0.0
      - not run
      - not run
      - not run
-     - 997 (and 83,084 of partitions)
+     - 1,001 (and 83,084 of partitions)
    * - ``top-mutants``
      - ``tme_top``
      - RTL testbench, coverage and mutants (29 of 30, 19 of 20 caught)

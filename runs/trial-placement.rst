@@ -18,13 +18,13 @@ Results
 ============  ==========  =======  =======  ======  ===========  =====  ======
 Level         Die (um)    Cells    Flops    Taps    Utilization  SLVT   WNS
 ============  ==========  =======  =======  ======  ===========  =====  ======
-tme_bank      152 x 127   28,023   5,136    2,947   53.8%        25.1%  +0.9
-tme_arbiter   77 x 77     24,486   2,620    830     60.4%        23.7%  -37.5
-tme_top       548 x 274   4,832    1,409    6,706   59.2%        10.3%  +98.8
+tme_bank      152 x 127   28,039   5,136    2,947   53.8%        25.1%  +0.9
+tme_arbiter   77 x 77     24,491   2,620    830     60.4%        23.8%  -38.3
+tme_top       548 x 274   4,863    1,409    6,706   59.2%        10.2%  +60.1
 ============  ==========  =======  =======  ======  ===========  =====  ======
 
-Cells exclude taps. Buffers are 5,423 of the bank's cells, 6,539 of the
-arbiter's and 2,266 of the top's. The top's utilization counts the
+Cells exclude taps. Buffers are 5,439 of the bank's cells, 6,544 of the
+arbiter's and 2,296 of the top's. The top's utilization counts the
 partitions as macros.
 
 Arbiter
@@ -60,9 +60,30 @@ be and is redone before routing.
 Cell count and WAYS
 -------------------
 
-The counts less repair buffers come to 110,913 cells at ``WAYS`` = 4 against
+The counts less repair buffers come to 110,914 cells at ``WAYS`` = 4 against
 the 111,000 estimate, so ``WAYS`` stays at 4. The reasoning is in the plan,
 section Design.
+
+Other findings
+--------------
+
+* A global route probe on the placed bank and arbiter gave no overflow
+  (usage 15% in the bank, 47% on M2 and 44% on M3 in the arbiter).
+* The first ``ci-flow`` failed on 336 repair buffers and tie cells on no
+  supply net. Every stage now runs ``global_connect`` before it writes its
+  database.
+* The floorplan check rejects a spoiled copy of the bank (one SRAM turned,
+  ``bc_valid`` on the north edge) with four failures.
+* The outlines are larger than the plan's (bank 152 x 127 um against
+  140 x 117, arbiter 77 um against 65, top 548 x 274 um against 508 x 254),
+  because the scan netlist measured 4,394 um2 of bank cells against the
+  3,300 estimated. The cores allow 10% growth for repair, tree and hold
+  buffers, which is an assumption until the trees are built.
+* At the top, ``check_setup`` reports 26 register pins with more than one
+  clock: the tck-domain flops behind ``tme_clock_mux``, which synthesizes to
+  plain gates. The 136 ``scan_out`` pins of the partitions, tied low until
+  stitching, are unconstrained endpoints. Both fail the top's
+  ``constrained`` check in a whole run.
 
 Not run
 -------

@@ -28,11 +28,11 @@ yet and nothing is signed off. Figures are from commit `c353255`
 | Line and branch coverage | 90% | passes | signoff coverage, `top-mutants` |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 95% | signoff mutants, `top-mutants` |
 | Setup WNS at SS after placement, bank | within 50 ps of the period | +0.9 ps | `trial-placement` |
-| Setup WNS at SS after placement, arbiter | within 50 ps | -37.5 ps | `trial-placement` |
-| Setup WNS at SS after placement, top | within 50 ps | +98.8 ps (partitions as views) | `trial-placement` |
+| Setup WNS at SS after placement, arbiter | within 50 ps | -38.3 ps | `trial-placement` |
+| Setup WNS at SS after placement, top | within 50 ps | +60.1 ps (partitions as views) | `trial-placement` |
 | Utilization, bank | 56% | 53.8% (placed) | `trial-placement` |
 | Utilization, arbiter | 62% | 60.4% (placed) | `trial-placement` |
-| SLVT share, bank, arbiter, top | at most 35% | 25.1%, 23.7%, 10.3% | `trial-placement` |
+| SLVT share, bank, arbiter, top | at most 35% | 25.1%, 23.8%, 10.2% | `trial-placement` |
 | Scan chains | at most 200 flops, within one partition | not stitched yet | planned |
 | Static IR drop | 3% (2% top, 1% partition) | not run | planned |
 | Flat timing with extracted parasitics | no violation | not run | planned |
