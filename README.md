@@ -16,7 +16,7 @@ memory BIST reached over TCK and full scan.
 
 This is the trial netlist: the whole design at full size, tested, and every
 level synthesized and placed at 1.0 GHz on its floorplan. Nothing is routed
-yet and nothing is signed off. Figures are from commit `c353255`
+yet and nothing is signed off. Figures come from the RTL and flow of commit `2f370ac`
 (runs named in the table).
 
 | Target | Limit | Measured | Run |
