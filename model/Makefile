@@ -14,8 +14,9 @@ tool:
 	  exit 1; }
 
 # CHECKS
-# The full pipeline model takes about seven minutes, so make pipeline runs
-# it as two cuts that each leave one feature out.
+# The full pipeline model runs well past five minutes, so make pipeline
+# runs it as two cuts. The errors cut has no list posts, and
+# the list cut has no memory errors and interleaves the banks.
 messages: $(BUILD)/messages.log
 pipeline: $(BUILD)/pipeline-errors.log $(BUILD)/pipeline-list.log
 pipeline-full: $(BUILD)/pipeline.log
@@ -23,15 +24,16 @@ pipeline-full: $(BUILD)/pipeline.log
 EDIT_messages :=
 EDIT_pipeline :=
 EDIT_pipeline-errors := s/^  LIST_KEYS: 1;/  LIST_KEYS: 0;/
-EDIT_pipeline-list := s/^  MAX_BAD: 1;/  MAX_BAD: 0;/
+EDIT_pipeline-list := s/^  MAX_BAD: 1;/  MAX_BAD: 0;/; s/^  INTERLEAVE: false;/  INTERLEAVE: true;/
 SOURCE_messages := messages.m
 SOURCE_pipeline := pipeline.m
 SOURCE_pipeline-errors := pipeline.m
 SOURCE_pipeline-list := pipeline.m
 
 # MUTANTS
-# Each mutant changes one rule of a model. It passes only when its verifier
-# reports an error, and a mutant that runs out of time counts as missed.
+# Each mutant changes one rule of a model. It passes only when a property
+# of its verifier fails. A time-out, a crash or a read of an undefined
+# value counts as missed.
 # One thread makes the search breadth first, so every trace is a shortest
 # one.
 MUTANT_SECONDS ?= 600
@@ -51,7 +53,7 @@ EDIT_pipeline-consume-keeps-flags := s/^        set_look(offer.view\[b\]\[w\], E
 EDIT_pipeline-replay-order := s/^    replay_banks(offer, decision\[LAST_STAGE\]);/    replay_banks(offer, decision[SWAP]);/; s/^    replay_banks(offer, decision\[COMMIT_STAGE\]);/    replay_banks(offer, decision[LAST_STAGE]);/; s/decision\[SWAP\]/decision[COMMIT_STAGE]/
 EDIT_pipeline-no-held-posts := s/^  keep_before := decision\[LAST_STAGE\].action = DEC_ALLOCATE;/  keep_before := false;/; s/^  keep_last := .*/  keep_last := false;/
 EDIT_pipeline-two-hits := s/^  HITS: 3;/  HITS: 2;/
-EDIT_pipeline-late-commit := s/commit(decision\[COMMIT_STAGE\], op\[COMMIT_STAGE\], consumed)/commit(decision[LAST_STAGE], op[LAST_STAGE], consumed)/; s/decision\[COMMIT_STAGE\], op\[COMMIT_STAGE\]);/decision[LAST_STAGE], op[LAST_STAGE]);/; /consumed receive is not the returned one/d
+EDIT_pipeline-late-commit := s/commit(decision\[COMMIT_STAGE\], op\[COMMIT_STAGE\], consumed)/commit(decision[LAST_STAGE], op[LAST_STAGE], consumed)/; /consumed receive is not the returned one/d
 EDIT_pipeline-table-misses-k3 := s/^  for n: 3..RANK_STAGE-1 do/  for n: 3..RANK_STAGE-2 do/
 EDIT_pipeline-drain-when-idle := s/^  if incoming.kind != BC_ARRIVE then/  if incoming.kind = BC_NONE then/
 EDIT_pipeline-no-list-replay := /^    replay_list(offer, decision\[COMMIT_STAGE\]);/d
@@ -99,9 +101,10 @@ $(BUILD)/%.bin: $(BUILD)/%.c
 # liveness property.
 $(BUILD)/mutants/%.log: $(BUILD)/mutants/%.bin FORCE
 	@timeout $(MUTANT_SECONDS) $< > $@ 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then \
-	    echo "mutant $*: no error found (exit $$status)" >&2; exit 1; fi
-	@echo "mutant $*: $$(grep -m1 -E 'failed|violated|deadlock|undefined' $@ | sed 's/^[[:space:]]*//')"
+	  found=$$(sed -n '/error trace for\|^trying to prove/,$$p' $@ | grep -m1 -E 'failed|violated|deadlock'); \
+	  if [ $$status -eq 0 ] || [ -z "$$found" ]; then \
+	    echo "mutant $*: no property failed (exit $$status), see $@" >&2; exit 1; fi; \
+	  echo "mutant $*: $$found" | sed 's/:[[:space:]]*/: /'
 
 $(BUILD)/%.log: $(BUILD)/%.bin FORCE
 	@echo "model: checking $*"

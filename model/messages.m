@@ -6,7 +6,7 @@ const
   LIST: 2;
   TAGS: 2;
   SOURCES: 2;
-  POST_SOURCES: 1;   -- sources a post may name; the other only arrives
+  POST_SOURCES: 1;   -- sources a post may name, the others only arrive
   OUTSTANDING: 2;    -- requests the host may have in flight
   WINDOW: 2;         -- decisions the banks have not applied when they answer
   STAMPS: 16;
@@ -437,9 +437,9 @@ begin
   endif;
 end;
 
--- One request through the engine: the banks answer with the decisions up
--- to k-3, the list with those up to k-2, and the arbiter replays the rest,
--- oldest first. Then the banks take k-2 and the list takes k-1.
+-- The banks answer each request with the decisions up to k-3 applied and
+-- the list with those up to k-2. The arbiter replays the rest, oldest
+-- first. Then the banks take k-2 and the list takes k-1.
 rule "engine"
   to_engine.count > 0
 ==>

@@ -14,8 +14,8 @@ const
   ANY_SOURCE: false;
   STAMPS: 16;
   MAX_BAD: 1;        -- uncorrectable SRAM words at one time
-  ERROR_BANKS: 2;    -- banks whose SRAM words can fail
   LIVE_LIMIT: 3;     -- live receives before posts stop
+  INTERLEAVE: false; -- slot order, see bank_of
 
 -- STAGES
 -- Stage n holds the operation that finished cycle n. The operation in
@@ -139,22 +139,23 @@ begin
   return data.any_src | data.key = key;
 end;
 
--- Slots are numbered with the banks interleaved (way * BANKS + bank), so
--- that the first posts reach both banks. The order shows at the ports only
--- when two receives are bad at once, which this model never has.
+-- Slots are numbered bank first (bank * WAYS + way). Below four live
+-- receives that keeps every receive in bank 0, so a cut can interleave the
+-- banks instead (way * BANKS + bank) to reach both. The order shows at the
+-- ports only when two receives are bad at once, which this model never has.
 function bank_of(slot: slot_t): bank_t;
 begin
-  return slot % BANKS;
+  return INTERLEAVE ? slot % BANKS : slot / WAYS;
 end;
 
 function way_of(slot: slot_t): way_t;
 begin
-  return slot / BANKS;
+  return INTERLEAVE ? slot / BANKS : slot % WAYS;
 end;
 
 function slot_of(b: bank_t; w: way_t): slot_t;
 begin
-  return w * BANKS + b;
+  return INTERLEAVE ? w * BANKS + b : b * WAYS + w;
 end;
 
 function bad_words(): 0..SLOTS;
@@ -1016,7 +1017,7 @@ end;
 -- marks the receive bad only if the word is where that receive is held.
 ruleset b: bank_t; w: way_t do
   rule "uncorrectable"
-    b < ERROR_BANKS & valid[b][w] & sram[b][w].full & !sram[b][w].bad & bad_words() < MAX_BAD
+    valid[b][w] & sram[b][w].full & !sram[b][w].bad & bad_words() < MAX_BAD
   ==>
   begin
     sram[b][w].bad := true;
