@@ -39,8 +39,23 @@ yet and nothing is signed off. Figures come from the RTL and flow of commit `2f3
 | SRAM path setup slack | at least 30 ps | not run | planned |
 | DRC, LVS, sign-off | SIGNOFF PASS | not run | planned |
 
-Open items are listed in `signoff/pending` and `tb/pending`, and the runs in
-`runs/`. The reasons for the design's sizes and budgets are in `doc/plan.rst`.
+Open, besides everything after placement:
+
+- The arbiter's path from the candidate pins through the age tournament to
+  the list's valid bits misses by 38 ps after placement, before clock trees
+  and wires, and needs an RTL change before routing.
+- The testbench does not yet play the 17 counterexample cases of the
+  pipeline model (`tests/cases/model_counterexamples.txt`).
+- The outlines are larger than planned and the partitions sit below their
+  utilization targets (bank 53.8% of 56%, arbiter 60.4% of 62%).
+- At the top, the tck-domain flops behind the clock mux see two clocks in
+  `check_setup`, and the partitions' unstitched `scan_out` pins are
+  unconstrained.
+- Two mutants survive because their change cannot reach the ports
+  (`runs/top-mutants.rst`).
+
+The runs are in `runs/`. The reasons for the design's sizes and budgets are
+in `doc/plan.rst`.
 
 ## Tools
 
