@@ -242,9 +242,11 @@ The last runs used rumur 2025.02.02 with the verifiers built at ``-O2
      - pass
 
 ``make -C model`` took 5 min 55 s in all, compiles included, so each
-model finishes within five minutes on two threads. The two full
-runs were made once with ``make pipeline-full THREADS=1``, the second with
-``INTERLEAVE`` set by hand.
+model finishes within five minutes on two threads. Each full run was made
+once with ``make pipeline-full THREADS=1``, the interleaved one on a copy
+with ``INTERLEAVE`` set to true. Both ran before a last edit of
+``pipeline.m`` that removed a guard which was always true and changed
+comments, so they were not repeated on the final text.
 
 Mutants
 -------
@@ -385,5 +387,7 @@ Left out
 * Configuration registers other than the flush, the hash and other bins,
   resets, MBIST and ``req_ready``.
 * Write buffer occupancy above 6, as in the fourth finding.
+* Two consumes in one bank within the window in the message model, whose
+  banks have one way each. The pipeline model has them.
 * The cycle-level timing inside the message model, which is the pipeline
   model's job, and the ECC itself.
