@@ -37,6 +37,8 @@ module tme_arbiter_list
 
   // ENTRIES
   logic [LIST_SLOTS-1:0] entry_valid;
+  logic [LIST_SLOTS-1:0] entry_kept;            // valid bits before the last consume
+  logic [LIST_SLOTS-1:0] consume_q;
   logic [CONTEXT_W-1:0]  entry_context [LIST_SLOTS];
   logic [SOURCE_W-1:0]   entry_source  [LIST_SLOTS];
   logic [LIST_SLOTS-1:0] entry_any_src;
@@ -73,9 +75,15 @@ module tme_arbiter_list
     assign entry_handle[slot]  = handle_q;
   end
 
+  // The consume comes from the tournament late in the cycle, so it is
+  // registered and applied as a mask in the next one. A slot is never
+  // written and consumed by the same operation.
   always_ff @(posedge clk) begin
-    entry_valid <= (entry_valid & ~consume_slot | write_slot) & {LIST_SLOTS{rst_n & ~flush}};
+    entry_kept <= (entry_valid | write_slot) & {LIST_SLOTS{rst_n & ~flush}};
+    consume_q  <= consume_slot & {LIST_SLOTS{rst_n}};
   end
+
+  assign entry_valid = entry_kept & ~consume_q;
 
   // Lowest free slot
   always_comb begin
