@@ -261,7 +261,6 @@ module tme_bank import tme_pkg::*; (
   logic [WAYS-1:0]     mem_ce;
   logic [WAYS-1:0]     mem_we;
   logic [STORED_W-1:0] mem_wd;
-  logic                wd_clk;
 
   always_ff @(posedge clk) begin
     mem_addr <= read_next ? bc_bin : drain_bin;
@@ -271,14 +270,9 @@ module tme_bank import tme_pkg::*; (
     end
   end
 
-  tme_clock_gate u_wd_gate (
-    .clk       (clk),
-    .enable    (drain),
-    .test_en   (scan_en),
-    .gated_clk (wd_clk)
-  );
-
-  always_ff @(posedge wd_clk) begin
+  // The write data loads in every cycle, because its enable would come from
+  // the broadcast input in the same cycle. It is used only with mem_we.
+  always_ff @(posedge clk) begin
     mem_wd <= drain_word;
   end
 
