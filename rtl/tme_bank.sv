@@ -68,8 +68,10 @@ module tme_bank import tme_pkg::*; (
   typedef logic [3:0] source_t;
 
   // RESET
-  // The valid bits take a registered copy of the reset, because every row gate hangs on it. The
-  // copy ends one cycle late, which is harmless because the decision register is still empty.
+  // The valid bits and the memory test fail flags take a registered copy of the reset, because
+  // every row gate hangs on it and the flags sit by the far SRAMs. The copy ends one cycle late,
+  // which is harmless because the decision register is still empty and no memory test can start
+  // that soon.
   logic reset;
   logic clear_reset;
 
@@ -384,7 +386,7 @@ module tme_bank import tme_pkg::*; (
     assign mismatch = bist_xbit_d[2] ? !(&raw) : |raw;
 
     always_ff @(posedge clk) begin
-      if (reset || fail_clear) begin
+      if (clear_reset || fail_clear) begin
         bist_fail[w] <= 1'b0;
       end else begin
         bist_fail[w] <= bist_fail[w] || (bist_cmp_d[2] && mismatch);
