@@ -358,7 +358,12 @@ module tme_arbiter
     .winner     (winner)
   );
 
-  assign tournament_hit = |winner;
+  // The ages are totally ordered, the lower entrant first on equal ages, so
+  // every set of valid entrants has exactly one winner. The hit is therefore
+  // known from the entrants alone, ahead of the compares.
+  assign tournament_hit = |bank_pick | list_valid & is_arrival;
+
+  a_one_winner : assert property (@(posedge clk) disable iff (!rst_n) tournament_hit == |winner);
 
   // HELD POSTS
   // Posts of the window are not yet in any bank, nor is the near list post in
