@@ -24,7 +24,7 @@ step() {
 }
 
 # FUNCTION
-step function_top signoff run signoff/tme_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step function_top signoff run signoff/tme_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step function_bank signoff run signoff/tme_bank.toml --only lock,design,bench --out build/signoff/ci_bank
 step function_arbiter signoff run signoff/tme_arbiter.toml --only lock,design,bench --out build/signoff/ci_arbiter
 

@@ -13,20 +13,22 @@ module fakeram_256x128 #(
   input  logic                  ce_in
 );
 
+  import tme_tb_pkg::*;
+
   int id;
 
   initial begin
-    id = tme_tb_pkg::attach($sformatf("%m"));
+    id = attach($sformatf("%m"));
   end
 
   // The read returns the old word, also during a write, as the platform model does. An idle
   // macro gives random data in place of the unknown value that the macro drives then.
   always @(posedge clk) begin
     if (ce_in) begin
-      tme_tb_pkg::record(id, we_in, addr_in, we_in ? wd_in : tme_tb_pkg::memory[id][addr_in]);
-      rd_out <= tme_tb_pkg::read_word(id, addr_in);
+      record(id, we_in, addr_in, we_in ? wd_in : memory[id][addr_in]);
+      rd_out <= read_word(id, addr_in);
       if (we_in)
-        tme_tb_pkg::memory[id][addr_in] = wd_in;
+        memory[id][addr_in] = wd_in;
     end else begin
       rd_out <= {$urandom, $urandom, $urandom, $urandom};
     end

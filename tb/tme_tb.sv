@@ -121,7 +121,11 @@ module tme_tb;
     int          want_hit;
     int          want_handle;
     longint      want_data;        // configuration read data, -1 where the case does not care
+    int          want_list;
+    int          want_slot;        // bin or list slot that the model takes or consumes
     int          group;            // tie group of an arrival, else -1
+    int          error_bin;        // SRAM error of a case file, flipped in the request's cycle 3
+    int          error_slot;
   } stimulus_t;
 
   typedef struct {
@@ -171,8 +175,8 @@ module tme_tb;
   initial begin
     foreach (predicted_status[i])
       predicted_status[i] = 0;
-    held = '{idle: 1, request: '0, label: "", want_status: -1, want_hit: -1, want_handle: -1,
-             want_data: -1, group: -1};
+    held = plain('0, "");
+    held.idle = 1;
   end
 
   // TIE GROUPS
@@ -257,6 +261,175 @@ module tme_tb;
     end
   endfunction
 
+  // SRAM WRITES
+  // A bank's write buffer drains in order, so every SRAM write must be the oldest post still owed
+  // to that bank. A post counts as buffered from E(k+10), where the bank commits it, until its
+  // write. That gives the buffer's occupancy from the SRAM model alone.
+  typedef struct {
+    longint       due;             // first falling edge after E(k+10)
+    int           way;
+    int           bin;
+    logic [127:0] word;
+    string        label;
+  } owed_write_t;
+
+  bit          writes_checked = 0;
+  owed_write_t owed_writes [BANKS][$];
+  int          buffer_limit = 8;
+  int          buffer_peak [BANKS];
+  int          run_buffer_peak = 0;
+  int          writes_seen = 0;
+  int          writes_early = 0;
+  longint      write_edge_first = 0;       // fewest edges from a post's acceptance to its write
+
+  function automatic void expect_write(string label);
+    owed_write_t owed;
+    owed.due   = cycle + 11;
+    owed.way   = model.last_slot % WAYS;
+    owed.bin   = model.last_bin;
+    owed.word  = model.bin_word[model.last_bin][model.last_slot];
+    owed.label = label;
+    owed_writes[model.last_slot / WAYS].push_back(owed);
+  endfunction
+
+  function automatic void check_writes();
+    logic [141:0] write;
+    int           bank;
+    int           way;
+    int           buffered;
+    owed_write_t  owed;
+    while (tme_tb_pkg::write_log.size() != 0) begin
+      write = tme_tb_pkg::write_log.pop_front();
+      bank  = int'(write[141:136]) / tme_tb_pkg::MAX_WAYS;
+      way   = int'(write[141:136]) % tme_tb_pkg::MAX_WAYS;
+      writes_seen++;
+      if (bank >= BANKS || owed_writes[bank].size() == 0) begin
+        miss($sformatf("SRAM write of u_bank%0d way %0d word %0d with no post owed to it", bank, way,
+                       write[135:128]));
+        continue;
+      end
+      owed = owed_writes[bank].pop_front();
+      if (owed.due > cycle)
+        writes_early++;
+      if (write_edge_first == 0 || cycle - owed.due + 10 < write_edge_first)
+        write_edge_first = cycle - owed.due + 10;
+      if (way != owed.way || int'(write[135:128]) != owed.bin || write[127:0] !== owed.word)
+        miss($sformatf("SRAM write of u_bank%0d way %0d word %0d, expected way %0d word %0d for %s with %h, got %h",
+                       bank, way, write[135:128], owed.way, owed.bin, owed.label, owed.word,
+                       write[127:0]));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      buffered = 0;
+      foreach (owed_writes[b][i])
+        buffered += owed_writes[b][i].due <= cycle;
+      if (buffered > run_buffer_peak)
+        run_buffer_peak = buffered;
+      if (buffered > buffer_peak[b]) begin
+        buffer_peak[b] = buffered;
+        if (buffered > buffer_limit)
+          miss($sformatf("write buffer of u_bank%0d holds %0d writes, more than %0d", b, buffered,
+                         buffer_limit));
+      end
+    end
+  endfunction
+
+  function automatic void clear_writes();
+    tme_tb_pkg::write_log.delete();
+    foreach (owed_writes[b])
+      owed_writes[b].delete();
+  endfunction
+
+  // CASE FILE ERRORS
+  // An error line flips the word at the falling edge in cycle 3 of the next request. The flip is
+  // judged against the SRAM model: no earlier write of that word may still be owed, and the next
+  // access to the word must be that request's read at E(k+3).
+  localparam logic [127:0] CASE_ERROR_MASK = (128'b1 << 3) | (128'b1 << 40);
+
+  typedef struct {
+    longint       due;             // falling edge in cycle 3 of the request
+    int           bin;
+    int           slot;
+    bit           arrival;
+    string        name;            // case
+    string        label;
+    realtime      flip_time;
+    logic [127:0] word;
+  } error_t;
+
+  error_t errors [$];
+  int     errors_flipped = 0;
+  int     errors_read = 0;
+  real    error_read_delay = 0.0;
+  int     errors_early [string];   // flips ahead of an owed write, by case
+
+  // Cases of the model whose error line lands ahead of the post's write on this RTL. The bank
+  // writes a post at E(k+11) at the earliest, one cycle after the pipeline model, so the flipped
+  // word does not hold the receive yet and the arrival takes the receive from the write buffer.
+  // Each has a copy with one more idle cycle, which does reach the flag.
+  function automatic bit early_error_expected(string name);
+    return name == "flush_clears_flags" || name == "consume_clears_flags";
+  endfunction
+
+  function automatic void schedule_error(stimulus_t item);
+    error_t error;
+    error.due       = cycle + 3;
+    error.bin       = item.error_bin;
+    error.slot      = item.error_slot;
+    error.arrival   = item.request[95:94] == OP_ARRIVAL;
+    error.name      = phase;
+    error.label     = item.label;
+    error.flip_time = 0;
+    error.word      = '0;
+    model.flip(error.bin, error.slot, CASE_ERROR_MASK);
+    errors.push_back(error);
+  endfunction
+
+  function automatic void flip_errors();
+    error_t error;
+    int     bank;
+    int     way;
+
+    // Read of the word one cycle after its flip
+    if (errors.size() != 0 && errors[0].due < cycle) begin
+      error = errors.pop_front();
+      tme_tb_pkg::watch_on = 0;
+      if (error.arrival) begin
+        if (!tme_tb_pkg::watch_seen || tme_tb_pkg::watch_write ||
+            tme_tb_pkg::watch_word !== error.word)
+          miss($sformatf("error before %s: the first access to slot %0d of bin %0d after the flip is %s at %0.3f ns, expected the read at %0.3f ns",
+                         error.label, error.slot, error.bin,
+                         !tme_tb_pkg::watch_seen ? "none" : tme_tb_pkg::watch_write ? "a write" :
+                         tme_tb_pkg::watch_word !== error.word ? "a read of another word" : "a read",
+                         tme_tb_pkg::watch_time, error.flip_time + clk_period / 2.0));
+        else begin
+          errors_read++;
+          error_read_delay = tme_tb_pkg::watch_time - error.flip_time;
+        end
+      end
+    end
+
+    // Flip in cycle 3
+    if (errors.size() != 0 && errors[0].due == cycle) begin
+      bank = errors[0].slot / WAYS;
+      way  = errors[0].slot % WAYS;
+      foreach (owed_writes[bank][i])
+        if (owed_writes[bank][i].way == way && owed_writes[bank][i].bin == errors[0].bin) begin
+          errors_early[errors[0].name]++;
+          if (early_error_expected(errors[0].name))
+            note($sformatf("error before %s lands ahead of the write of %s, so this case does not reach the uncorrectable flag",
+                           errors[0].label, owed_writes[bank][i].label));
+          else
+            miss($sformatf("error before %s: the write of %s to slot %0d of bin %0d is still owed when the word is flipped",
+                           errors[0].label, owed_writes[bank][i].label, errors[0].slot, errors[0].bin));
+        end
+      tme_tb_pkg::flip(bank, way, errors[0].bin, CASE_ERROR_MASK);
+      tme_tb_pkg::watch(bank, way, errors[0].bin);
+      errors[0].flip_time = $realtime;
+      errors[0].word      = tme_tb_pkg::stored(bank, way, errors[0].bin);
+      errors_flipped++;
+    end
+  endfunction
+
   // ACCEPTANCE
   function automatic void accept(stimulus_t item);
     pending_t entry;
@@ -266,10 +439,14 @@ module tme_tb;
       model.flush();
       flush_due = 0;
     end
+    if (item.error_slot >= 0)
+      schedule_error(item);
     ties_before = model.ties;
     expected = model.step(item.request);
     if (item.group >= 0)
       model.ties = ties_before;
+    if (writes_checked && expected[39:38] == OP_POST && expected[37:35] == ST_OK && !item.request[92])
+      expect_write(item.label);
     request_number++;
     accepted++;
     entry.request      = item.request;
@@ -291,10 +468,13 @@ module tme_tb;
     if ((item.want_status >= 0 && expected[37:35] != item.want_status[2:0]) ||
         (item.want_hit >= 0 && expected[34] != item.want_hit[0]) ||
         (item.want_handle >= 0 && expected[19:0] != item.want_handle[19:0]) ||
-        (item.want_data >= 0 && expected[31:0] != item.want_data[31:0]))
-      miss($sformatf("bench case %s (%s): model gives %s, case wants status %0d hit %0d handle %0h data %0h",
+        (item.want_data >= 0 && expected[31:0] != item.want_data[31:0]) ||
+        (item.want_list >= 0 && expected[33] != item.want_list[0]) ||
+        (item.want_slot >= 0 && model.last_slot != item.want_slot))
+      miss($sformatf("bench case %s (%s): model gives %s in slot %0d, case wants status %0d hit %0d list %0d handle %0h data %0h slot %0d",
                      item.label, describe_request(item.request), describe_result(expected),
-                     item.want_status, item.want_hit, item.want_handle, item.want_data));
+                     model.last_slot, item.want_status, item.want_hit, item.want_list,
+                     item.want_handle, item.want_data, item.want_slot));
   endfunction
 
   // GENERATORS
@@ -309,7 +489,11 @@ module tme_tb;
     item.want_hit    = -1;
     item.want_handle = -1;
     item.want_data   = -1;
+    item.want_list   = -1;
+    item.want_slot   = -1;
     item.group       = -1;
+    item.error_bin   = -1;
+    item.error_slot  = -1;
     return item;
   endfunction
 
@@ -531,6 +715,8 @@ module tme_tb;
         mbist_active = 0;
         flush_due    = 0;
         tme_tb_pkg::trace_on = 0;
+        clear_writes();
+        errors.delete();
       end
       if (reset_low_cycles > RESET_TAKE && judging) begin
         if (req_ready !== 1'b0)
@@ -550,6 +736,9 @@ module tme_tb;
 
     if (judging) begin
       check_result();
+      if (writes_checked)
+        check_writes();
+      flip_errors();
 
       // Ready rules
       if (rst_n && awaiting_ready) begin
@@ -838,6 +1027,30 @@ module tme_tb;
       tap_shift = 1'b0;
       tap_sel   = 1'b0;
     end
+  endtask
+
+  // With test_mode high the register runs on clk. A capture and a full shift without an update
+  // leave the run bit as it was.
+  task automatic tap_read_on_clk(output tap_status_t status);
+    logic [TAP_BITS-1:0] captured;
+    wait (!tap_busy);
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (8) @(negedge clk);
+    tap_sel     = 1'b1;
+    tap_capture = 1'b1;
+    @(negedge clk);
+    tap_capture = 1'b0;
+    tap_shift   = 1'b1;
+    for (int i = 0; i < TAP_BITS; i++) begin
+      captured[i] = tap_tdo;
+      @(negedge clk);
+    end
+    tap_shift = 1'b0;
+    tap_sel   = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b0;
+    status = captured;
   endtask
 
   task automatic tap_reset(input int cycles);
@@ -2616,6 +2829,15 @@ module tme_tb;
     intent(marches_checked == 2, {name, ": both marches checked"});
     generator_left = 300;
     drain();
+
+    name = "status read on clk in test mode";
+    phase = name;
+    tap_read_on_clk(status);
+    check_tap(status, 0, 0, 1, name, '1, 1);
+    tap_read(status);
+    check_tap(status, 0, 0, 1, {name, ", back on tck"});
+    generator_left = 100;
+    drain();
   endtask
 
   task automatic test_mbist_fault();
@@ -2723,7 +2945,19 @@ module tme_tb;
     case_count++;
     case_bin = (case_count * 29) % 256;
     case_start(name);
+    foreach (buffer_peak[b])
+      buffer_peak[b] = 0;
   endtask
+
+  // A post to the empty bin that lies offset bins after the case's own, which takes way 0 of bank 0
+  function automatic void case_post_beside(int offset);
+    void'(send_post(bin_key((case_bin + offset) % 256, 0, 16), {phase, " post beside"}, ST_OK, 0, 0));
+  endfunction
+
+  function automatic void case_buffer_peak(int want);
+    intent(buffer_peak[0] == want, $sformatf("%s: write buffer of u_bank0 peaks at %0d, expected %0d",
+                                             phase, buffer_peak[0], want));
+  endfunction
 
   function automatic void case_post(int tag_number, int source_number, bit any_source = 0,
                                     bit any_tag = 0);
@@ -2760,11 +2994,346 @@ module tme_tb;
     check_stored(case_bin, phase);
   endtask
 
+  // MODEL COUNTEREXAMPLE FILE
+  // Cases in the text format of the matching protocol models, played line by line from an empty
+  // engine. The outcome that each case states in its opening comment is held against the model
+  // by state_outcome, and every SRAM write and the event counters are checked besides.
+  string       case_file = "";
+  string       case_words [$];
+  stimulus_t   case_steps [$];
+  int          case_error_bin = -1;
+  int          case_error_slot = -1;
+  bit          case_bins [int];
+  int          file_cases = 0;
+
+  function automatic void split_words(string text);
+    string word;
+    case_words.delete();
+    word = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == " " || text[i] == "\t" || text[i] == "\n" || text[i] == "\r") begin
+        if (word.len() != 0)
+          case_words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, text.substr(i, i)};
+      end
+    end
+    if (word.len() != 0)
+      case_words.push_back(word);
+  endfunction
+
+  // Hexadecimal field with or without 0x, at most width bits
+  function automatic bit parse_hex(string word, int width, output logic [31:0] value);
+    int first;
+    value = '0;
+    first = (word.len() > 2 && word[0] == "0" && (word[1] == "x" || word[1] == "X")) ? 2 : 0;
+    if (word.len() <= first || word.len() - first > 8)
+      return 0;
+    for (int i = first; i < word.len(); i++) begin
+      value = value << 4;
+      if (word[i] >= "0" && word[i] <= "9")
+        value = value | 32'(word[i] - "0");
+      else if (word[i] >= "a" && word[i] <= "f")
+        value = value | 32'(word[i] - "a" + 10);
+      else if (word[i] >= "A" && word[i] <= "F")
+        value = value | 32'(word[i] - "A" + 10);
+      else
+        return 0;
+    end
+    return width >= 32 || (value >> width) == 0;
+  endfunction
+
+  function automatic void bad_line(int number, string text);
+    miss($sformatf("%s line %0d: %s", case_file, number, text));
+  endfunction
+
+  // One operation line into case_steps. Returns 0 for a line that does not follow the format.
+  function automatic bit parse_step(string name, int number);
+    stimulus_t   item;
+    logic [31:0] bin;
+    logic [31:0] context_id;
+    logic [31:0] source;
+    logic [31:0] tag;
+    logic [31:0] handle;
+    logic [31:0] slot;
+    string       kind;
+    string       flags;
+    string       label;
+
+    kind  = case_words[0];
+    label = $sformatf("%s line %0d %s", name, number, kind);
+    if (kind == "error") begin
+      if (case_words.size() != 3 || !parse_hex(case_words[1], 8, bin) ||
+          !parse_hex(case_words[2], 8, slot) || slot >= SLOTS || case_error_slot >= 0)
+        return 0;
+      case_error_bin  = int'(bin);
+      case_error_slot = int'(slot);
+      return 1;
+    end
+    if (case_words.size() != 7)
+      return 0;
+
+    case (kind)
+      "post", "arrive": begin
+        if (!parse_hex(case_words[1], 8, bin) || !parse_hex(case_words[2], 16, context_id) ||
+            !parse_hex(case_words[3], 24, source) || !parse_hex(case_words[4], 24, tag))
+          return 0;
+        if (kind == "post") begin
+          flags = case_words[5];
+          if ((flags != "-" && flags != "S" && flags != "T" && flags != "ST") ||
+              !parse_hex(case_words[6], 20, handle))
+            return 0;
+          item = plain(make_post(16'(context_id), 24'(source), 24'(tag), 20'(handle),
+                                 flags == "S" || flags == "ST", flags == "T" || flags == "ST",
+                                 next_rtag()), label);
+        end else begin
+          if (case_words[5] != "-" || case_words[6] != "-")
+            return 0;
+          item = plain(fill_ignored(make_arrival(16'(context_id), 24'(source), 24'(tag), next_rtag())),
+                       label);
+        end
+        if (model.bin_of(16'(context_id), 24'(tag)) != 8'(bin))
+          miss($sformatf("%s: the line gives bin %0h, the hash gives %0h", label, bin,
+                         model.bin_of(16'(context_id), 24'(tag))));
+        case_bins[int'(bin)] = 1;
+      end
+      "flush", "read", "idle": begin
+        for (int i = 1; i < 7; i++)
+          if (case_words[i] != "-")
+            return 0;
+        if (kind == "flush") begin
+          item = plain(fill_ignored(make_config(1, REG_CONTROL, 32'h1 | ($urandom & 32'hFFFF_FFFE))), label);
+        end else if (kind == "read") begin
+          item = plain(fill_ignored(make_config(0, REG_ID, $urandom)), label);
+        end else begin
+          item = plain('0, label);
+          item.idle = 1;
+        end
+      end
+      default: return 0;
+    endcase
+
+    // An error line belongs to the next request
+    if (!item.idle && case_error_slot >= 0) begin
+      item.error_bin  = case_error_bin;
+      item.error_slot = case_error_slot;
+      case_error_slot = -1;
+    end
+    case_steps.push_back(item);
+    return 1;
+  endfunction
+
+  // Index of the nth request (from 1) of an op in case_steps, else -1
+  function automatic int nth_step(logic [1:0] op, int nth);
+    int count;
+    count = 0;
+    foreach (case_steps[i])
+      if (!case_steps[i].idle && case_steps[i].request[95:94] == op) begin
+        count++;
+        if (count == nth)
+          return i;
+      end
+    miss($sformatf("bench outcome for %s names request %0d of op %0d, which the case does not have",
+                   phase, nth, op));
+    return -1;
+  endfunction
+
+  function automatic void want_arrival(int nth, int hit, int handle = -1, int list = -1,
+                                       int slot = -1);
+    int i;
+    i = nth_step(OP_ARRIVAL, nth);
+    if (i < 0)
+      return;
+    case_steps[i].want_status = ST_OK;
+    case_steps[i].want_hit    = hit;
+    case_steps[i].want_handle = hit ? handle : 0;
+    case_steps[i].want_list   = hit ? list : 0;
+    case_steps[i].want_slot   = slot;
+  endfunction
+
+  function automatic void want_post(int nth, int status, int slot = -1);
+    int i;
+    i = nth_step(OP_POST, nth);
+    if (i < 0)
+      return;
+    case_steps[i].want_status = status;
+    case_steps[i].want_slot   = slot;
+  endfunction
+
+  function automatic void want_read(int nth, logic [31:0] data);
+    int i;
+    i = nth_step(OP_CONFIG, nth);
+    if (i < 0)
+      return;
+    case_steps[i].want_status = ST_OK;
+    case_steps[i].want_data   = data;
+  endfunction
+
+  // The outcome stated in each case's opening comment. Returns 0 for a case that states none here.
+  function automatic bit state_outcome(string name);
+    buffer_limit = 8;
+    case (name)
+      "forward_from_write_buffer", "held_post", "in_flight_three_ahead":
+        want_arrival(1, 1, 'h00001);
+      "flush_clears_flags", "flush_clears_flags_retimed":
+        want_arrival(1, 0);
+      "consume_clears_flags", "consume_clears_flags_retimed", "held_post_consumed_once": begin
+        want_arrival(1, 1, 'h00001);
+        want_arrival(2, 0);
+      end
+      "replay_oldest_first": begin
+        for (int n = 1; n <= 16; n++)
+          want_post(n, ST_OK, n - 1);
+        want_arrival(1, 1, 'h00001, 0, 15);
+        want_post(17, ST_OK, 15);
+        want_arrival(2, 1, 'h00002);
+      end
+      "three_hits_per_bank":
+        for (int n = 1; n <= 3; n++)
+          want_arrival(n, 1, n);
+      "free_way_three_ahead": begin
+        want_post(1, ST_OK, 0);
+        want_post(2, ST_OK, 1);
+        want_arrival(1, 1, 'h00001);
+        want_arrival(2, 1, 'h00002);
+      end
+      "write_buffer_fill":
+        buffer_limit = 7;
+      "list_back_to_back": begin
+        want_arrival(1, 1, 'h00001, 1);
+        want_arrival(2, 1, 'h00002, 1);
+      end
+      "list_behind_held_post":
+        want_arrival(1, 1, 'h00001, 0);
+      "list_behind_held_post_gap": begin
+        want_arrival(1, 0);
+        want_arrival(2, 1, 'h00001, 0);
+      end
+      "replay_both_decisions": begin
+        want_post(15, ST_OK);
+        want_post(16, ST_OK);
+        want_post(17, ST_BIN_FULL);
+      end
+      "consume_in_its_own_bank": begin
+        want_arrival(1, 1, 'h00001);
+        want_arrival(2, 0);
+        want_arrival(3, 0);
+      end
+      "results_in_order":
+        want_read(1, ID_VALUE);
+      "lone_request":
+        want_post(1, ST_OK);
+      default:
+        return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // None of the cases returns a memory error, so both event counters must hold across each one
+  task automatic play_file_case(string name);
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    int          requests;
+
+    case_start(name);
+    corrected     = model.corrected;
+    uncorrectable = model.uncorrectable;
+    foreach (buffer_peak[b])
+      buffer_peak[b] = 0;
+    if (!state_outcome(name))
+      miss($sformatf("case %s states no outcome in the bench", name));
+    requests = 0;
+    foreach (case_steps[i]) begin
+      requests += !case_steps[i].idle;
+      stimulus.push_back(case_steps[i]);
+    end
+    settle();
+    expect_register(REG_CORRECTED, corrected, {name, " corrected count"});
+    expect_register(REG_UNCORRECTABLE, uncorrectable, {name, " uncorrectable count"});
+    drain();
+
+    if (early_error_expected(name) && !errors_early.exists(name))
+      miss($sformatf("%s: every error line landed after the writes, so the case no longer needs its exception",
+                     name));
+    foreach (case_bins[bin])
+      check_stored(bin, name);
+    foreach (owed_writes[b])
+      if (owed_writes[b].size() != 0)
+        miss($sformatf("%s: %0d writes of u_bank%0d never reached the SRAM, first %s", name,
+                       owed_writes[b].size(), b, owed_writes[b][0].label));
+    note($sformatf("case %s: %0d requests, write buffer peaks %0d %0d %0d %0d", name, requests,
+                   buffer_peak[0], buffer_peak[1], buffer_peak[2], buffer_peak[3]));
+    file_cases++;
+  endtask
+
+  task automatic play_case_file(string path);
+    int    fd;
+    int    number;
+    string line;
+    string name;
+    bit    open;
+
+    case_file = path;
+    file_cases = 0;
+    fd = $fopen(case_file, "r");
+    if (fd == 0) begin
+      miss($sformatf("cannot read %s", case_file));
+      return;
+    end
+    number = 0;
+    open = 0;
+    while ($fgets(line, fd) != 0) begin
+      number++;
+      split_words(line);
+      if (case_words.size() == 0 || case_words[0][0] == "#")
+        continue;
+      if (case_words[0] == "case") begin
+        if (open || case_words.size() != 2)
+          bad_line(number, "case inside a case, or without a name");
+        name = case_words[1];
+        open = 1;
+        case_steps.delete();
+        case_bins.delete();
+        case_error_slot = -1;
+      end else if (case_words[0] == "end") begin
+        if (!open || case_words.size() != 1)
+          bad_line(number, "end outside a case");
+        else if (case_error_slot >= 0)
+          bad_line(number, "error line with no request after it");
+        else
+          play_file_case(name);
+        open = 0;
+      end else if (!open) begin
+        bad_line(number, {"operation outside a case: ", line});
+      end else if (!parse_step(name, number)) begin
+        bad_line(number, {"not an operation of the case format: ", line});
+      end
+    end
+    $fclose(fd);
+    if (open)
+      miss($sformatf("%s: case %s has no end", case_file, name));
+    note($sformatf("%0d cases played from %s", file_cases, case_file));
+    intent(file_cases > 0, {"cases present in ", case_file});
+  endtask
+
   task automatic test_model_cases();
     require_sram_model();
+    clear_writes();
+    tme_tb_pkg::write_log_on = 1;
+    writes_checked = 1;
     `include "tests/cases/pipeline_model_cases.svh"
     note($sformatf("%0d pipeline model cases", case_count));
     intent(case_count > 0, "pipeline model cases present");
+    if ($value$plusargs("cases=%s", case_file)) begin
+      play_case_file(case_file);
+    end else begin
+      play_case_file("tests/cases/model_counterexamples.txt");
+      play_case_file("tests/cases/model_cases_retimed.txt");
+    end
+    note($sformatf("%0d error lines flipped, %0d of them read by the next arrival %0.1f ns after the flip; write buffer peak %0d, %0d SRAM writes checked, %0d of them before E(k+10), earliest at E(k+%0d)",
+                   errors_flipped, errors_read, error_read_delay, run_buffer_peak, writes_seen,
+                   writes_early, write_edge_first));
   endtask
 
   // RUN CONTROL

@@ -24,6 +24,21 @@ package tme_tb_pkg;
   bit          trace_on = 0;
   logic [16:0] trace [$];
 
+  // WRITE LOG
+  // Every write as {macro, address, word}, for the bench's check of the write buffers
+  bit           write_log_on = 0;
+  logic [141:0] write_log [$];
+
+  // WATCHED WORD
+  // The first access to one word after watch() is called
+  bit           watch_on = 0;
+  int           watch_id = 0;
+  int           watch_address = 0;
+  bit           watch_seen = 0;
+  bit           watch_write = 0;
+  realtime      watch_time = 0;
+  logic [127:0] watch_word = '0;
+
   // STUCK-AT FAULT
   bit   stuck_on = 0;
   int   stuck_id = 0;
@@ -102,6 +117,14 @@ package tme_tb_pkg;
   function automatic void record(int id, logic write, logic [7:0] address, logic [127:0] word);
     if (trace_on)
       trace.push_back({6'(id), write, word_class(word), address});
+    if (write_log_on && write)
+      write_log.push_back({6'(id), address, word});
+    if (watch_on && !watch_seen && id == watch_id && int'(address) == watch_address) begin
+      watch_seen  = 1;
+      watch_write = write;
+      watch_time  = $realtime;
+      watch_word  = word;
+    end
   endfunction
 
   function automatic void trace_start();
@@ -114,6 +137,13 @@ package tme_tb_pkg;
     int id;
     id = macro_id(bank, way);
     memory[id][address] = memory[id][address] ^ mask;
+  endfunction
+
+  function automatic void watch(int bank, int way, int address);
+    watch_id      = macro_id(bank, way);
+    watch_address = address;
+    watch_seen    = 0;
+    watch_on      = 1;
   endfunction
 
   function automatic logic [127:0] stored(int bank, int way, int address);

@@ -45,5 +45,15 @@ case_post(30, 0);
 case_post(31, 0);
 case_end();
 
+// WRITE BUFFER FULL
+// Eight allocates in bank 0 whose free cycles all come before the first write is ready, then
+// only arrivals. The buffer must reach its eight entries and drain them in order.
+case_begin("eight writes waiting in one bank");
+for (int b = 1; b <= 8; b++)
+  case_post_beside(b);
+case_other(12, 0);
+case_end();
+case_buffer_peak(8);
+
 // CANDIDATES FOR PIPELINE MODEL COUNTEREXAMPLES
 // Further cases from the pipeline model go below, each opened by case_begin and closed by case_end.
