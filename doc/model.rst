@@ -47,10 +47,18 @@ the arrivals, and source 0x000009 marks filler posts that match none.
 request lines are accepted back to back.
 
 An error line takes no cycle. The bench flips the word at the falling edge of
-``clk`` in cycle 3 of the next request, which is after every earlier write to
-the array and before that request's SRAM read is clocked. The slot is
-numbered as in Riverview-TME interface, section Matching
+``clk`` in cycle 3 of the next request, before that request's SRAM read is
+clocked. The slot is numbered as in Riverview-TME interface, section Matching
 (``bank x WAYS + way``).
+
+The RTL writes a post to the array at E(k+11) at the earliest, one cycle after
+the model's commit. In ``flush_clears_flags`` and ``consume_clears_flags`` the
+flip therefore lands while the post's write still waits in the write buffer.
+The arrival takes the buffered copy and the write then overwrites the flip, so
+those two cases pass without reaching the flags that they name. The bench
+marks both with a named exception, which becomes a miss if the flip ever lands
+after the write. Copies with one more idle cycle, in
+``tests/cases/model_cases_retimed.txt``, read the flipped word as intended.
 
 Findings
 --------
