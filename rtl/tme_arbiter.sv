@@ -437,14 +437,26 @@ module tme_arbiter
                        | allocate_slot & {SLOTS{bin_post}}
                        | consume_slot & {SLOTS{arrival_clean}};
 
-  always_comb begin
-    aged       = winner[BANKS] & list_age[STAMP_W-1] | take_held & held_aged;
-    hit_handle = list_handle & {HANDLE_W{winner[BANKS]}} | held_handle & {HANDLE_W{take_held}};
-    for (int b = 0; b < BANKS; b++) begin
-      aged       = aged | winner[b] & bank_aged[b];
-      hit_handle = hit_handle | bank_handle[b] & {HANDLE_W{winner[b]}};
-    end
+  // The winner is the latest signal, so each entrant's handle and aged flag
+  // are masked with the consume first and the winner selects them last.
+  logic [HANDLE_W-1:0] entrant_handle [BANKS+1];
+  logic [BANKS:0]      entrant_aged;
+  logic [HANDLE_W-1:0] held_part;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_entrant
+    assign entrant_handle[b] = bank_handle[b] & {HANDLE_W{consume}};
+    assign entrant_aged[b]   = bank_aged[b];
   end
+
+  assign entrant_handle[BANKS] = list_handle & {HANDLE_W{consume}};
+  assign entrant_aged[BANKS]   = list_age[STAMP_W-1];
+  assign held_part             = held_handle & {HANDLE_W{take_held & consume}};
+
+  assign aged       = take_held & held_aged | |(winner & entrant_aged);
+  assign hit_handle = held_part
+                    | (entrant_handle[0] & {HANDLE_W{winner[0]}} | entrant_handle[1] & {HANDLE_W{winner[1]}})
+                    | (entrant_handle[2] & {HANDLE_W{winner[2]}} | entrant_handle[3] & {HANDLE_W{winner[3]}})
+                    | entrant_handle[BANKS] & {HANDLE_W{winner[BANKS]}};
 
   assign list_consume = list_slot & {LIST_SLOTS{arrival_clean & winner[BANKS]}}
                       | near_list_slot & {LIST_SLOTS{list_taken & ~winner[BANKS]}};
@@ -474,7 +486,12 @@ module tme_arbiter
       end
     end
 
-    assign dec_valid_next[b] = is_flush | |decision_slot[b*WAYS +: WAYS];
+    // As decision_slot, with the bank's own tournament win entering last
+    assign dec_valid_next[b] = is_flush
+                             | drop & |drop_slot[b*WAYS +: WAYS]
+                             | bin_post & |allocate_slot[b*WAYS +: WAYS]
+                             | arrival_clean & ~tournament_hit & |held_slot[b*WAYS +: WAYS]
+                             | arrival_clean & |bank_way_select[b] & winner[b];
   end
 
   assign dec_kind_next = is_flush ? DEC_FLUSH
@@ -505,7 +522,7 @@ module tme_arbiter
     res_status <= status_next;
     res_hit    <= consume;
     res_list   <= list_post | list_taken;
-    res_handle <= hit_handle & {HANDLE_W{consume}};
+    res_handle <= hit_handle;
     res_corr   <= |corr_left;
   end
 
