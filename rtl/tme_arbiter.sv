@@ -465,7 +465,7 @@ module tme_arbiter
   // The way sent to a bank never waits for the tournament. A consume in bank b
   // is either b's own oldest hit or, when nothing else hit, a held post.
   logic             dec_valid_next [BANKS];
-  logic [1:0]       dec_kind_next;
+  logic [1:0]       dec_kind_next  [BANKS];
   logic [WAY_W-1:0] dec_way_next   [BANKS];
   logic [2:0]       status_next;
 
@@ -492,12 +492,16 @@ module tme_arbiter
                              | bin_post & |allocate_slot[b*WAYS +: WAYS]
                              | arrival_clean & ~tournament_hit & |held_slot[b*WAYS +: WAYS]
                              | arrival_clean & |bank_way_select[b] & winner[b];
+
+    // Each bank's kind looks at its own slots, so synthesis keeps one register
+    // beside each bank's pins. The kinds differ only where the decision is not
+    // valid for that bank.
+    assign dec_kind_next[b] = is_flush ? DEC_FLUSH
+                            : drop & |drop_slot[b*WAYS +: WAYS] ? DEC_DROP
+                            : bin_post & |allocate_slot[b*WAYS +: WAYS] ? DEC_ALLOCATE
+                            : DEC_CONSUME;
   end
 
-  assign dec_kind_next = is_flush ? DEC_FLUSH
-                       : drop ? DEC_DROP
-                       : bin_post ? DEC_ALLOCATE
-                       : DEC_CONSUME;
 
   assign status_next = drop ? ST_UNCORR
                      : consume & aged ? ST_AGED
@@ -507,16 +511,16 @@ module tme_arbiter
 
   always_ff @(posedge clk) begin
     dec0_valid <= dec_valid_next[0];
-    dec0_kind  <= dec_kind_next;
+    dec0_kind  <= dec_kind_next[0];
     dec0_way   <= dec_way_next[0];
     dec1_valid <= dec_valid_next[1];
-    dec1_kind  <= dec_kind_next;
+    dec1_kind  <= dec_kind_next[1];
     dec1_way   <= dec_way_next[1];
     dec2_valid <= dec_valid_next[2];
-    dec2_kind  <= dec_kind_next;
+    dec2_kind  <= dec_kind_next[2];
     dec2_way   <= dec_way_next[2];
     dec3_valid <= dec_valid_next[3];
-    dec3_kind  <= dec_kind_next;
+    dec3_kind  <= dec_kind_next[3];
     dec3_way   <= dec_way_next[3];
     res_valid  <= stage7.valid;
     res_status <= status_next;
