@@ -24,7 +24,7 @@ proc read_kit {corners} {
     define_corners {*}$corners
   }
   foreach corner $corners {
-    set kit_corner [dict get {slow SS fast FF} $corner]
+    set kit_corner [dict get {slow SS typical TT fast FF} $corner]
     set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     foreach file [liberty_files $kit_corner] {
       read_liberty {*}$option $file
@@ -69,11 +69,18 @@ proc macro_lefs {} {
 # register must be sized up to drive its pin in time.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
 
-proc read_stage {odb {corners slow}} {
+# Once the tree is built, the port budgets follow its mean arrival, so the
+# SDC is read with propagated clocks.
+proc read_stage {odb {corners slow} {tree 0}} {
   read_kit $corners
   read_db $odb
-  read_sdc $::root/constraints/$::level/func.sdc
   source $::platform/setRC.tcl
+  set ::clock_tree_built $tree
+  read_sdc $::root/constraints/$::level/func.sdc
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer M5
+  }
 }
 
 # Cells added since the grid was built join the supply nets here.

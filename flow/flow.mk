@@ -38,6 +38,18 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# PLATFORM FILES
+ASAP7      := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+CELL_LEFS  := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS   := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS_tme_bank    := $(ASAP7)/lef/fakeram_256x128.lef
+MACRO_LEFS_tme_arbiter :=
+MACRO_LEFS_tme_top     := $(ASAP7)/lef/fakeram_256x128.lef $(FLOW_BUILD)/tme_bank/views/tme_bank.lef $(FLOW_BUILD)/tme_arbiter/views/tme_arbiter.lef
+MACRO_GDS_tme_bank     :=
+MACRO_GDS_tme_arbiter  :=
+MACRO_GDS_tme_top      := $(FLOW_BUILD)/tme_bank/6_final.gds $(FLOW_BUILD)/tme_arbiter/6_final.gds
+
 # SYNTHESIS
 # Slang hands the partitions' local parameters to their black-box instances
 # in the top, and OpenROAD's netlist reader refuses them, so they are
@@ -103,15 +115,40 @@ $(call stage_rule,$(1),2_2_scan,$(TME_ROOT)/flow/scan_swap.tcl,$(FLOW_BUILD)/$(1
 $(call stage_rule,$(1),2_3_pdn,$(PDN_SCRIPT_$(1)),$(FLOW_BUILD)/$(1)/2_2_scan.odb)
 $(call stage_rule,$(1),3_1_global,$(TME_ROOT)/flow/global_place.tcl,$(FLOW_BUILD)/$(1)/2_3_pdn.odb)
 $(call stage_rule,$(1),3_2_place,$(TME_ROOT)/flow/place.tcl,$(FLOW_BUILD)/$(1)/3_1_global.odb)
+$(call stage_rule,$(1),3_3_stitch,$(TME_ROOT)/flow/scan_stitch.tcl,$(FLOW_BUILD)/$(1)/3_2_place.odb)
+$(call stage_rule,$(1),4_1_cts,$(TME_ROOT)/flow/cts.tcl,$(FLOW_BUILD)/$(1)/3_3_stitch.odb)
+$(call stage_rule,$(1),5_1_grt,$(TME_ROOT)/flow/global_route.tcl,$(FLOW_BUILD)/$(1)/4_1_cts.odb)
+$(call stage_rule,$(1),5_2_route,$(TME_ROOT)/flow/detail_route.tcl,$(FLOW_BUILD)/$(1)/5_1_grt.odb)
+$(call stage_rule,$(1),5_3_fill,$(TME_ROOT)/flow/fill.tcl,$(FLOW_BUILD)/$(1)/5_2_route.odb)
+$(call stage_rule,$(1),6_final,$(TME_ROOT)/flow/final.tcl,$(FLOW_BUILD)/$(1)/5_3_fill.odb)
 
-$(FLOW_BUILD)/$(1)/3_2_place.png: $(FLOW_BUILD)/$(1)/3_2_place.odb $(TME_ROOT)/flow/image.tcl
-	cd $(TME_ROOT) && QT_QPA_PLATFORM=offscreen TME_LEVEL=$(1) TME_BUILD=$(FLOW_BUILD)/$(1) TME_STAGE=3_2_place \
-	  $(OPENROAD) -gui -exit $(TME_ROOT)/flow/image.tcl > $(FLOW_BUILD)/$(1)/image.log 2>&1
+$(FLOW_BUILD)/$(1)/%.png: $(FLOW_BUILD)/$(1)/%.odb $(TME_ROOT)/flow/image.tcl
+	cd $(TME_ROOT) && QT_QPA_PLATFORM=offscreen TME_LEVEL=$(1) TME_BUILD=$(FLOW_BUILD)/$(1) TME_STAGE=$$* \
+	  $(OPENROAD) -gui -exit $(TME_ROOT)/flow/image.tcl > $(FLOW_BUILD)/$(1)/image_$$*.log 2>&1
 	test -s $$@
 
-.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+# GDS
+# The cells' layouts come from the platform. The SRAM has none, so its cell
+# stays empty, and a partition's comes from its own final GDS.
+$(FLOW_BUILD)/$(1)/klayout.lyt: $(FLOW_BUILD)/$(1)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7)/KLayout/asap7.lyt --output $$@ \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$(1)) \
+	  --reference-dir $(FLOW_BUILD)/$(1)
+
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/klayout.lyt $(MACRO_GDS_$(1))
+	cd $(FLOW_BUILD)/$(1) && GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "$(1) 6_final.gds: %e s, %M kB" -a -o times.txt \
+	  klayout -zz -rd design_name=$(1) -rd in_def=6_final.def -rd in_files="$(CELL_GDS) $(MACRO_GDS_$(1))" \
+	  -rd seal_file= -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail -20 gds.log; exit 1)
+
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) check-floorplan-$(1)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/2_3_pdn.odb
 place-$(1): $(FLOW_BUILD)/$(1)/3_2_place.odb $(FLOW_BUILD)/$(1)/3_2_place.png
+cts-$(1): $(FLOW_BUILD)/$(1)/4_1_cts.odb
+groute-$(1): $(FLOW_BUILD)/$(1)/5_1_grt.odb
+route-$(1): $(FLOW_BUILD)/$(1)/5_2_route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/6_final.png
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/3_2_place.odb
 	cd $(TME_ROOT) && TME_LEVEL=$(1) TME_BUILD=$(FLOW_BUILD)/$(1) TME_CHECKED=$$< \
@@ -124,22 +161,23 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # One session for each corner, since a session with several corners gives the
 # fast view the slow corner's clock-to-output.
 define view_rules
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/3_2_place.odb $(TME_ROOT)/flow/views.tcl
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/6_final.odb $(TME_ROOT)/flow/views.tcl
 	@mkdir -p $$(@D)
 	cd $(TME_ROOT) && TME_LEVEL=$(1) TME_BUILD=$(FLOW_BUILD)/$(1) TME_VIEW=lef \
 	  $(OPENROAD) -exit $(TME_ROOT)/flow/views.tcl > $(FLOW_BUILD)/$(1)/views/lef.log 2>&1
 
-$(FLOW_BUILD)/$(1)/views/$(1)_%.lib: $(FLOW_BUILD)/$(1)/3_2_place.odb $(TME_ROOT)/flow/views.tcl
+$(FLOW_BUILD)/$(1)/views/$(1)_%.lib: $(FLOW_BUILD)/$(1)/6_final.odb $(TME_ROOT)/flow/views.tcl
 	@mkdir -p $$(@D)
 	cd $(TME_ROOT) && TME_LEVEL=$(1) TME_BUILD=$(FLOW_BUILD)/$(1) TME_VIEW=$$* \
 	  $(OPENROAD) -exit $(TME_ROOT)/flow/views.tcl > $(FLOW_BUILD)/$(1)/views/$$*.log 2>&1
 
 .PHONY: views-$(1)
-views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib
+views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib)
 endef
 
 $(eval $(call view_rules,tme_bank))
 $(eval $(call view_rules,tme_arbiter))
+$(eval $(call view_rules,tme_top))
 
 # CONTINUOUS INTEGRATION
 # The bank goes through global placement. The checks fail on an unconstrained
@@ -163,3 +201,64 @@ check-floorplan-fails: $(FLOW_BUILD)/tme_bank/3_2_place.odb
 	grep -q "^FAIL macro orientation" $(FLOW_BUILD)/tme_bank/check_bad_result.log
 	grep -q "^FAIL pin side" $(FLOW_BUILD)/tme_bank/check_bad_result.log
 	@echo "check_floorplan rejects the bad copy"
+
+# BUMP FEED POINTS
+# The top's sign-off configuration reads its supply feed points from a
+# generated file, which is committed. This rewrites it from the top's grid.
+.PHONY: bumps
+bumps: $(FLOW_BUILD)/tme_top/2_3_pdn.odb
+	cd $(TME_ROOT) && TME_LEVEL=tme_top TME_BUILD=$(FLOW_BUILD)/tme_top TME_CHECKED=$< \
+	  TME_SOURCES=$(TME_ROOT)/signoff/tme_top_bumps.toml $(OPENROAD) -exit $(TME_ROOT)/scripts/bump_sources.tcl
+
+# SCAN CHAINS
+# The chain report and the shift run of each level's stitched database. The
+# top's read the partitions' stitched databases as well.
+SCAN_INPUTS_tme_bank    = $(FLOW_BUILD)/tme_bank/3_3_stitch.odb
+SCAN_INPUTS_tme_arbiter = $(FLOW_BUILD)/tme_arbiter/3_3_stitch.odb
+SCAN_INPUTS_tme_top     = $(FLOW_BUILD)/tme_top/3_3_stitch.odb $(SCAN_INPUTS_tme_bank) $(SCAN_INPUTS_tme_arbiter)
+
+define scan_rules
+.PHONY: chains-$(1) shift-$(1)
+chains-$(1): $(SCAN_INPUTS_$(1))
+	cd $(TME_ROOT) && TME_LEVEL=$(1) TME_BUILD=$(FLOW_BUILD)/$(1) TME_CHECKED=$(FLOW_BUILD)/$(1)/3_3_stitch.odb \
+	  $(OPENROAD) -threads 2 -exit $(TME_ROOT)/scripts/chain_report.tcl > $(FLOW_BUILD)/$(1)/chain_report.log 2>&1 \
+	  || (grep "^FAIL" $(FLOW_BUILD)/$(1)/chain_report.log; exit 1)
+	grep "^total" $(FLOW_BUILD)/$(1)/chain_report.log
+
+shift-$(1): $(SCAN_INPUTS_$(1))
+	cd $(TME_ROOT) && bash scripts/scan_shift.sh $(1) $(FLOW_BUILD)/$(1)/3_3_stitch.odb > $(FLOW_BUILD)/$(1)/scan_shift.log 2>&1 \
+	  || (grep "FAIL" $(FLOW_BUILD)/$(1)/scan_shift.log | head -20; exit 1)
+	tail -1 $(FLOW_BUILD)/$(1)/scan_shift.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# The chain report must fail on a copy of the stitched bank with chain 0 cut
+# and chain 1 grown to 201 flops, and the shift run on the netlist of a copy
+# with chain 0 cut. At the top, the report must fail on a copy in which a tck
+# flop and a clk flop have traded chains.
+.PHONY: chain-report-fails scan-shift-fails chain-report-fails-top
+chain-report-fails: $(FLOW_BUILD)/tme_bank/3_3_stitch.odb
+	cd $(TME_ROOT) && TME_LEVEL=tme_bank TME_BUILD=$(FLOW_BUILD)/tme_bank TME_SPOIL="cut long" \
+	  $(OPENROAD) -threads 2 -exit tests/cases/spoil_scan_chains.tcl > $(FLOW_BUILD)/tme_bank/spoil_chains.log 2>&1
+	cd $(TME_ROOT) && ! TME_LEVEL=tme_bank TME_BUILD=$(FLOW_BUILD)/tme_bank TME_CHECKED=$(FLOW_BUILD)/tme_bank/bad_cut_long.odb \
+	  $(OPENROAD) -threads 2 -exit scripts/chain_report.tcl > $(FLOW_BUILD)/tme_bank/chain_report_bad.log 2>&1
+	grep -q "^FAIL chain 0: broken" $(FLOW_BUILD)/tme_bank/chain_report_bad.log
+	grep -q "^FAIL chain 1: 201 flops, over 200" $(FLOW_BUILD)/tme_bank/chain_report_bad.log
+	@echo "chain_report rejects the spoiled copy"
+
+scan-shift-fails: $(FLOW_BUILD)/tme_bank/3_3_stitch.odb
+	cd $(TME_ROOT) && TME_LEVEL=tme_bank TME_BUILD=$(FLOW_BUILD)/tme_bank TME_SPOIL=cut \
+	  $(OPENROAD) -threads 2 -exit tests/cases/spoil_scan_chains.tcl > $(FLOW_BUILD)/tme_bank/spoil_cut.log 2>&1
+	cd $(TME_ROOT) && ! bash scripts/scan_shift.sh tme_bank $(FLOW_BUILD)/tme_bank/3_3_stitch.odb \
+	  $(FLOW_BUILD)/tme_bank/bad_cut.odb > $(FLOW_BUILD)/tme_bank/scan_shift_bad.log 2>&1
+	grep -q "^chain   0 .*FAIL$$" $(FLOW_BUILD)/tme_bank/scan_shift_bad.log
+	@echo "scan_shift rejects the netlist with a cut chain"
+
+chain-report-fails-top: $(SCAN_INPUTS_tme_top)
+	cd $(TME_ROOT) && TME_LEVEL=tme_top TME_BUILD=$(FLOW_BUILD)/tme_top TME_SPOIL=mix \
+	  $(OPENROAD) -threads 2 -exit tests/cases/spoil_scan_chains.tcl > $(FLOW_BUILD)/tme_top/spoil_mix.log 2>&1
+	cd $(TME_ROOT) && ! TME_LEVEL=tme_top TME_BUILD=$(FLOW_BUILD)/tme_top TME_CHECKED=$(FLOW_BUILD)/tme_top/bad_mix.odb \
+	  $(OPENROAD) -threads 2 -exit scripts/chain_report.tcl > $(FLOW_BUILD)/tme_top/chain_report_bad.log 2>&1
+	grep -q "^FAIL chain .*: tck flops mixed with clk flops" $(FLOW_BUILD)/tme_top/chain_report_bad.log
+	@echo "chain_report rejects the copy with mixed domains"

@@ -13,8 +13,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
   set name [$master getName]
+  if {[string match FILLER* $name]} continue
+  set cell_area [expr {$cell_area + $area}]
   if {[string match TAPCELL* $name]} {
     dict incr counts taps
     continue
@@ -44,6 +45,8 @@ dict for {key value} $counts {
 puts $out [format "slvt share       %.1f %%" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 puts $out [format "setup wns        %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $out [format "setup tns        %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $out [format "hold wns         %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $out [format "hold tns         %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 close $out
 
 # PATHS

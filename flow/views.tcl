@@ -9,7 +9,7 @@ file mkdir $build/views
 # core and stay open.
 if {$view eq "lef"} {
   read_kit slow
-  read_db $build/3_2_place.odb
+  read_db $build/6_final.odb
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set top_level [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
@@ -25,9 +25,11 @@ if {$view eq "lef"} {
 # Written without the driving cell, so that the top's own driver is timed
 # into the pin once.
 read_kit $view
-read_db $build/3_2_place.odb
+read_db $build/6_final.odb
 set ::tme_timing_view 1
+set ::clock_tree_built 1
 read_sdc $root/constraints/$level/func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/views/${level}_$view.spef
 write_timing_model -library_name ${level}_$view -cell_name $level $build/views/${level}_$view.lib

@@ -1,4 +1,4 @@
-include = "signoff/tme_top.limits.toml"
+include = ["signoff/tme_top.limits.toml", "signoff/tme_top_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -30,14 +30,21 @@ model = ["tb/fakeram_256x128.sv"]
 name = "tme_bank"
 lef = "build/flow/tme_bank/views/tme_bank.lef"
 gds = "build/flow/tme_bank/6_final.gds"
+lib = { slow = "build/flow/tme_bank/views/tme_bank_slow.lib", typical = "build/flow/tme_bank/views/tme_bank_typical.lib", fast = "build/flow/tme_bank/views/tme_bank_fast.lib" }
 
 [[macro]]
 name = "tme_arbiter"
 lef = "build/flow/tme_arbiter/views/tme_arbiter.lef"
 gds = "build/flow/tme_arbiter/6_final.gds"
+lib = { slow = "build/flow/tme_arbiter/views/tme_arbiter_slow.lib", typical = "build/flow/tme_arbiter/views/tme_arbiter_typical.lib", fast = "build/flow/tme_arbiter/views/tme_arbiter_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en and test_mode stay low in functional use"
+
+[[coverage.exclude]]
+module = "tme_mbist"
+text = ["default: state_next = CLEAR;"]
+reason = "state codes 6 and 7 are never loaded: reset gives CLEAR and every arm of the state machine names a listed state"

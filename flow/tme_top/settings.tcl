@@ -16,3 +16,20 @@ set place_density 0.62
 set setup_margin 0
 set slew_margin 15             ;# percent, so that legalization leaves the limits met
 set max_displacement {100 60}   ;# um, for buffers that repair puts inside a region
+
+# CLOCK TREE
+set clock_min_layer M4
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40   ;# um
+set gate_fanout 12             ;# registers on one clock gate copy
+set gate_cell ICGx3_ASAP7_75t_R
+set clock_tree_nets {clk tck test_clk}
+set balanced_clocks {clk}
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 15             ;# ps, one balance buffer on a short leaf net
+set hold_margin 15              ;# ps, for the few ps that flat timing loses at the top
+
+# ROUTING STAGES
+set routing_adjustment 0.3      ;# share of each layer's tracks held back from global routing

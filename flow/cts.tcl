@@ -1,0 +1,172 @@
+source $::env(TME_ROOT)/flow/common.tcl
+
+read_stage $build/3_3_stitch.odb {slow fast}
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# The platform estimates clock wires at the lower layers' resistance, while
+# the tree is routed on M5 and up.
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# CLOCK GATE SPLIT
+# The tree builder puts a deep tree of its own below a gate with many
+# registers and clocks the gate early to make up for it, so the gate's enable
+# path loses most of the tree's delay. Such gates are split into copies of at
+# most gate_fanout registers each, by location, and each copy stands among its
+# registers. The copies share the enables, so the function is unchanged.
+proc split_by_location {terms limit} {
+  if {[llength $terms] <= $limit} {
+    return [list $terms]
+  }
+  set points [lmap term $terms {
+    lassign [$term getAvgXY] found x y
+    list $x $y $term
+  }]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap point [lsort -integer -index [expr {$wide ? 0 : 1}] $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc centre {terms} {
+  set x 0
+  set y 0
+  foreach term $terms {
+    lassign [$term getAvgXY] found term_x term_y
+    set x [expr {$x + $term_x}]
+    set y [expr {$y + $term_y}]
+  }
+  return [list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]]
+}
+
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [lmap term [$gated getITerms] {
+    if {[$term getInst] eq $gate} continue
+    set term
+  }]
+  if {[llength $loads] > 4} {
+    $gate swapMaster $gate_master
+  }
+  if {[llength $loads] <= $gate_fanout} continue
+  set groups [split_by_location $loads $gate_fanout]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach term $group {
+        $term disconnect
+        $term connect $net
+      }
+      incr copies
+    }
+    lassign [centre $group] x y
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: $copies clock gate copies"
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# TREE
+# Only the root nets get a tree. Each gate copy drives its few registers
+# directly, so it is clocked with them and its enable keeps the cycle. The
+# SRAMs share the gates' branch of the tree, which clocks them one gate delay
+# before the registers.
+clock_tree_synthesis \
+  -clk_nets $clock_tree_nets \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets
+
+# LATENCY BALANCE
+# Registers behind a gate copy arrive one gate delay after the free ones. Each
+# clock net whose registers arrive early on average gets delay buffers at its
+# driver, one for every balance_step that it lies below the level's median.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies {}
+foreach {clock pins} [::clock_arrival::latencies] {
+  if {$clock ni $balanced_clocks} continue
+  dict for {pin corners} $pins {
+    dict set latencies [string map {\\ {}} [get_full_name $pin]] [lindex [dict values $corners] 0]
+  }
+}
+set sorted [lsort -real [dict values $latencies]]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+set by_net {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} "[$inst getName]/CLK"]
+  if {![dict exists $latencies $name]} continue
+  dict lappend by_net [[$clock_pin getNet] getName] [dict get $latencies $name]
+}
+set delay_buffers 0
+dict for {net_name values} $by_net {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set count [expr {int(round(($median - $mean) / ($balance_step * 1e-12)))}]
+  set net [$block findNet $net_name]
+  set load [lindex [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set name "balance_${delay_buffers}"
+    insert_buffer -net [get_nets [string map {\\ {}} [$net getName]]] -buffer_cell $balance_buffer \
+      -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name $name -net_name ${name}_net
+    set net [$load getNet]
+    incr delay_buffers
+  }
+}
+puts [format "cts: median latency %.1f ps, %d delay buffers" [expr {$median * 1e12}] $delay_buffers]
+detailed_placement -max_displacement $max_displacement
+
+# The port budgets are read again against the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $root/constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+# TIMING REPAIR
+# Scan enable is released here so that the shift paths (QN to SI) get hold
+# buffers too. Its own paths to the SE pins and the chain ends to scan_out are
+# shift-mode paths at 5 ns, so they are kept out of the setup repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -to [get_ports scan_out*]
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -max_utilization [expr {100 * $place_density + 10}]
+repair_timing -hold -hold_margin $hold_margin \
+  -max_utilization [expr {100 * $place_density + 15}]
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_stage 4_1_cts
+set stage 4_1_cts
+source $root/flow/report.tcl

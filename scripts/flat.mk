@@ -1,0 +1,179 @@
+FLAT_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLAT_BUILD    ?= $(FLAT_ROOT)/build/flat_h4
+FLAT_FLOW     ?= $(FLAT_ROOT)/build/flow
+FLAT_SIGNOFF  ?= $(FLAT_ROOT)/build/signoff
+FLAT_MODES    := func shift capture mbist
+FLAT_CORNERS  := SS FF
+FLAT_LEVELS   := tme_top tme_bank tme_arbiter
+STA           ?= sta
+OPENROAD      ?= openroad
+
+# Sign-off runs of the levels, whose layouts are timed flat and whose reports
+# give each level's own slack.
+FLAT_RUN_tme_top     ?= $(FLAT_SIGNOFF)/tme_top_full
+FLAT_RUN_tme_bank    ?= $(FLAT_SIGNOFF)/tme_bank_full
+FLAT_RUN_tme_arbiter ?= $(FLAT_SIGNOFF)/tme_arbiter_full
+FLAT_REPORTS = $(foreach level,$(FLAT_LEVELS),$(level) $(FLAT_RUN_$(level))/report.json)
+
+.PHONY: flat-timing flat-timing-place flat-timing-cts flat-timing-fails clock-levels clock-levels-fails
+
+# LAYOUTS FROM THE FLOW
+# Before the sign-off runs, each level's netlist and parasitics are written
+# from a copy of its database, in the folders that a sign-off run uses. The
+# top reads its partitions' views from beside its own folder, so they are
+# copied too. The parasitics are the placement estimate, which leaves out the
+# nets of ideal clocks, so the clocks are propagated first. ASAP7 has one RC
+# set, so the fast corner reads the same file as the slow one.
+define EXPORT_LAYOUT
+source $$::env(TME_ROOT)/flow/common.tcl
+read_stage $$::env(TME_ODB) slow $$::env(TME_TREE)
+set_propagated_clock [all_clocks]
+write_verilog $$::env(TME_BUILD)/layout/final.v
+estimate_parasitics -placement -spef_file $$::env(TME_BUILD)/parasitics/SS.spef
+endef
+export EXPORT_LAYOUT
+
+# $(1) stage, $(2) level, $(3) 1 once the tree is built
+define export_rule
+$(FLAT_BUILD)/$(1)/$(2)/layout/final.v: $(FLAT_FLOW)/$(2)/$(1).odb
+	@mkdir -p $$(@D) $(FLAT_BUILD)/$(1)/$(2)/parasitics
+	cp $$< $(FLAT_BUILD)/$(1)/$(2)/$(1).odb
+	$(if $(filter tme_top,$(2)),for partition in tme_bank tme_arbiter; do \
+	  mkdir -p $(FLAT_BUILD)/$(1)/$$$$partition && cp -r $(FLAT_FLOW)/$$$$partition/views $(FLAT_BUILD)/$(1)/$$$$partition/ || exit 1; \
+	done)
+	cd $(FLAT_ROOT) && echo "$$$$EXPORT_LAYOUT" | TME_ROOT=$(FLAT_ROOT) TME_LEVEL=$(2) TME_BUILD=$(FLAT_BUILD)/$(1)/$(2) \
+	  TME_ODB=$(FLAT_BUILD)/$(1)/$(2)/$(1).odb TME_TREE=$(3) \
+	  $(OPENROAD) -threads 2 -no_splash -exit /dev/stdin > $(FLAT_BUILD)/$(1)/$(2)/export.log 2>&1 \
+	  || (tail -20 $(FLAT_BUILD)/$(1)/$(2)/export.log; exit 1)
+	cp $(FLAT_BUILD)/$(1)/$(2)/parasitics/SS.spef $(FLAT_BUILD)/$(1)/$(2)/parasitics/FF.spef
+endef
+
+$(foreach level,$(FLAT_LEVELS),$(eval $(call export_rule,3_2_place,$(level),0)))
+$(foreach level,$(FLAT_LEVELS),$(eval $(call export_rule,4_1_cts,$(level),1)))
+
+# FLAT SESSIONS
+# One sta session for each mode and corner. A session always completes here,
+# and the summary decides, so that every figure is printed before a failure.
+# $(1) run, $(2) mode, $(3) corner, $(4) clocks
+define flat_session
+.PHONY: flat-$(1)-$(2)-$(3)
+flat-$(1)-$(2)-$(3):
+	@mkdir -p $(FLAT_BUILD)/$(1)/$(2)_$(3)
+	@rm -f $(FLAT_BUILD)/$(1)/$(2)_$(3)/result.tcl
+	-cd $(FLAT_ROOT) && TME_ROOT=$(FLAT_ROOT) TME_LEVEL=tme_top TME_BUILD=$(FLAT_BUILD)/$(1) \
+	  TME_FLAT_MODE=$(2) TME_FLAT_CORNER=$(3) TME_FLAT_CLOCKS=$(4) TME_FLAT_OUT=$(FLAT_BUILD)/$(1)/$(2)_$(3) \
+	  TME_FLAT_TOP=$(FLAT_FOLDER_$(1)_tme_top) TME_FLAT_BANK=$(FLAT_FOLDER_$(1)_tme_bank) \
+	  TME_FLAT_ARBITER=$(FLAT_FOLDER_$(1)_tme_arbiter) \
+	  $(STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(1)/$(2)_$(3)/session.log 2>&1
+	@tail -1 $(FLAT_BUILD)/$(1)/$(2)_$(3)/session.log
+endef
+
+# $(1) run, $(2) clocks
+define flat_run
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(1),$(mode),$(corner),$(2)))))
+
+.PHONY: flat-sessions-$(1)
+flat-sessions-$(1): $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(1)-$(mode)-$(corner)))
+
+.PHONY: flat-summary-$(1)
+flat-summary-$(1):
+	cd $(FLAT_ROOT) && TME_FLAT_STEP=summary TME_FLAT_OUT=$(FLAT_BUILD)/$(1) \
+	  TME_FLAT_MODES="$(FLAT_MODES)" TME_FLAT_CORNERS="$(FLAT_CORNERS)" TME_FLAT_REPORTS="$(FLAT_REPORTS)" \
+	  $(STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl
+endef
+
+$(foreach level,$(FLAT_LEVELS),$(eval FLAT_FOLDER_signoff_$(level) = $(FLAT_RUN_$(level))))
+$(foreach level,$(FLAT_LEVELS),$(eval FLAT_FOLDER_3_2_place_$(level) = $(FLAT_BUILD)/3_2_place/$(level)))
+$(foreach level,$(FLAT_LEVELS),$(eval FLAT_FOLDER_4_1_cts_$(level) = $(FLAT_BUILD)/4_1_cts/$(level)))
+
+$(eval $(call flat_run,signoff,propagated))
+$(eval $(call flat_run,3_2_place,ideal))
+$(eval $(call flat_run,4_1_cts,propagated))
+
+# Four sessions side by side, about 1.3 GB each.
+flat-timing:
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk -j4 flat-sessions-signoff
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk flat-summary-signoff
+
+flat-timing-place: $(foreach level,$(FLAT_LEVELS),$(FLAT_BUILD)/3_2_place/$(level)/layout/final.v)
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk -j4 flat-sessions-3_2_place
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk flat-summary-3_2_place
+
+flat-timing-cts: $(foreach level,$(FLAT_LEVELS),$(FLAT_BUILD)/4_1_cts/$(level)/layout/final.v)
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk -j4 flat-sessions-4_1_cts
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk flat-summary-4_1_cts
+
+# BAD INPUTS
+# Each session must stop on its bad input with the failure named.
+FLAT_BAD := $(FLAT_BUILD)/bad
+FLAT_PLACED := $(foreach level,$(FLAT_LEVELS),$(FLAT_BUILD)/3_2_place/$(level)/layout/final.v)
+FLAT_BAD_SESSION = TME_ROOT=$(FLAT_ROOT) TME_LEVEL=tme_top TME_BUILD=$(FLAT_BAD) \
+  TME_FLAT_MODE=func TME_FLAT_CORNER=SS TME_FLAT_CLOCKS=ideal \
+  TME_FLAT_TOP=$(FLAT_BUILD)/3_2_place/tme_top TME_FLAT_ARBITER=$(FLAT_BUILD)/3_2_place/tme_arbiter
+
+flat-timing-fails: $(FLAT_PLACED)
+	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/no_spef/layout $(FLAT_BAD)/bad_cell/layout $(FLAT_BAD)/bad_cell/parasitics
+	cp $(FLAT_BUILD)/3_2_place/tme_bank/layout/final.v $(FLAT_BAD)/no_spef/layout/
+	cd $(FLAT_ROOT) && ! $(FLAT_BAD_SESSION) TME_FLAT_BANK=$(FLAT_BAD)/no_spef TME_FLAT_OUT=$(FLAT_BAD)/no_spef \
+	  $(STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_BAD)/no_spef.log 2>&1
+	grep "^FAIL missing inputs: .*no_spef/parasitics/SS.spef" $(FLAT_BAD)/no_spef.log
+	sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_Q /' $(FLAT_BUILD)/3_2_place/tme_bank/layout/final.v > $(FLAT_BAD)/bad_cell/layout/final.v
+	cp $(FLAT_BUILD)/3_2_place/tme_bank/parasitics/SS.spef $(FLAT_BAD)/bad_cell/parasitics/
+	cd $(FLAT_ROOT) && ! $(FLAT_BAD_SESSION) TME_FLAT_BANK=$(FLAT_BAD)/bad_cell TME_FLAT_OUT=$(FLAT_BAD)/bad_cell \
+	  $(STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_BAD)/bad_cell.log 2>&1
+	grep "^FAIL 4 instances without a Liberty view" $(FLAT_BAD)/bad_cell.log
+	cd $(FLAT_ROOT) && ! $(FLAT_BAD_SESSION) TME_FLAT_BANK=$(FLAT_BUILD)/3_2_place/tme_bank TME_FLAT_OUT=$(FLAT_BAD)/hierarchical_pin \
+	  TME_FLAT_SDC=$(FLAT_ROOT)/tests/cases/flat_hierarchical_pin.sdc \
+	  $(STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_BAD)/hierarchical_pin.log 2>&1
+	grep "^FAIL the SDC names 1 objects that are not ports or leaf pins: {pin u_arbiter/" $(FLAT_BAD)/hierarchical_pin.log
+	@echo "flat_timing.tcl stops on a missing SPEF, a cell without a view and a hierarchical pin in the SDC"
+
+# CLOCK TREES OF EVERY LEVEL
+# One openroad session for each level and corner, then the flat composition.
+CLOCK_STAGE ?= 4_1_cts
+CLOCK_ODB_tme_top     ?= $(FLAT_FLOW)/tme_top/$(CLOCK_STAGE).odb
+CLOCK_ODB_tme_bank    ?= $(FLAT_FLOW)/tme_bank/$(CLOCK_STAGE).odb
+CLOCK_ODB_tme_arbiter ?= $(FLAT_FLOW)/tme_arbiter/$(CLOCK_STAGE).odb
+CLOCK_OUT ?= $(FLAT_BUILD)/clocks
+
+# $(1) level, $(2) corner, $(3) database, $(4) output folder
+# The top finds its partitions' views beside the folder of its database.
+CLOCK_SESSION = cd $(FLAT_ROOT) && TME_ROOT=$(FLAT_ROOT) TME_LEVEL=$(1) TME_BUILD=$(patsubst %/,%,$(dir $(3))) \
+  TME_CLOCK_CORNER=$(2) TME_CLOCK_ODB=$(3) TME_CLOCK_OUT=$(4) \
+  $(OPENROAD) -threads 2 -no_splash -exit scripts/clock_levels.tcl > $(4)/$(1)_$(2).log 2>&1
+
+define clock_session
+.PHONY: clock-$(1)-$(2)
+clock-$(1)-$(2):
+	@mkdir -p $(CLOCK_OUT)
+	-$(call CLOCK_SESSION,$(1),$(2),$(CLOCK_ODB_$(1)),$(CLOCK_OUT))
+	@grep -h "^FAIL" $(CLOCK_OUT)/$(1)_$(2).log || true
+endef
+
+$(foreach level,$(FLAT_LEVELS),$(foreach corner,slow fast,$(eval $(call clock_session,$(level),$(corner)))))
+
+.PHONY: clock-sessions
+clock-sessions: $(foreach level,$(FLAT_LEVELS),clock-$(level)-slow clock-$(level)-fast)
+
+clock-levels:
+	rm -f $(CLOCK_OUT)/*.tcl
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk -j3 clock-sessions
+	cd $(FLAT_ROOT) && TME_CLOCK_STEP=flat TME_CLOCK_OUT=$(CLOCK_OUT) $(OPENROAD) -threads 1 -no_splash -exit scripts/clock_levels.tcl
+
+# Measurements of balanced trees pass. The same with u_bank3/clk 60 ps later
+# must fail for that bank against the top and the arbiter.
+CLOCK_BAD := $(FLAT_BUILD)/clocks_bad
+clock-levels-fails:
+	rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)/balanced $(CLOCK_BAD)/late_bank3
+	cp $(FLAT_ROOT)/tests/cases/clock_levels/*.tcl $(CLOCK_BAD)/balanced/
+	cp $(FLAT_ROOT)/tests/cases/clock_levels/*.tcl $(CLOCK_BAD)/late_bank3/
+	sed -i 's|u_bank3/clk {500.0 452.4}|u_bank3/clk {560.0 506.7}|' $(CLOCK_BAD)/late_bank3/tme_top_slow.tcl
+	grep -q "u_bank3/clk {560.0 506.7}" $(CLOCK_BAD)/late_bank3/tme_top_slow.tcl
+	cd $(FLAT_ROOT) && TME_CLOCK_STEP=flat TME_CLOCK_CORNERS=slow TME_CLOCK_OUT=$(CLOCK_BAD)/balanced \
+	  $(OPENROAD) -threads 1 -no_splash -exit scripts/clock_levels.tcl > $(CLOCK_BAD)/balanced.log 2>&1
+	cd $(FLAT_ROOT) && ! TME_CLOCK_STEP=flat TME_CLOCK_CORNERS=slow TME_CLOCK_OUT=$(CLOCK_BAD)/late_bank3 \
+	  $(OPENROAD) -threads 1 -no_splash -exit scripts/clock_levels.tcl > $(CLOCK_BAD)/late_bank3.log 2>&1
+	grep "^FAIL slow top-u_bank3: skew" $(CLOCK_BAD)/late_bank3.log
+	grep "^FAIL slow u_bank3-u_arbiter: skew" $(CLOCK_BAD)/late_bank3.log
+	test $$(grep -c "^FAIL" $(CLOCK_BAD)/late_bank3.log) -eq 2
+	@echo "clock_levels.tcl passes balanced trees and rejects a late u_bank3"
