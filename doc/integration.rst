@@ -183,26 +183,30 @@ one partition instance or the top.
      - Length
    * - ``u_bank0``
      - 0 to 29
-     - from the chain report
+     - 171 or 172
    * - ``u_bank1``
      - 30 to 59
-     - from the chain report
+     - 171 or 172
    * - ``u_bank2``
      - 60 to 89
-     - from the chain report
+     - 171 or 172
    * - ``u_bank3``
      - 90 to 119
-     - from the chain report
+     - 171 or 172
    * - ``u_arbiter``
      - 120 to 135
-     - from the chain report
+     - 165 or 166
    * - ``tme_top``
      - 136 to 144
      - from the chain report
 
 Bank i owns chains 30i to 30i+29. No chain is longer than 200 flops. The
-chain report does not exist yet, so the lengths are not filled in. The chain
-counts were set from the flop counts of the first synthesis.
+lengths come from the chain report of each level's stitched database
+(``make chains-tme_bank`` and the like): 5,136 flops in the bank and 2,642
+in the arbiter. Every SDFH has only an inverted output, so a chain inverts
+once per flop and the data leaves ``scan_out`` inverted when its length is
+odd. ``scan_out`` is 0 whenever ``scan_en`` is low. The chain counts were
+set from the flop counts of the first synthesis.
 
 Test mode and scan enable
 -------------------------

@@ -44,6 +44,7 @@ proc centre {terms} {
 }
 
 set gate_master [[ord::get_db] findMaster $gate_cell]
+set gate_groups {}
 set copies 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -55,7 +56,10 @@ foreach gate [$block getInsts] {
   if {[llength $loads] > 4} {
     $gate swapMaster $gate_master
   }
-  if {[llength $loads] <= $gate_fanout} continue
+  if {[llength $loads] <= $gate_fanout} {
+    lappend gate_groups $loads
+    continue
+  }
   set groups [split_by_location $loads $gate_fanout]
   set index 0
   foreach group $groups {
@@ -77,10 +81,26 @@ foreach gate [$block getInsts] {
     lassign [centre $group] x y
     $copy setLocation [expr {int($x)}] [expr {int($y)}]
     $copy setPlacementStatus PLACED
+    lappend gate_groups $group
     incr index
   }
 }
 puts "cts: $copies clock gate copies"
+detailed_placement -max_displacement $max_displacement
+
+# Each copy drives its registers through one buffer at their centre, because
+# a gate alone drove the wire of twelve spread registers with 110 ps edges.
+set gate_buffers 0
+foreach group $gate_groups {
+  if {[llength $group] <= 4} continue
+  lassign [centre $group] x y
+  set net [[lindex $group 0] getNet]
+  insert_buffer -net [get_nets [string map {\\ {}} [$net getName]]] -buffer_cell $gate_buffer \
+    -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name gate_buffer_$gate_buffers \
+    -net_name gate_buffer_${gate_buffers}_net
+  incr gate_buffers
+}
+puts "cts: $gate_buffers gate buffers"
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 

@@ -414,7 +414,8 @@ proc join_region {inst x y} {
 
 # STITCH
 # SI of the first flop takes the port net, each later SI the QN of the flop
-# before, and the last QN reaches scan_out through an AND with scan_en. The
+# before, and the last QN reaches scan_out through an AND with scan_en and an
+# output buffer. The
 # scan_en port drives only its port buffer, so the gates take the buffer's
 # output.
 set scan_en [[$block findBTerm scan_en] getNet]
@@ -423,6 +424,7 @@ if {[llength $enable_loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $enable_loads
   set scan_en [[[[lindex $enable_loads 0] getInst] findITerm Y] getNet]
 }
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]   ;# each output port gets its own buffer
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gates [dict create]
@@ -448,16 +450,22 @@ dict for {port chain} $chains {
   set out [[$block findBTerm "scan_out\[$port\]"] getNet]
   remove_constant $out
   set gate [odb::dbInst_create $block $gate_master scan_gate_$port]
+  set gated [odb::dbNet_create $block scan_gated_$port]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_en
-  [$gate findITerm Y] connect $out
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$port]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out
 
   lassign [pin_centre "scan_out\[$port\]"] x y
   set x [expr {max([$core xMin], min([$core xMax] - [[$gate getMaster] getWidth], $x))}]
   set y [expr {max([$core yMin], min([$core yMax] - $row_height, $y - $row_height / 2))}]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  join_region $gate $x $y
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    join_region $inst $x $y
+  }
   dict set gates $port $gate
   set wire [expr {$wire + abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
 

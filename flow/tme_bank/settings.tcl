@@ -27,6 +27,7 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40   ;# um
 set gate_fanout 12             ;# registers on one clock gate copy
 set gate_cell ICGx3_ASAP7_75t_R
+set gate_buffer BUFx6f_ASAP7_75t_L
 set clock_tree_nets {clk}
 set balanced_clocks {clk}
 set balance_buffer BUFx4_ASAP7_75t_L
