@@ -469,6 +469,8 @@ Every load-enabled register is clocked through ``tme_clock_gate`` (the kit's
 test enable, so that shift reaches every flop. SRAM clocks are never gated.
 Access is controlled on the SRAM's chip enable, and the ungated clock keeps
 the Liberty's clock energy on every cycle, which the power limit assumes.
+Registers that load in every cycle (the SRAM write data, for one) have no
+gate.
 
 Each partition builds its own clock tree from its ``clk`` pin, and its
 Liberty view carries the resulting insertion delay. The top builds its tree
@@ -477,10 +479,26 @@ latency, against its own registers. Port registers are kept near the mean
 arrival of their tree. Skew between separately built trees is covered by the
 40 ps allowance in the port budgets.
 
-SRAM clock pins hang on the register tree, not on a tree of their own. The
-SRAM's 50 ps hold is met mainly by clocking the SRAMs slightly early, which
-their short input paths allow, and the hold buffers that remain are counted
-in the bank's estimate.
+The tree is built in three steps.
+
+* Gates that drive more than 12 registers are split into copies
+  (``ICGx3``) of at most 12, grouped by location, and each copy is placed
+  among its registers. The copies share the enable and test enable.
+* Each copy with more than four registers drives them through one
+  ``BUFx6f`` at their centre, which keeps their clock edges under 60 ps.
+* The tree builder gets only the root nets. Gate copies and free registers
+  are its sinks, so each copy is clocked with the free registers and its
+  registers follow one gate and one buffer later. Left to itself
+  the tree builder puts a deep tree under every gate and clocks the gate up to
+  170 ps before the registers, which takes that much from every enable path
+  and made the write-data gate of the bank miss by 190 ps.
+* Clock nets whose registers arrive early against the level's median latency
+  get delay buffers at their driver, one for every 15 ps.
+
+SRAM clock pins stay on the root net. The tree builder clusters them with the
+gate copies, so they are clocked about one gate delay before the registers.
+Their inputs come from nearby registers, so their 50 ps hold is met with few
+buffers.
 
 Resets
 ------
