@@ -92,7 +92,7 @@ PARTITION_VIEWS = $(foreach partition,tme_bank tme_arbiter,\
 FLOORPLAN_INPUTS_tme_bank    = $(FLOW_BUILD)/tme_bank/1_synth.v
 FLOORPLAN_INPUTS_tme_arbiter = $(FLOW_BUILD)/tme_arbiter/1_synth.v
 FLOORPLAN_INPUTS_tme_top     = $(FLOW_BUILD)/tme_top/1_synth.v $(PARTITION_VIEWS)
-PDN_SCRIPT_tme_bank          = $(TME_ROOT)/flow/partition_pdn.tcl
+PDN_SCRIPT_tme_bank          = $(TME_ROOT)/flow/tme_bank/pdn.tcl
 PDN_SCRIPT_tme_arbiter       = $(TME_ROOT)/flow/partition_pdn.tcl
 PDN_SCRIPT_tme_top           = $(TME_ROOT)/flow/tme_top/pdn.tcl
 
