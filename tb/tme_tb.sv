@@ -2759,9 +2759,11 @@ module tme_tb;
   task automatic test_mbist();
     tap_status_t status;
     match_t      key;
+    entry_t      entry;
     logic [19:0] handle;
     int          cycles;
     int          ignored_cycles;
+    int          kept;
     string       name;
 
     require_sram_model();
@@ -2791,7 +2793,18 @@ module tme_tb;
     send_read(REG_HASH_SEED, {name, " seed kept"});
     send_read(REG_STAMP, {name, " stamp kept"});
     send_read(REG_AGED, {name, " count kept"});
-    for (int s = 0; s < SLOTS; s++)
+
+    // Fill after the test
+    // The workload runs on until done is read over the TAP, several hundred cycles after
+    // req_ready returns, and its posts can land in bin 62. Only the slots that they leave are
+    // filled, and none of the receives from before the test may still be live.
+    kept = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      entry = model.slot_entry(62, s);
+      kept += model.bin_live[62][s] && entry.match.context_id[15:8] == 8'h20;
+    end
+    intent(kept == 0, {name, ": receives from before the test are gone from bin 62"});
+    for (int s = model.live_in_bin(62); s < SLOTS; s++)
       void'(send_post(bin_key(62, s, 5), {name, " fill after the test"}, ST_OK));
     void'(send_post(bin_key(62, SLOTS, 5), {name, " post to the full bin"}, ST_BIN_FULL));
     drain();
