@@ -104,6 +104,19 @@ puts "cts: $gate_buffers gate buffers"
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
+# PARTITION CLOCK PINS
+# A partition's registers sit a whole tree behind its clk pin, so the pins
+# come off the top's tree here and get a tree of their own from the root,
+# which reaches them well before the top's registers.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {![info exists partition_masters] || [[$inst getMaster] getName] ni $partition_masters} continue
+  set pin [$inst findITerm clk]
+  lappend partition_pins $pin
+  set clock_root [$pin getNet]
+  $pin disconnect
+}
+
 # TREE
 # Only the root nets get a tree. Each gate copy drives its few registers
 # directly, so it is clocked with them and its enable keeps the cycle. The
@@ -118,42 +131,67 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
 
+if {[llength $partition_pins]} {
+  set partition_net [odb::dbNet_create $block partition_clk]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] partition_clk_root]
+  [$driver findITerm A] connect $clock_root
+  [$driver findITerm Y] connect $partition_net
+  foreach pin $partition_pins {
+    $pin connect $partition_net
+  }
+
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  $driver setLocation [$port_box xMin] [expr {[$port_box yMax] + 2000}]
+  $driver setPlacementStatus PLACED
+  repair_clock_nets -max_wire_length $partition_clock_wire
+  detailed_placement -max_displacement $max_displacement
+}
+
 # LATENCY BALANCE
 # Registers behind a gate copy arrive one gate delay after the free ones. Each
 # clock net whose registers arrive early on average gets delay buffers at its
-# driver, one for every balance_step that it lies below the level's median.
+# driver, one for every balance_step that it lies below the level's median,
+# or below balance_target where a level sets one.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set latencies {}
-foreach {clock pins} [::clock_arrival::latencies] {
-  if {$clock ni $balanced_clocks} continue
-  dict for {pin corners} $pins {
-    dict set latencies [string map {\\ {}} [get_full_name $pin]] [lindex [dict values $corners] 0]
-  }
-}
-set sorted [lsort -real [dict values $latencies]]
-set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-set by_net {}
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  set name [string map {\\ {}} "[$inst getName]/CLK"]
-  if {![dict exists $latencies $name]} continue
-  dict lappend by_net [[$clock_pin getNet] getName] [dict get $latencies $name]
-}
 set delay_buffers 0
-dict for {net_name values} $by_net {
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set count [expr {int(round(($median - $mean) / ($balance_step * 1e-12)))}]
-  set net [$block findNet $net_name]
-  set load [lindex [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [[$net getFirstOutput] getAvgXY] found x y
-    set name "balance_${delay_buffers}"
-    insert_buffer -net [get_nets [string map {\\ {}} [$net getName]]] -buffer_cell $balance_buffer \
-      -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name $name -net_name ${name}_net
-    set net [$load getNet]
-    incr delay_buffers
+# Two passes, the first short of the target, because the last buffer of a
+# chain drives the whole leaf and adds more than one step.
+foreach share {0.6 1.0} {
+  estimate_parasitics -placement
+  set latencies {}
+  foreach {clock pins} [::clock_arrival::latencies] {
+    if {$clock ni $balanced_clocks} continue
+    dict for {pin corners} $pins {
+      dict set latencies [string map {\\ {}} [get_full_name $pin]] [lindex [dict values $corners] 0]
+    }
+  }
+  set sorted [lsort -real [dict values $latencies]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  if {[info exists balance_target]} {
+    set median [expr {$balance_target * 1e-12}]
+  }
+  set by_net {}
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} "[$inst getName]/CLK"]
+    if {![dict exists $latencies $name]} continue
+    dict lappend by_net [[$clock_pin getNet] getName] [list [dict get $latencies $name] $name $clock_pin]
+  }
+  # Only the registers of a net move behind its delay buffers, never the
+  # clock buffers that share it.
+  dict for {net_name registers} $by_net {
+    set values [lmap register $registers {lindex $register 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set count [expr {int(($median - $mean) / ($balance_step * 1e-12) * $share + 0.5 * ($share == 1.0))}]
+    set pins [get_pins [lmap register $registers {lindex $register 1}]]
+    lassign [centre [lmap register $registers {lindex $register 2}]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name "balance_${delay_buffers}"
+      insert_buffer -load_pins $pins -buffer_cell $balance_buffer \
+        -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name $name -net_name ${name}_net
+      incr delay_buffers
+    }
   }
 }
 puts [format "cts: median latency %.1f ps, %d delay buffers" [expr {$median * 1e12}] $delay_buffers]

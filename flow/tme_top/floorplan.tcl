@@ -104,15 +104,16 @@ if {$placed != [llength [get_ports *]]} {
 }
 
 # REGIONS
-# The ingress and the result stage stay north of the arbiter, next to the
-# broadcast pins and the result ports. Memory test, the tck register and
-# the reset synchronizer stay south of it, next to the test ports. Both
-# regions take the arbiter's width, which leaves the column's sides free for
-# the buffers that repair adds outside any region.
+# The ingress, the result stage and the core reset stay north of the
+# arbiter, next to the broadcast pins and the result ports, since most of
+# the reset's loads are there. Memory test and the tck register stay south of
+# it, next to the test ports. Both regions take the arbiter's width, which
+# leaves the column's sides free for the buffers that repair adds outside any
+# region.
 set arbiter_box [[$block findInst u_arbiter] getBBox]
 set regions [list \
-  north [list [$arbiter_box yMax] [$core yMax]] {u_ingress/* u_result/*} \
-  south [list [$core yMin] [$arbiter_box yMin]] {u_mbist/* u_bist_tdr/* u_reset/* u_tck_mux/*}]
+  north [list [$arbiter_box yMax] [$core yMax]] {u_ingress/* u_result/* u_reset/*} \
+  south [list [$core yMin] [$arbiter_box yMin]] {u_mbist/* u_bist_tdr/* u_tck_mux/*}]
 foreach {name rows patterns} $regions {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [$arbiter_box xMin] [lindex $rows 0] [$arbiter_box xMax] [lindex $rows 1]

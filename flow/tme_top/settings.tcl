@@ -28,8 +28,11 @@ set gate_cell ICGx3_ASAP7_75t_R
 set gate_buffer BUFx6f_ASAP7_75t_L
 set clock_tree_nets {clk tck test_clk}
 set balanced_clocks {clk}
-set balance_buffer BUFx4_ASAP7_75t_L
-set balance_step 15             ;# ps, one balance buffer on a short leaf net
+set partition_masters {tme_bank tme_arbiter}
+set partition_clock_wire 100   ;# um between repeaters on the partitions' clock net
+set balance_target 430         ;# ps, the partitions' clk pins (about 230) and their views' insertion (about 205)
+set balance_buffer BUFx8_ASAP7_75t_L
+set balance_step 25             ;# ps, one balance buffer on a short leaf net
 set hold_margin 15              ;# ps, for the few ps that flat timing loses at the top
 
 # ROUTING STAGES
