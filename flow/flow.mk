@@ -262,3 +262,14 @@ chain-report-fails-top: $(SCAN_INPUTS_tme_top)
 	  $(OPENROAD) -threads 2 -exit scripts/chain_report.tcl > $(FLOW_BUILD)/tme_top/chain_report_bad.log 2>&1
 	grep -q "^FAIL chain .*: tck flops mixed with clk flops" $(FLOW_BUILD)/tme_top/chain_report_bad.log
 	@echo "chain_report rejects the copy with mixed domains"
+
+# PICTURES
+# The layout picture of each level for the run records, as a small palette
+# PNG written by scripts/shrink_png.py from the picture of flow/picture.tcl.
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/6_final.odb)
+	for level in $(LEVELS); do \
+	  cd $(TME_ROOT) && QT_QPA_PLATFORM=offscreen TME_LEVEL=$$level TME_BUILD=$(FLOW_BUILD)/$$level \
+	    $(OPENROAD) -gui -exit $(TME_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/$$level/picture.log 2>&1 || exit 1; \
+	  python3 $(TME_ROOT)/scripts/shrink_png.py $(FLOW_BUILD)/$$level/6_final_picture.png $(TME_ROOT)/runs/img/$${level}_final.png || exit 1; \
+	done

@@ -1,0 +1,89 @@
+First full pass
+===============
+
+Every level went from its RTL through scan stitching, the clock tree, global
+and detailed routing, fill and GDS, and then through a whole ``signoff run``
+in every mode at the slow, typical and fast corners. The partitions were
+built with the flow scripts of commit ``a426dc2`` (RTL of ``a426dc2``, bench
+of ``e93ae52`` with the test changes of the mutant work in progress), their
+views with ``9bc654f``, and the top with ``9bc654f``. The runs used 6 threads
+for each partition and 9 for the top.
+
+.. image:: img/tme_bank_final.png
+.. image:: img/tme_arbiter_final.png
+
+Partitions
+----------
+
+=======================  ===============  ===============
+Figure                   ``tme_bank``     ``tme_arbiter``
+=======================  ===============  ===============
+die (um)                 152.12 x 126.90  82.03 x 81.81
+core (um)                149.96 x 124.74  79.87 x 79.65
+placed cells             34,906           33,820
+of them buffers          11,879           10,762
+flops                    5,136            2,642
+utilization              57.4%            63.9%
+SLVT share of cells      20.8%            26.9%
+setup slack, sign-off    +3.9 ps          +8.7 ps
+hold slack, sign-off     +11.5 ps         +11.6 ps
+router violations        0                0
+wire length              268,598 um       172,086 um
+power (workload, TT)     26.5 mW          3.9 mW
+static IR drop           within 1%        within 1%
+=======================  ===============  ===============
+
+Slack, IR and power are the sign-off command's (``build/signoff/tme_bank``,
+``build/signoff/tme_arbiter``). The worst setup paths are the bank's
+broadcast input into its SRAM address register (``bc_valid`` to
+``mem_addr[1]``) and the arbiter's result register into its output port
+(``res_handle[19]``).
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+The bank passed 25 checks and failed two:
+
+::
+
+  FAIL  clocks       16 of 20 items passed
+        fail slew/func/TT: 73.35 ps (at most 60), mem_wd[6]$_DFF_P_/CLK; 11 of 5136 pins over
+  FAIL  electrical   13 of 25 items passed
+        fail slew/func/SS: 33 pins over; worst u_wbuf/_07139_/A1 0.4528 ns (at most 0.32)
+
+The arbiter passed 24 and failed two:
+
+::
+
+  FAIL  clocks       12 of 15 items passed
+        fail slew/func/TT: 64.894 ps (at most 60), u_list/g_entry[13].handle_q[16]$_DFF_P_/CLK; 14 of 2642 pins over
+  FAIL  mutants      1 of 2 items passed
+        fail all: 60 % (at least 85), 18 of 30 caught
+
+* The clock slews are on leaf nets of the root tree (the bank's write-data
+  register, which loads every cycle since ``b57903e`` and sits across all
+  four SRAM columns) and on gate copies whose buffer drives registers spread
+  over the list's entries. Both want a repair of those nets on the routed
+  database.
+* The bank's data slew is one net of the write buffer whose routed wire
+  came out longer than its global route.
+* The arbiter's mutant figure comes from the bench before the tests for the
+  partition survivors. The bank, run after part of that work, caught 26 of
+  30 and 19 of 20.
+
+Earlier whole runs of the same levels found, and the flow now fixes: the
+``scan_out`` ports fed straight from their gates (``port_buffers``), 112 ps
+clock edges where a gate copy drove its registers alone, a 1.001% drop on
+the bank's VSS (limit 1%, fixed by closer M5 straps), and a bench case that
+assumed an empty bin after the memory test (gate-level runs from random
+starts).
+
+Not run
+-------
+
+* No engineering change order ran on the routed databases, so the slews
+  above stand.
+* The partitions' databases were built before the last changes to the
+  clock tree stage (partition pins and the two-pass balance), which make
+  applies when it rebuilds them. Those changes are inactive or small for a
+  partition, but the figures above are from ``a426dc2``.
