@@ -4,6 +4,9 @@ BUILD := build
 include flow/flow.mk
 include scripts/measure.mk
 
+# The SRAM path check reads the bank's extracted parasitics from its sign-off run.
+MEASURE_SPEF := $(abspath $(BUILD))/signoff/tme_bank/parasitics/SS.spef
+
 # Flat timing reads the levels' whole sign-off runs from their own folders.
 FLAT_BUILD           := $(abspath $(BUILD))/flat
 FLAT_RUN_tme_top     := $(abspath $(BUILD))/signoff/tme_top

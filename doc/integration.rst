@@ -198,12 +198,15 @@ one partition instance or the top.
      - 165 or 166
    * - ``tme_top``
      - 136 to 144
-     - from the chain report
+     - 173 (chains 136 to 141 and 143), 26 (chain 142, the ``tck`` registers),
+       172 (chain 144)
 
 Bank i owns chains 30i to 30i+29. No chain is longer than 200 flops. The
 lengths come from the chain report of each level's stitched database
-(``make chains-tme_bank`` and the like): 5,136 flops in the bank and 2,642
-in the arbiter. Every SDFH has only an inverted output, so a chain inverts
+(``make chains-tme_bank`` and the like): 5,136 flops in the bank, 2,642
+in the arbiter and 1,409 in the top, 24,595 in all. The ``tck`` registers
+have a chain of their own, which shifts on ``clk`` through the clock mux when
+``test_mode`` is high. Every SDFH has only an inverted output, so a chain inverts
 once per flop and the data leaves ``scan_out`` inverted when its length is
 odd. ``scan_out`` is 0 whenever ``scan_en`` is low. The chain counts were
 set from the flop counts of the first synthesis.

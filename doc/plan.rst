@@ -598,6 +598,32 @@ The top's height is set by the two stacked banks: 5 + 117 + 10 + 117 + 5 =
 2:1 outline then gives 508 um of width, and the middle column between the two
 bank columns is 508 - 2 x (5 + 140) = 218 um wide.
 
+Measured outlines
+~~~~~~~~~~~~~~~~~
+
+The first full pass (run ``first-pass``) built every level to GDS at these
+outlines. Utilization is standard cells with taps, and macros, over the core,
+on the routed database before fill. These outlines are the goals that the
+specification's limits take at RTL freeze.
+
+===============  ================  ================  ===========
+Level            Die (um)          Core (um)         Utilization
+===============  ================  ================  ===========
+``tme_bank``     152.118 x 126.90  149.958 x 124.74  57.4%
+``tme_arbiter``  82.026 x 81.81    79.866 x 79.65    63.9%
+``tme_top``      548.10 x 274.06   538.06 x 263.79   by outline
+===============  ================  ================  ===========
+
+The bank's core is 7% larger than the plan's because the scan netlist
+measured 4,394 um2 of cells against 3,300, and the arbiter's because its
+synthesis maps for delay (run ``arbiter-closure``).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``a426dc2``. Later RTL changes need a reason
+from a report, a review or a failing test.
+
 Top
 ~~~
 

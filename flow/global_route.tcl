@@ -15,7 +15,8 @@ report_worst_slack -min
 
 # REPAIR
 # Scan enable is released as in the tree stage, so that shift paths keep
-# their hold repair.
+# their hold repair. A level may leave this repair out (grt_repair 0).
+if {![info exists grt_repair] || $grt_repair} {
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -to [get_ports scan_out*]
@@ -33,6 +34,7 @@ global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/5_1_congestion_final.rpt
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -53,5 +53,42 @@ otherwise. A dash means that the stage does not give the figure.
      - -
      - -
      - -
+   * - ``clock-tree``
+     - ``tme_bank``, ``tme_arbiter``
+     - clock tree, stock builder against split gates
+     - -75 before repair, then -3.6 (bank); -36.4, then +0.4 (arbiter)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``arbiter-closure``
+     - ``tme_arbiter``
+     - global route
+     - +2.2
+     - 0.0
+     - met
+     - 0
+     - -
+     - -
+   * - ``first-pass``
+     - ``tme_bank``
+     - GDS and whole sign-off (slack at sign-off, every mode and corner)
+     - +3.9
+     - 0.0
+     - +11.5
+     - 0
+     - sign-off drc passes
+     - 5,039 (and 5,618 of SRAM)
+   * - ``first-pass``
+     - ``tme_arbiter``
+     - GDS and whole sign-off (slack at sign-off, every mode and corner)
+     - +8.7
+     - 0.0
+     - +11.6
+     - 0
+     - sign-off drc passes
+     - 4,037
 
-Records: ``trial-placement.rst``, ``top-mutants.rst``.
+Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
+``arbiter-closure.rst``, ``first-pass.rst``.

@@ -37,3 +37,4 @@ set hold_margin 15              ;# ps, for the few ps that flat timing loses at 
 
 # ROUTING STAGES
 set routing_adjustment 0.3      ;# share of each layer's tracks held back from global routing
+set grt_repair 0               ;# repair_design had not finished one pass over 8,434 nets after 20 minutes
