@@ -48,3 +48,8 @@ reason = "scan chains are stitched after placement, and scan_en and test_mode st
 module = "tme_mbist"
 text = ["default: state_next = CLEAR;"]
 reason = "state codes 6 and 7 are never loaded: reset gives CLEAR and every arm of the state machine names a listed state"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[32]"]
+reason = "bit 32 lies in the zero field of both result formats of the interface, bits 32 to 28 of a match result and 34 to 32 of a configuration result"

@@ -339,6 +339,50 @@ module tme_tb;
       owed_writes[b].delete();
   endfunction
 
+  // SRAM READS
+  // The port of every way reads the bin of an arrival at E(k+3) and serves the write buffer in
+  // every other cycle, so outside the memory test each read belongs to exactly one arrival.
+  bit     reads_checked = 0;
+  int     read_bins [longint];     // arrival bin by the first falling edge after E(k+3)
+  longint reads_seen = 0;
+
+  function automatic void check_reads();
+    logic [13:0] read;
+    bit          seen [tme_tb_pkg::NAMED_IDS];
+    int          id;
+    int          count;
+    longint      due;
+
+    foreach (seen[i])
+      seen[i] = 0;
+    count = 0;
+    while (tme_tb_pkg::read_log.size() != 0) begin
+      read = tme_tb_pkg::read_log.pop_front();
+      id = int'(read[13:8]);
+      reads_seen++;
+      if (!read_bins.exists(cycle))
+        miss($sformatf("SRAM read of u_bank%0d way %0d word %0d with no arrival in its cycle 3",
+                       id / tme_tb_pkg::MAX_WAYS, id % tme_tb_pkg::MAX_WAYS, read[7:0]));
+      else if (int'(read[7:0]) != read_bins[cycle] || id >= tme_tb_pkg::NAMED_IDS || seen[id])
+        miss($sformatf("SRAM read of u_bank%0d way %0d word %0d, expected one read of word %0d",
+                       id / tme_tb_pkg::MAX_WAYS, id % tme_tb_pkg::MAX_WAYS, read[7:0],
+                       read_bins[cycle]));
+      else begin
+        seen[id] = 1;
+        count++;
+      end
+    end
+    if (read_bins.exists(cycle)) begin
+      if (count != SLOTS)
+        miss($sformatf("arrival read %0d ways of bin %0d, expected %0d", count, read_bins[cycle], SLOTS));
+      read_bins.delete(cycle);
+    end
+    while (read_bins.first(due) && due < cycle) begin
+      miss($sformatf("arrival to bin %0d read no SRAM", read_bins[due]));
+      read_bins.delete(due);
+    end
+  endfunction
+
   // CASE FILE ERRORS
   // An error line flips the word at the falling edge in cycle 3 of the next request. The flip is
   // judged against the SRAM model: no earlier write of that word may still be owed, and the next
@@ -447,6 +491,8 @@ module tme_tb;
       model.ties = ties_before;
     if (writes_checked && expected[39:38] == OP_POST && expected[37:35] == ST_OK && !item.request[92])
       expect_write(item.label);
+    if (reads_checked && expected[39:38] == OP_ARRIVAL)
+      read_bins[cycle + 4] = model.last_bin;
     request_number++;
     accepted++;
     entry.request      = item.request;
@@ -513,6 +559,11 @@ module tme_tb;
     return handle;
   endfunction
 
+  // Sources of the workload, spread over all 24 bits by an odd multiplier
+  function automatic logic [23:0] workload_source();
+    return 24'(32'($urandom_range(0, 63)) * 32'h00A5_3C6B);
+  endfunction
+
   function automatic stimulus_t workload_request();
     int     pick;
     match_t key;
@@ -520,7 +571,7 @@ module tme_tb;
     pick = $urandom_range(0, 999);
     if (pick < 480) begin
       key.context_id = 16'h0100 + 16'($urandom_range(0, 7));
-      key.source     = 24'($urandom_range(0, 63));
+      key.source     = workload_source();
       key.tag        = 24'($urandom);
       recent.push_back(key);
       if (recent.size() > 96)
@@ -536,7 +587,7 @@ module tme_tb;
         recent.delete(index);
       end else begin
         key.context_id = 16'h0100 + 16'($urandom_range(0, 7));
-        key.source     = 24'($urandom_range(0, 63));
+        key.source     = workload_source();
         key.tag        = 24'($urandom);
       end
       return plain(fill_ignored(make_arrival(key.context_id, key.source, key.tag, next_rtag())),
@@ -547,14 +598,17 @@ module tme_tb;
     return plain({OP_RESERVED, 94'({$urandom, $urandom, $urandom})}, "workload reserved");
   endfunction
 
-  // Keys of the random run, spread over few bins
+  // Keys of the random run, spread over few bins. Each key's source also appears with one of
+  // two bits flipped.
   match_t random_keys [$];
+  int     random_flips [$][2];
   int     random_seed = 1;
   bit     random_seeded = 0;
   int     random_jumps = 0;
 
   function automatic stimulus_t random_request();
     int          pick;
+    int          index;
     match_t      key;
     stimulus_t   item;
     logic [31:0] value;
@@ -563,8 +617,13 @@ module tme_tb;
       random_seeded = 1;
     end
     pick = $urandom_range(0, 999);
-    key = random_keys[$urandom_range(0, random_keys.size() - 1)];
-    key.source = 24'($urandom_range(0, 2));
+    index = $urandom_range(0, random_keys.size() - 1);
+    key = random_keys[index];
+    case ($urandom_range(0, 2))
+      1: key.source[random_flips[index][0]] = !key.source[random_flips[index][0]];
+      2: key.source[random_flips[index][1]] = !key.source[random_flips[index][1]];
+      default: ;
+    endcase
     if (pick < 80) begin
       item = plain('0, "random idle");
       item.idle = 1;
@@ -738,6 +797,12 @@ module tme_tb;
       check_result();
       if (writes_checked)
         check_writes();
+      if (reads_checked && (!rst_n || mbist_armed || mbist_active)) begin
+        tme_tb_pkg::read_log.delete();
+        read_bins.delete();
+      end else if (reads_checked) begin
+        check_reads();
+      end
       flip_errors();
 
       // Ready rules
@@ -1159,6 +1224,54 @@ module tme_tb;
     key.context_id = 16'h2000 + 16'(index % 4);
     key.source     = 24'(source);
     key.tag        = model.tag_for_bin(8'(bin), key.context_id, 16'(16'h0100 + index / 4));
+    return key;
+  endfunction
+
+  // LIST FILLERS
+  // A receive of its own context in a list slot, so that the next any-tag post goes to the one
+  // slot that an arrival for its filler has just freed
+  logic [19:0] list_filler_handle [LIST_SLOTS];
+
+  function automatic match_t list_filler_key(int slot);
+    match_t key;
+    key.context_id = 16'hE100 + 16'(slot);
+    key.source     = 24'h5A0000 ^ 24'(slot * 24'h00_1111);
+    key.tag        = 24'($urandom);
+    return key;
+  endfunction
+
+  // An any-tag post whose list slot the case states, so that the model is held to it
+  function automatic logic [19:0] send_list_post(match_t key, string label, int slot,
+                                                 bit any_source = 0);
+    stimulus_t   item;
+    logic [19:0] handle;
+    handle = next_handle();
+    item = plain(make_post(key.context_id, key.source, key.tag, handle, any_source, 1, next_rtag()),
+                 label);
+    item.want_status = ST_OK;
+    item.want_hit    = 0;
+    item.want_handle = handle;
+    item.want_list   = 1;
+    item.want_slot   = slot;
+    stimulus.push_back(item);
+    return handle;
+  endfunction
+
+  function automatic void list_filler_post(int slot, string label);
+    list_filler_handle[slot] = send_list_post(list_filler_key(slot), {label, " filler"}, slot);
+  endfunction
+
+  function automatic void list_filler_take(int slot, string label);
+    send_arrival(list_filler_key(slot), {label, " arrival for a filler"}, 1, list_filler_handle[slot],
+                 ST_OK);
+  endfunction
+
+  // Key of its own that no filler or bin key of the bench uses
+  function automatic match_t fresh_key();
+    match_t key;
+    key.context_id = 16'h3000 | 16'($urandom_range(0, 16'h0FFF));
+    key.source     = 24'($urandom);
+    key.tag        = 24'($urandom);
     return key;
   endfunction
 
@@ -1609,6 +1722,133 @@ module tme_tb;
       send_arrival(key, {name, " last arrival"}, 0);
       drain();
     end
+
+    conflicts_one_bit_away();
+    conflicts_list_slots();
+    conflicts_full_buffer();
+  endtask
+
+  // Eight posts to one way of u_bank0, each in its own bin, then arrivals only, which stop the
+  // draining. The buffer fills, and each arrival must find its post in the buffer whatever entry
+  // it sits in. Settled receives in the lower ways pick the way and move the buffer pointers.
+  task automatic conflicts_full_buffer();
+    match_t      keys [8];
+    logic [19:0] handles [8];
+    match_t      key;
+    int          index;
+    string       name;
+
+    for (int way = 0; way < WAYS; way++) begin
+      name = $sformatf("full write buffer of u_bank0 way %0d", way);
+      case_start(name);
+      for (int i = 0; i < 8; i++)
+        for (int w = 0; w < way; w++) begin
+          key = fresh_key();
+          key.tag = model.tag_for_bin(8'(200 + i), key.context_id, 16'($urandom));
+          void'(send_post(key, {name, " settled receive"}, ST_OK));
+        end
+      settle();
+      for (int i = 0; i < 8; i++) begin
+        keys[i] = fresh_key();
+        keys[i].tag = model.tag_for_bin(8'(200 + i), keys[i].context_id, 16'($urandom));
+        handles[i] = send_post(keys[i], {name, " post"}, ST_OK);
+        stimulus[$].want_slot = way;
+      end
+      send_fillers(8, 0, 199, name);
+      for (int i = 0; i < 8; i++) begin
+        index = way % 2 ? 7 - i : i;
+        send_arrival(keys[index], {name, " arrival"}, 1, handles[index], ST_OK);
+      end
+      settle();
+      intent(model.live_total() == 8 * way, {name, ": posts taken"});
+    end
+  endtask
+
+  // A post with an arrival one or two places behind it whose source differs in one bit, and for
+  // a list post also one whose context differs in one bit. A tag or context bit of a bin post
+  // cannot differ alone, since it moves the bin. The arrival finds nothing, and an arrival with
+  // the post's own key then takes it.
+  task automatic conflicts_one_bit_away();
+    match_t      key;
+    match_t      other;
+    logic [19:0] handle;
+    bit          list;
+    int          distance;
+    int          polarity;
+    string       name;
+    int          cases;
+
+    name = "arrival one bit away";
+    case_start(name);
+    cases = 0;
+    for (int field = 0; field < 2; field++)
+      for (int position = 0; position < (field == 0 ? 24 : 16); position++)
+        for (int variant = 0; variant < 8; variant++) begin
+          list     = field == 1 || variant[2];
+          distance = variant[0] + 1;
+          polarity = variant[1];
+          if (field == 1 && variant[2])
+            continue;
+          key = fresh_key();
+          if (field == 0)
+            key.source[position] = 1'(polarity);
+          else
+            key.context_id[position] = 1'(polarity);
+          other = key;
+          if (field == 0)
+            other.source[position] = !polarity;
+          else
+            other.context_id[position] = !polarity;
+          if (list)
+            other.tag = 24'($urandom);
+          name = $sformatf("%s post, arrival %0d behind with %s bit %0d flipped to %0d",
+                           list ? "list" : "bin", distance, field == 0 ? "source" : "context",
+                           position, !polarity);
+          phase = name;
+          handle = send_post(key, {name, " post"}, ST_OK, 0, list);
+          send_fillers(distance - 1, 0, model.bin_of(key.context_id, key.tag), name);
+          send_arrival(other, {name, " arrival"}, 0, -1, ST_OK);
+          if (list)
+            key.tag = 24'($urandom);
+          send_arrival(key, {name, " arrival with the post's key"}, 1, handle, ST_OK);
+          cases++;
+        end
+    drain();
+    note($sformatf("%0d posts met by an arrival one bit away", cases));
+  endtask
+
+  // An any-tag post into each list slot in turn, taken by the arrival right behind it or one
+  // place later while every other slot holds a filler
+  task automatic conflicts_list_slots();
+    match_t      key;
+    logic [19:0] handle;
+    bit          any_source;
+    string       name;
+
+    name = "list post taken at once";
+    case_start(name);
+    for (int l = 0; l < LIST_SLOTS; l++)
+      list_filler_post(l, name);
+    for (int distance = 1; distance <= 2; distance++)
+      for (int l = 0; l < LIST_SLOTS; l++) begin
+        name = $sformatf("list post into slot %0d taken %0d places later", l, distance);
+        phase = name;
+        list_filler_take(l, name);
+        key = fresh_key();
+        any_source = (l + distance) % 3 == 0;
+        handle = send_list_post(key, {name, " post"}, l, any_source);
+        if (distance == 2)
+          send_read(REG_ID, {name, " read"}, ST_OK);
+        key.tag = 24'($urandom);
+        if (any_source)
+          key.source = 24'($urandom);
+        send_arrival(key, {name, " arrival"}, 1, handle, ST_OK);
+        list_filler_post(l, name);
+      end
+    for (int l = 0; l < LIST_SLOTS; l++)
+      list_filler_take(l, name);
+    drain();
+    intent(model.live_in_list() == 0, {name, ": list empty"});
   endtask
 
   task automatic test_capacity();
@@ -1717,6 +1957,94 @@ module tme_tb;
 
     capacity_every_bin();
     capacity_list_order();
+    capacity_list_pairs();
+  endtask
+
+  // Two receives of one key in every ordered pair of list slots, the older one posted first,
+  // while every other slot holds a filler. Back-to-back arrivals must take the older one and then
+  // the younger, with plain stamps, across the wrap of the stamp counter and with both stamps
+  // behind the wrap. With plain stamps another slot is rewritten between the pair and the
+  // arrivals, which rewrites the stamp order of every slot against it.
+  // The stamp writes go back before every pair. Fillers are refilled after such a write and
+  // reposted at the start of each kind, so that no live receive is ever 2^31 posts old.
+  task automatic capacity_list_pairs();
+    match_t      key;
+    logic [19:0] older;
+    logic [19:0] younger;
+    int          spare;
+    int          pairs;
+    int          freed [$];
+    string       name;
+    string       kinds [3];
+
+    kinds = '{"plain stamps", "across the wrap", "behind the wrap"};
+    name = "list pairs";
+    case_start(name);
+    for (int l = 0; l < LIST_SLOTS; l++)
+      list_filler_post(l, name);
+    key.context_id = 16'hC3A0;
+    key.source     = 24'h9B2D4F;
+    pairs = 0;
+    for (int stamps = 0; stamps < 3; stamps++) begin
+      name = $sformatf("list pairs, %s", kinds[stamps]);
+      phase = name;
+      if (stamps != 0) begin
+        for (int l = 0; l < LIST_SLOTS; l++)
+          list_filler_take(l, name);
+        send_write(REG_STAMP, 32'hFFFF_FE00, {name, " stamp for the fillers"}, ST_OK);
+        for (int l = 0; l < LIST_SLOTS; l++)
+          list_filler_post(l, name);
+      end
+      for (int first = 0; first < LIST_SLOTS; first++)
+        for (int second = 0; second < LIST_SLOTS; second++) begin
+          if (first == second)
+            continue;
+          name = $sformatf("list slots %0d then %0d, %s", first, second, kinds[stamps]);
+          phase = name;
+          case (stamps)
+            1: send_write(REG_STAMP, 32'hFFFF_FFFF - freed.size(), {name, " stamp before the wrap"}, ST_OK);
+            2: send_write(REG_STAMP, 32'hFFFF_FFFD - freed.size(), {name, " stamp before the wrap"}, ST_OK);
+            default: ;
+          endcase
+          freed.sort();
+          foreach (freed[i])
+            list_filler_post(freed[i], name);
+          freed = '{first, second};
+          list_filler_take(first, name);
+          key.tag = 24'($urandom);
+          older = send_list_post(key, {name, " older receive"}, first, pairs % 3 == 0);
+          list_filler_take(second, name);
+          key.tag = 24'($urandom);
+          younger = send_list_post(key, {name, " younger receive"}, second, pairs % 5 == 1);
+
+          // Arrivals one, two or four places behind the younger post
+          if (stamps == 0) begin
+            spare = (first + second + 1) % LIST_SLOTS;
+            while (spare == first || spare == second)
+              spare = (spare + 1) % LIST_SLOTS;
+            list_filler_take(spare, name);
+            list_filler_post(spare, name);
+            send_read(REG_ID, {name, " read"}, ST_OK);
+          end else if (stamps == 2) begin
+            send_write(REG_STAMP, 32'h0000_0010, {name, " stamp past the wrap"}, ST_OK);
+          end else if (pairs % 2 == 0) begin
+            send_read(REG_ID, {name, " read"}, ST_OK);
+          end
+          key.tag = 24'($urandom);
+          send_arrival(key, {name, " arrival"}, 1, older, ST_OK);
+          send_arrival(key, {name, " second arrival"}, 1, younger, ST_OK);
+          pairs++;
+        end
+      freed.sort();
+      foreach (freed[i])
+        list_filler_post(freed[i], name);
+      freed.delete();
+    end
+    for (int l = 0; l < LIST_SLOTS; l++)
+      list_filler_take(l, name);
+    drain();
+    note($sformatf("%0d pairs of list slots", pairs));
+    intent(model.live_in_list() == 0, "list pairs: list empty");
   endtask
 
   // Refill pattern of a bin or of the list: bit s marks a slot that first holds a receive of its
@@ -2070,7 +2398,59 @@ module tme_tb;
     expect_register(REG_CORRECTED, 0, {name, " read"});
     expect_register(REG_UNCORRECTABLE, 0, {name, " read"});
     drain();
+
+    ecc_every_bit();
   endtask
+
+  // Every slot of 128 bins holds a receive with a single-bit error, at bit (bin + 8 x slot) mod
+  // 128, so that each SRAM sees an error in every bit of its word. Each arrival takes one
+  // receive, corrected, and counts once while its bin still holds a correctable error.
+  task automatic ecc_every_bit();
+    logic [19:0] handles [128][SLOTS];
+    logic [31:0] corrected_count;
+    int          uncorrectable_results;
+    int          counted;
+    string       name;
+
+    name = "single error in every bit of every slot";
+    case_start(name);
+    for (int bin = 0; bin < 128; bin++)
+      for (int s = 0; s < SLOTS; s++)
+        handles[bin][s] = send_post(ecc_key(bin, s), {name, " post"}, ST_OK, s % 3 == 0);
+    settle();
+    @(negedge clk);
+    for (int bin = 0; bin < 128; bin++)
+      for (int s = 0; s < SLOTS; s++) begin
+        tme_tb_pkg::flip(s / WAYS, s % WAYS, bin, bit_mask((bin + 8 * s) % 128));
+        model.flip(bin, s, bit_mask((bin + 8 * s) % 128));
+      end
+    corrected_count = model.corrected;
+    uncorrectable_results = predicted_status[ST_UNCORRECTABLE];
+    counted = 0;
+    for (int bin = 0; bin < 128; bin++)
+      for (int s = 0; s < SLOTS; s++) begin
+        send_arrival(ecc_key(bin, s), {name, " arrival"}, 1, handles[bin][s], ST_OK);
+        for (int later = s; later < SLOTS; later++)
+          if ((bin + 8 * later) % 128 < 125) begin
+            counted++;
+            break;
+          end
+      end
+    send_read(REG_CORRECTED, {name, " count"}, ST_OK);
+    send_read(REG_UNCORRECTABLE, {name, " uncorrectable count"}, ST_OK);
+    drain();
+    intent(model.corrected == corrected_count + 32'(counted) &&
+           predicted_status[ST_UNCORRECTABLE] == uncorrectable_results,
+           {name, ": every error corrected and counted"});
+  endtask
+
+  // Distinct keys of a bin with sources spread over all bits
+  function automatic match_t ecc_key(int bin, int slot);
+    match_t key;
+    key = bin_key(bin, slot, 0);
+    key.source = 24'((bin * SLOTS + slot + 1) * 32'h0009_1D35);
+    return key;
+  endfunction
 
   task automatic test_aged();
     match_t      key;
@@ -2161,6 +2541,419 @@ module tme_tb;
 
     aged_ties();
     aged_older_post();
+    aged_tournament();
+  endtask
+
+  // AGE TOURNAMENT
+  // Each round places receives of one key in chosen banks of one bin and in the list, in a
+  // chosen age order, and drains them with groups of up to three back-to-back arrivals. A STAMP
+  // write ahead of each group sets the ages so that one arrival's winner and its rivals first
+  // differ in a chosen bit. Nothing is posted between the writes and the arrivals, so every
+  // result is exact. A compare is counted by its entrants, their hit places after the replay,
+  // the older side and the highest differing bit, and the rounds aim at compares not reached yet.
+  localparam int     DUEL_BIN      = 77;
+  localparam int     DUEL_CODES    = BANKS * (BANKS + 1) * 3 * 3 * 2;
+  localparam int     DUEL_COMPARES = (36 + 12) * 2 * 31;    // bank pairs and bank-list, 31 bits
+  localparam int     DUEL_BUDGET   = 16000;                 // requests
+  localparam longint DUEL_LIVE     = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    logic [31:0] stamp;
+    logic [19:0] handle;
+    int          side;               // bank, or BANKS for the list
+    int          slot;
+    longint      posted;
+    longint      taken;              // op of the arrival that took it
+  } duel_t;
+
+  duel_t       duels [$];
+  longint      duel_op = 0;
+  logic [31:0] duel_stamp = 0;
+  logic [31:0] duel_first = 0;     // stamp of the round's first post, the oldest live receive
+  bit          duel_bin_used [SLOTS];
+  bit          duel_list_used [LIST_SLOTS];
+  bit          duel_seen [DUEL_CODES * 32];   // by duel_case
+  int          duel_reached = 0;
+  match_t      duel_key;
+  int          duel_arrivals = 0;
+
+  function automatic logic [31:0] duel_age(int id, logic [31:0] now);
+    return now - duels[id].stamp;
+  endfunction
+
+  function automatic int duel_oldest(longint op, logic [31:0] now);
+    int best;
+    best = -1;
+    foreach (duels[i])
+      if (duels[i].posted < op && duels[i].taken >= op &&
+          (best < 0 || duel_age(i, now) > duel_age(best, now)))
+        best = i;
+    return best;
+  endfunction
+
+  // Compares that decide the arrival at op, as pairs of receives and a code of the entrants,
+  // their hit places and the older side. A bank offers its three oldest receives as they stand
+  // after the decision three places ahead, the replay skips those taken by the two decisions in
+  // between, and the list offers its oldest receive posted two places ahead or earlier. Posts one
+  // and two places ahead are held, not entrants. The order of live receives does not depend on
+  // the counter, so it is taken at duel_stamp.
+  function automatic void duel_compares(longint op, ref int winners [$], ref int rivals [$],
+                                        ref int codes [$]);
+    int pick [BANKS+1];
+    int place [BANKS+1];
+    int ranked [$];
+    int best;
+    int winner;
+    int low;
+    int high;
+
+    for (int side = 0; side <= BANKS; side++) begin
+      pick[side]  = -1;
+      place[side] = 0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      ranked.delete();
+      foreach (duels[i])
+        if (duels[i].side == bank && duels[i].posted <= op - 3 && duels[i].taken > op - 3)
+          ranked.push_back(i);
+      for (int h = 0; h < 3 && ranked.size() != 0; h++) begin
+        best = 0;
+        foreach (ranked[r])
+          if (duel_age(ranked[r], duel_stamp) > duel_age(ranked[best], duel_stamp))
+            best = r;
+        if (duels[ranked[best]].taken >= op) begin
+          pick[bank]  = ranked[best];
+          place[bank] = h;
+          break;
+        end
+        ranked.delete(best);
+      end
+    end
+    foreach (duels[i])
+      if (duels[i].side == BANKS && duels[i].posted <= op - 2 && duels[i].taken >= op &&
+          (pick[BANKS] < 0 || duel_age(i, duel_stamp) > duel_age(pick[BANKS], duel_stamp)))
+        pick[BANKS] = i;
+
+    winner = -1;
+    for (int side = 0; side <= BANKS; side++)
+      if (pick[side] >= 0 &&
+          (winner < 0 || duel_age(pick[side], duel_stamp) > duel_age(pick[winner], duel_stamp)))
+        winner = side;
+    if (winner < 0)
+      return;
+    for (int side = 0; side <= BANKS; side++) begin
+      if (side == winner || pick[side] < 0)
+        continue;
+      low  = side < winner ? side : winner;
+      high = side < winner ? winner : side;
+      winners.push_back(pick[winner]);
+      rivals.push_back(pick[side]);
+      codes.push_back((((low * (BANKS + 1) + high) * 3 + place[low]) * 3 +
+                       (high == BANKS ? 0 : place[high])) * 2 + (winner == low));
+    end
+  endfunction
+
+  function automatic int duel_case(int winner, int rival, int code, logic [31:0] now);
+    logic [31:0] difference;
+    difference = duel_age(winner, now) ^ duel_age(rival, now);
+    return code * 32 + $clog2(longint'(difference) + 1) - 1;
+  endfunction
+
+  function automatic void duel_post(bit list, string label);
+    duel_t       receive;
+    stimulus_t   item;
+    logic [23:0] source;
+    bit          any_source;
+    int          slot;
+
+    slot = 0;
+    if (list)
+      while (duel_list_used[slot])
+        slot++;
+    else
+      while (duel_bin_used[slot])
+        slot++;
+    any_source = $urandom_range(0, 3) == 0;
+    source = any_source ? 24'($urandom) : duel_key.source;
+    receive.stamp  = duel_stamp;
+    receive.handle = next_handle();
+    receive.side   = list ? BANKS : slot / WAYS;
+    receive.slot   = slot;
+    receive.posted = duel_op;
+    receive.taken  = DUEL_LIVE;
+    item = plain(make_post(duel_key.context_id, source, list ? 24'($urandom) : duel_key.tag,
+                           receive.handle, any_source, list, next_rtag()), label);
+    item.want_status = ST_OK;
+    item.want_handle = receive.handle;
+    item.want_list   = list;
+    item.want_slot   = slot;
+    stimulus.push_back(item);
+    duels.push_back(receive);
+    if (list)
+      duel_list_used[slot] = 1;
+    else
+      duel_bin_used[slot] = 1;
+    duel_stamp++;
+    duel_op++;
+  endfunction
+
+  function automatic void duel_arrival(string label);
+    int found;
+    int winners [$];
+    int rivals [$];
+    int codes [$];
+    int id;
+    id = duel_oldest(duel_op, duel_stamp);
+    duel_compares(duel_op, winners, rivals, codes);
+    foreach (codes[i]) begin
+      found = duel_case(winners[i], rivals[i], codes[i], duel_stamp);
+      duel_reached += !duel_seen[found];
+      duel_seen[found] = 1;
+    end
+    send_arrival(duel_key, label, 1, duels[id].handle, ST_OK);
+    duels[id].taken = duel_op;
+    if (duels[id].side == BANKS)
+      duel_list_used[duels[id].slot] = 0;
+    else
+      duel_bin_used[duels[id].slot] = 0;
+    duel_op++;
+    duel_arrivals++;
+  endfunction
+
+  function automatic void duel_write(logic [31:0] value, string label);
+    send_write(REG_STAMP, value, label, ST_OK);
+    duel_stamp = value;
+    duel_op++;
+  endfunction
+
+  function automatic int duel_live();
+    int count;
+    count = 0;
+    foreach (duels[i])
+      count += duels[i].taken == DUEL_LIVE;
+    return count;
+  endfunction
+
+  // A group of arrivals after a write of the counter. The write puts the highest differing bit
+  // of the ages of one arrival's winner and its rivals at a chosen position, and the position,
+  // the arrival and, unless given, the size of the group are those that reach most new compares.
+  function automatic void duel_drain_step(string label, int group);
+    int          order [$];
+    int          winners [$], rivals [$], codes [$];
+    int          counted [$];
+    int          live, aim, swap, found;
+    int          start, bit_index;
+    int          score, score_best, count_best;
+    logic [31:0] now, now_best;
+    longint      younger, older, low, high, factor;   // age spans, odd factor of 2^bit_index
+
+    foreach (duels[i])
+      if (duels[i].taken == DUEL_LIVE)
+        order.push_back(i);
+    live = order.size();
+    for (int i = 0; i < live; i++)
+      for (int j = i + 1; j < live; j++)
+        if (duel_age(order[j], duel_stamp) > duel_age(order[i], duel_stamp)) begin
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+
+    score_best = -1;
+    count_best = 1;
+    now_best   = duel_stamp;
+    start      = $urandom_range(0, 30);
+    for (int count = 1; count <= 3 && count <= live; count++) begin
+      if (group > 0 && count != group)
+        continue;
+
+      // Compares of every arrival of the group, with the write at duel_op
+      winners.delete();
+      rivals.delete();
+      codes.delete();
+      for (int a = 1; a <= count; a++) begin
+        duel_compares(duel_op + a, winners, rivals, codes);
+        duels[order[a - 1]].taken = duel_op + a;
+      end
+      for (int a = 0; a < count; a++)
+        duels[order[a]].taken = DUEL_LIVE;
+
+      for (int target = 0; target < count; target++) begin
+        aim     = order[target];
+        younger = longint'(duel_age(aim, duel_stamp)) - longint'(duel_age(order[live - 1], duel_stamp));
+        older   = longint'(duels[aim].stamp - duel_first);
+        for (int step = 0; step < 31; step++) begin
+          bit_index = (start + step) % 31;
+          low  = ((younger + 1) + (longint'(1) << bit_index) - 1) >> bit_index;
+          high = (longint'(32'h7FFF_FFFF) - older) >> bit_index;
+          if (low % 2 == 0)
+            low++;
+          if (high % 2 == 0)
+            high--;
+          if (low > high)
+            continue;
+          factor = (high - low) / 2;
+          factor = low + 2 * longint'($urandom_range(0, factor > 1000 ? 1000 : int'(factor)));
+          now = duels[aim].stamp + 32'(factor << bit_index);
+          counted.delete();
+          foreach (codes[i]) begin
+            found = duel_case(winners[i], rivals[i], codes[i], now);
+            if (!duel_seen[found])
+              counted.push_back(found);
+          end
+          counted = counted.unique();
+          score = counted.size();
+          if (score > score_best || (score == score_best && count > count_best)) begin
+            score_best = score;
+            count_best = count;
+            now_best   = now;
+          end
+        end
+      end
+    end
+    duel_write(now_best, {label, " stamp"});
+    for (int a = 0; a < count_best; a++)
+      duel_arrival({label, " arrival"});
+  endfunction
+
+  // The sides of the receives that a group of arrivals takes for a compare not reached yet: one
+  // for each hit place that the decisions ahead must skip, then the winner of the last arrival.
+  // The rival's side must hold a younger receive.
+  function automatic bit duel_wanted(int code, ref int sides [$], output int rival);
+    int low;
+    int high;
+    int low_place;
+    int high_place;
+    int winner;
+    int taken [$];
+
+    high_place = (code / 2) % 3;
+    low_place  = (code / 6) % 3;
+    high       = (code / 18) % 5;
+    low        = code / 90;
+    if (low_place + high_place > 2 || high <= low || high == BANKS && high_place != 0)
+      return 0;
+    winner = code % 2 ? low : high;
+    rival  = code % 2 ? high : low;
+    repeat (low_place) taken.push_back(low);
+    repeat (high_place) taken.push_back(high);
+    taken.shuffle();
+    sides = taken;
+    sides.push_back(winner);
+    return 1;
+  endfunction
+
+  task automatic aged_tournament();
+    string       name;
+    longint      first_op;
+    int          rounds;
+    int          wanted [$];
+    int          missing [DUEL_CODES];
+    int          sides [$];
+    int          group [$];
+    int          sizes [$];
+    int          rival;
+    int          room [BANKS+1];
+    int          slot;
+    bit          fits;
+    match_t      filler [SLOTS];
+    logic [19:0] filler_handle [SLOTS];
+
+    name = "age tournament";
+    case_start(name);
+    foreach (duel_seen[i])
+      duel_seen[i] = 0;
+    duel_reached = 0;
+    first_op = duel_op;
+    rounds = 0;
+    while (duel_op - first_op < DUEL_BUDGET && duel_reached < DUEL_COMPARES) begin
+      rounds++;
+      name = $sformatf("age tournament, round %0d", rounds);
+      duels.delete();
+      foreach (duel_list_used[l])
+        duel_list_used[l] = 0;
+      duel_key.context_id = 16'h6000 + 16'(rounds % 4096);
+      duel_key.source     = 24'($urandom);
+      duel_key.tag        = model.tag_for_bin(8'(DUEL_BIN), duel_key.context_id, 16'($urandom));
+
+      // Fillers of their own keys in every slot of the bin, posted after the flush and the stamp
+      // write, so that no live receive is older than the receives of the round
+      send_flush({name, " flush"});
+      duel_op++;
+      duel_write($urandom, {name, " stamp"});
+      duel_first = duel_stamp;
+      for (int s = 0; s < SLOTS; s++) begin
+        filler[s].context_id = 16'h6F00;
+        filler[s].source     = 24'h00_6F00;
+        filler[s].tag        = model.tag_for_bin(8'(DUEL_BIN), 16'h6F00, 16'(rounds * SLOTS + s));
+        filler_handle[s] = send_post(filler[s], {name, " filler"}, ST_OK);
+        duel_bin_used[s] = 1;
+        duel_stamp++;
+        duel_op++;
+      end
+
+      // Sides of the receives in post order, by groups for compares not reached yet, then one
+      // younger receive on each side with room left
+      for (int side = 0; side < BANKS; side++)
+        room[side] = WAYS;
+      room[BANKS] = 3;
+      wanted.delete();
+      for (int code = 0; code < DUEL_CODES; code++) begin
+        missing[code] = 0;
+        for (int b = 0; b < 31; b++)
+          missing[code] += !duel_seen[code * 32 + b];
+        if (missing[code] != 0)
+          wanted.push_back(code);
+      end
+      wanted.shuffle();
+      wanted.rsort(code) with (missing[code]);
+      sides.delete();
+      sizes.delete();
+      foreach (wanted[w]) begin
+        if (!duel_wanted(wanted[w], group, rival))
+          continue;
+        foreach (group[i])
+          room[group[i]]--;
+        fits = room[rival] > 0;
+        foreach (group[i])
+          fits &= room[group[i]] >= 0;
+        if (!fits) begin
+          foreach (group[i])
+            room[group[i]]++;
+          continue;
+        end
+        foreach (group[i])
+          sides.push_back(group[i]);
+        sizes.push_back(group.size());
+      end
+      for (int side = 0; side <= BANKS; side++)
+        if (room[side] > 0)
+          sides.push_back(side);
+
+      // Each bin receive into a random free slot of its bank, freed by an arrival for its filler
+      foreach (sides[i]) begin
+        if (sides[i] < BANKS) begin
+          do
+            slot = sides[i] * WAYS + $urandom_range(0, WAYS - 1);
+          while (!duel_bin_used[slot] || duels.size() != 0 &&
+                 duels.sum() with (int'(item.slot == slot && item.side < BANKS)) != 0);
+          send_arrival(filler[slot], {name, " arrival for a filler"}, 1, filler_handle[slot], ST_OK);
+          duel_bin_used[slot] = 0;
+          duel_op++;
+        end
+        duel_post(sides[i] == BANKS, {name, sides[i] == BANKS ? " list post" : " post"});
+      end
+
+      // Drain, first by the planned groups
+      foreach (sizes[g])
+        duel_drain_step(name, sizes[g]);
+      while (duel_live() != 0)
+        duel_drain_step(name, 0);
+    end
+    drain();
+    note($sformatf("%0d of %0d tournament compares reached by %0d arrivals in %0d rounds of %0d requests",
+                   duel_reached, DUEL_COMPARES, duel_arrivals, rounds, duel_op - first_op));
+    intent(duel_reached >= DUEL_COMPARES * 85 / 100, "age tournament: most compares reached");
   endtask
 
   // A post that a STAMP write makes older than the receives already in its bank, taken at once by
@@ -2885,6 +3678,7 @@ module tme_tb;
   endtask
 
   task automatic test_random();
+    int     flips [2];
     int     seed;
     int     chosen_bins [4];
     match_t key;
@@ -2903,9 +3697,12 @@ module tme_tb;
       foreach (chosen_bins[i])
         for (int upper = 0; upper < 3; upper++) begin
           key.context_id = 16'h0A00 + 16'(context_number);
-          key.source     = '0;
+          key.source     = 24'($urandom);
           key.tag        = model.tag_for_bin(8'(chosen_bins[i]), key.context_id, 16'(upper));
           random_keys.push_back(key);
+          flips[0] = $urandom_range(0, 23);
+          flips[1] = (flips[0] + $urandom_range(1, 23)) % 24;
+          random_flips.push_back(flips);
         end
     phase = $sformatf("mix over bins %0d %0d %0d %0d, seed %0d", chosen_bins[0], chosen_bins[1], chosen_bins[2], chosen_bins[3], seed);
     generator = "random";
@@ -3353,8 +4150,8 @@ module tme_tb;
   task automatic finish_run();
     if (model.ties != 0)
       miss($sformatf("the bench made %0d arrivals with two candidates of equal age", model.ties));
-    $display("BENCH NOTE %s: req_ready rose %0d times, at edge %0d after the release; %0d scans with %0d pauses; %0d marches checked",
-             test_name, ready_rises, READY_EDGE, tap_scans, tap_pauses, marches_checked);
+    $display("BENCH NOTE %s: req_ready rose %0d times, at edge %0d after the release; %0d scans with %0d pauses; %0d marches checked; %0d SRAM reads checked",
+             test_name, ready_rises, READY_EDGE, tap_scans, tap_pauses, marches_checked, reads_seen);
     if (results_checked == 0)
       miss("no result was checked");
     else
@@ -3496,6 +4293,8 @@ module tme_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     phase = "power-on";
+    tme_tb_pkg::read_log_on = 1;
+    reads_checked = 1;
     fork
       begin
         #(time_limit_us(test_name) * 1000.0);

@@ -29,6 +29,11 @@ package tme_tb_pkg;
   bit           write_log_on = 0;
   logic [141:0] write_log [$];
 
+  // READ LOG
+  // Every read as {macro, address}, for the bench's check that only arrivals read
+  bit          read_log_on = 0;
+  logic [13:0] read_log [$];
+
   // WATCHED WORD
   // The first access to one word after watch() is called
   bit           watch_on = 0;
@@ -119,6 +124,8 @@ package tme_tb_pkg;
       trace.push_back({6'(id), write, word_class(word), address});
     if (write_log_on && write)
       write_log.push_back({6'(id), address, word});
+    if (read_log_on && !write)
+      read_log.push_back({6'(id), address});
     if (watch_on && !watch_seen && id == watch_id && int'(address) == watch_address) begin
       watch_seen  = 1;
       watch_write = write;
