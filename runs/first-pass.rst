@@ -119,7 +119,7 @@ Three top-level faults came up on the way and are fixed in the flow:
   (1.35 ns edges), both of which the missing repair would have buffered.
 
 The top's whole sign-off run (``build/signoff/tme_top``) had judged these
-checks when this record was written; timing, layout, power, IR, DRC and LVS
+checks when this record was written; timing, routing, power, IR and DRC
 were still running::
 
   PASS  lock, size, equiv, design, rtl, bench (16 of 16), coverage (4 of 4),
@@ -130,6 +130,17 @@ were still running::
   FAIL  crossings    3 of 6 items passed
         fail unlisted/func: 155 crossings with no [[crossing]] entry:
         u_arbiter.scan_out[15] (asynchronous) to scan_out[135] (clk), ...
+
+Later in the same run::
+
+  FAIL  lvs          6 of 7 items passed, 1481 s
+        fail shorts: 36 shorts: bc_match[272] to bc_match[287] to ...,
+        bc_any_src[4] to bc_any_tag[4] to bc_bin[32] to bc_bin[33], ...
+
+The top routed through the partitions' margins, which the abstracts leave
+open so that the pins can be reached, and its wires met the partitions' own
+pin stubs there. The margins need obstructions that keep each stub clear
+while leaving its pin reachable.
 
 * ``res_data[32]`` lies in the zero field of both result formats. It is now
   listed under ``[[allow]]`` with that reason.

@@ -34,7 +34,7 @@ flow of commit `a426dc2`, the top's from `bd0e63a` (records in `runs/`).
 | SLVT share of cells | at most 35% per level | bank 20.8%, arbiter 26.9%, top 7.2% | `first-pass` |
 | Scan chains | at most 200 flops, within one partition | bank 30 of 171 or 172, arbiter 16 of 165 or 166; shift simulation passes | `first-pass` |
 | Static IR drop | 3% (2% top, 1% partition) | partitions within 1%; top not judged yet | `first-pass` |
-| Router violations, DRC, LVS | none | partitions 0, DRC and LVS pass | `first-pass` |
+| Router violations, DRC, LVS | none | partitions 0, DRC and LVS pass; top 0 router violations, LVS 36 shorts | `first-pass` |
 | Clock and data slew | 60 ps clock, 320 ps data | bank 73 ps clock on 11 pins, 453 ps data on 33; arbiter 65 ps clock on 14 | `first-pass` |
 | Flat timing with extracted parasitics | no violation | not run: it reads every level's whole sign-off run, and the top's had not finished | `first-pass` |
 | SRAM path setup slack | at least 30 ps | worst 330.0 ps (bank, its sign-off parasitics) | `first-pass` |
@@ -46,6 +46,9 @@ Open:
   `repair_design` had not finished one pass over its 8,434 nets after 20
   minutes. Its long nets inside the result stage and its `scan_en` tree are
   therefore unbuffered, and its timing is far from met.
+- At the top, LVS finds 36 shorts where the top's wires cross the
+  partitions' margins, which the abstracts leave open so that their pins can
+  be reached.
 - At the top, the crossing check finds the partitions' `scan_out` pins
   without any timing arc in the partitions' views (they are constant with
   `scan_en` low) and asks for an entry for each; none is written yet.
