@@ -56,120 +56,242 @@ proc centre {terms} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# The region group that holds most of the instances on a list, or NULL.
+# A cell that the change stage adds joins the group of the cells that it
+# serves, so that legalization keeps it beside them and not in the strips
+# outside the regions, which are up to 50 um away.
+proc group_of {insts} {
+  set counts [dict create]
+  foreach inst $insts {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      dict incr counts [$group getName]
+    }
+  }
+  if {![dict size $counts]} {
+    return NULL
+  }
+  set name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  return [$::block findGroup $name]
+}
+
+proc loads_of {net} {
+  return [lmap term [$net getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} continue
+    set term
+  }]
+}
+
+# A new cell on a new net takes over the given loads of a net and is placed
+# at their centre. The cell's inputs are the given terminals' nets.
+proc split_net {net loads master name net_name sig_type inputs} {
+  set cell [odb::dbInst_create $::block $master $name]
+  foreach {pin input_net} $inputs {
+    [$cell findITerm $pin] connect $input_net
+  }
+  set new_net [odb::dbNet_create $::block $net_name]
+  $new_net setSigType $sig_type
+  [$cell findITerm [output_pin $master]] connect $new_net
+  foreach term $loads {
+    $term disconnect
+    $term connect $new_net
+  }
+  lassign [centre $loads] x y
+  $cell setLocation [expr {int($x)}] [expr {int($y)}]
+  $cell setPlacementStatus PLACED
+  set group [group_of [lmap term $loads {$term getInst}]]
+  if {$group ne "NULL"} {
+    $group addInst $cell
+  }
+  return $cell
+}
+
+proc output_pin {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return [$mterm getName]
+    }
+  }
+  error "eco: [$master getName] has no output"
+}
+
+# Extracts the routed block and reports its slack, slew and capacitance
+# misses and the clock pins over the target.
+proc report_extraction {label} {
+  extract
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators -corner slow -digits 1
+  set clock_misses 0
+  foreach term [clock_sinks] {
+    set name [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    if {[pin_slew [get_pins $name] typical] > $::clock_slew_target} {
+      incr clock_misses
+    }
+  }
+  puts "eco: $clock_misses clock pins over $::clock_slew_target ps at the typical corner after $label"
+}
+
+# ROUNDS
+# A round changes the block against its own extraction and routes it
+# again. Routing again moves wires everywhere, so a level can ask for more
+# rounds (eco_rounds), each judged on the extraction of the one before;
+# rounds after the first repair hold with eco_hold_margin.
+if {![info exists eco_rounds]} {
+  set eco_rounds 1
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 0
+}
+set clock_slew_target 55        ;# ps at the typical corner, 5 ps under the limit
+set data_buffer BUFx16f_ASAP7_75t_R
+set copies 0
+set splits 0
 extract
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -corner slow -digits 1
 
-# The placement before the changes, to find the nets that must be routed
-# again.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-global_route -start_incremental
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  puts "eco: round $round"
 
-# CLOCK LEAF NETS
-# A leaf net whose far sinks see a slow edge at the typical corner gets a
-# copy of its driver, fed from the same nets, for the far half of its sinks.
-# The copy is the same cell as the driver, so both halves keep one insertion
-# delay and the tree's balance.
-set clock_slew_target 55        ;# ps at the typical corner, 5 ps under the limit
-set slow_nets {}
-foreach term [clock_sinks] {
-  set name [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-  if {[pin_slew [get_pins $name] typical] > $clock_slew_target} {
-    dict set slow_nets [[$term getNet] getName] 1
+  # The placement before the changes, to find the nets that must be routed
+  # again.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-set copies 0
-foreach net_name [dict keys $slow_nets] {
-  set net [$block findNet $net_name]
-  set driver [lindex [lmap term [$net getITerms] {
-    if {[$term getIoType] ne "OUTPUT"} continue
-    set term
-  }] 0]
-  if {$driver eq ""} continue
-  set driver_inst [$driver getInst]
-  set sinks [lmap term [$net getITerms] {
-    if {[$term getIoType] eq "OUTPUT"} continue
-    set term
-  }]
-  lassign [$driver getAvgXY] found x y
-  set sorted [lsort -integer -index 0 [lmap term $sinks {
-    lassign [$term getAvgXY] found sink_x sink_y
-    list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $term
-  }]]
-  set far [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 1}]
-  set copy [odb::dbInst_create $block [$driver_inst getMaster] "[$driver_inst getName]_eco$copies"]
-  foreach term [$driver_inst getITerms] {
-    if {[$term getIoType] eq "OUTPUT" || [$term getNet] eq "NULL" || [$term getSigType] in {POWER GROUND}} continue
-    [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
-  }
-  set copy_net [odb::dbNet_create $block "${net_name}_eco$copies"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  foreach term $far {
-    $term disconnect
-    $term connect $copy_net
-  }
-  lassign [centre $far] copy_x copy_y
-  $copy setLocation [expr {int($copy_x)}] [expr {int($copy_y)}]
-  $copy setPlacementStatus PLACED
-  incr copies
-}
-puts "eco: $copies clock drivers copied for [dict size $slow_nets] slow leaf nets"
+  global_route -start_incremental
 
-# DATA SLEW AND TIMING
-# The limits are repaired against the extracted wires, and timing only where
-# it is missed, since the earlier stages kept their margins. New wires are
-# estimated from placement until the router has drawn them.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_false_path -setup -to [get_ports scan_out*]
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin 0 -repair_tns 100 \
-  -max_utilization [expr {100 * $place_density + 15}]
-repair_timing -hold -hold_margin 0 \
-  -max_utilization [expr {100 * $place_density + 15}]
-
-# LEGALIZATION
-# Only new and changed cells may move.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  # CLOCK LEAF NETS
+  # A leaf net whose far sinks see a slow edge at the typical corner gets a
+  # copy of its driver, fed from the same nets, for the far half of its
+  # sinks. The copy is the same cell as the driver, so both halves keep one
+  # insertion delay and the tree's balance.
+  set slow_nets {}
+  foreach term [clock_sinks] {
+    set name [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    if {[pin_slew [get_pins $name] typical] > $clock_slew_target} {
+      dict set slow_nets [[$term getNet] getName] 1
     }
-  } else {
-    lappend changed $inst
   }
-}
-detailed_placement -max_displacement $max_displacement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set round_copies 0
+  foreach net_name [dict keys $slow_nets] {
+    set net [$block findNet $net_name]
+    set driver [lindex [lmap term [$net getITerms] {
+      if {[$term getIoType] ne "OUTPUT"} continue
+      set term
+    }] 0]
+    if {$driver eq ""} continue
+    set driver_inst [$driver getInst]
+    lassign [$driver getAvgXY] found x y
+    set sorted [lsort -integer -index 0 [lmap term [loads_of $net] {
+      lassign [$term getAvgXY] found sink_x sink_y
+      list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $term
+    }]]
+    set far [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 1}]
+    set inputs {}
+    foreach term [$driver_inst getITerms] {
+      if {[$term getIoType] eq "OUTPUT" || [$term getNet] eq "NULL" || [$term getSigType] in {POWER GROUND}} continue
+      lappend inputs [[$term getMTerm] getName] [$term getNet]
+    }
+    split_net $net $far [$driver_inst getMaster] "[$driver_inst getName]_eco$copies" "${net_name}_eco$copies" CLOCK $inputs
+    incr copies
+    incr round_copies
   }
-}
-check_placement -verbose
+  puts "eco: $round_copies clock drivers copied for [dict size $slow_nets] slow leaf nets"
 
-# ROUTE
-# The global routes of the nets on new, resized or moved cells are redone.
-# The detailed router then routes the whole block again from the guides,
-# because on a database with wires it took the kept wires for hundreds of
-# thousands of violations.
-set rerouted {}
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set rerouted [$net getName] $net
+  # DATA NETS OVER THE SLEW LIMIT
+  # Where the extracted wires break the slew limit, a buffer at the centre
+  # of the net's loads takes them over, so that the long wire carries one
+  # input pin. The estimates that repair_design uses do not see these nets.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow -digits 1
+  set report [sta::redirect_string_end]
+  set slew_nets {}
+  foreach line [split $report \n] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "eco: slew report names no pin: $line"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL"} {
+      error "eco: no database net for $name"
+    }
+    if {[$db_net getSigType] ne "CLOCK"} {
+      dict set slew_nets [$db_net getName] $db_net
+    }
   }
-}
-puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets with new global routes"
-global_route -end_incremental -allow_congestion
-if {[llength $changed]} {
+  set master [[ord::get_db] findMaster $data_buffer]
+  foreach db_net [dict values $slew_nets] {
+    set loads [loads_of $db_net]
+    if {![llength $loads]} continue
+    split_net $db_net $loads $master "eco_slew$splits" "eco_slew_net$splits" [$db_net getSigType] [list A $db_net]
+    incr splits
+  }
+  puts "eco: [dict size $slew_nets] nets over the slew limit buffered at their loads"
+
+  # DATA SLEW AND TIMING
+  # The limits are repaired against the extracted wires, and timing only
+  # where it is missed, since the earlier stages kept their margins. New
+  # wires are estimated from placement until the router has drawn them.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to [get_ports scan_out*]
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -setup_margin 0 -repair_tns 100 \
+    -max_utilization [expr {100 * $place_density + 15}]
+  repair_timing -hold -hold_margin [expr {$round == 1 ? 0 : $eco_hold_margin}] \
+    -max_utilization [expr {100 * $place_density + 15}]
+
+  # LEGALIZATION
+  # Only new and changed cells may move. The buffers that repair adds join
+  # no region, as in the earlier stages: with every unchanged cell locked,
+  # the regions have too few gaps for them (DPL-0017).
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # ROUTE
+  # The global routes of the nets on new, resized or moved cells are redone.
+  # The detailed router then routes the whole block again from the guides,
+  # because on a database with wires it took the kept wires for hundreds of
+  # thousands of violations.
+  set rerouted {}
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set rerouted [$net getName] $net
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets with new global routes"
+  global_route -end_incremental -allow_congestion
+  if {![llength $changed]} {
+    break
+  }
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -180,22 +302,15 @@ if {[llength $changed]} {
     -output_drc $build/5_3_eco_drc.rpt \
     -or_seed 42 \
     -verbose 1
+  if {$round == $eco_rounds} {
+    break
+  }
+  report_extraction "round $round"
 }
-check_antennas
 
+check_antennas
 write_stage 5_3_eco
 
-extract
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators -corner slow -digits 1
-set clock_misses 0
-foreach term [clock_sinks] {
-  set name [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-  if {[pin_slew [get_pins $name] typical] > $clock_slew_target} {
-    incr clock_misses
-  }
-}
-puts "eco: $clock_misses clock pins over $clock_slew_target ps at the typical corner after the change"
+report_extraction "the change"
 set stage 5_3_eco
 source $root/flow/report.tcl

@@ -53,3 +53,14 @@ reason = "state codes 6 and 7 are never loaded: reset gives CLEAR and every arm 
 what = "constant_output"
 names = ["res_data[32]"]
 reason = "bit 32 lies in the zero field of both result formats of the interface, bits 32 to 28 of a match result and 34 to 32 of a configuration result"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_tdr.run", "u_mbist.done", "u_mbist.ready"]
+reason = "the MBIST run bit into the core clock, and done and ready back into tck, each through a two-stage synchroniser (tme_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+to = ["u_bist_tdr.data"]
+reason = "the fail flags are held while done is high, and the test data register reads them only through done's synchroniser output (fail | ~done_sync); otherwise every flag reads as failed"

@@ -38,3 +38,5 @@ set hold_margin 15              ;# ps, for the few ps that flat timing loses at 
 
 # ROUTING STAGES
 set routing_adjustment 0.3      ;# share of each layer's tracks held back from global routing
+set eco_rounds 2                ;# change rounds, each on the extraction of the routing before it
+set eco_hold_margin 5           ;# ps, hold margin of the rounds after the first
