@@ -143,7 +143,16 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - 0 router violations; DRC not run
      - 1,320 (and 83,926 of partitions)
+   * - ``third-pass``
+     - ``tme_top``
+     - GDS after two change rounds, whole sign-off, SIGNOFF FAIL (clocks; ir, slack, electrical open)
+     - +55.3
+     - 0.0
+     - -106.2 (shift, capture; func +5.6)
+     - 0
+     - sign-off drc and lvs pass
+     - 1,327 (and 83,926 of partitions)
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
-``eco.rst``, ``second-pass.rst``.
+``eco.rst``, ``second-pass.rst``, ``third-pass.rst``.
