@@ -154,3 +154,24 @@ proc core_size {cell_area macro_area} {
   set width [expr {0.054 * round($core_area / $height / 0.054)}]
   return [list $width $height]
 }
+
+# HOLD REPAIR
+# Hold is repaired in functional operation, then once more with test_mode
+# high, where the tck registers run on clk and the ports and clk registers
+# reach them on one clock as in shift and capture.
+proc repair_hold {margin utilization} {
+  repair_timing -hold -hold_margin $margin -max_utilization $utilization
+  if {[llength [get_ports -quiet test_mode]]} {
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 1 [get_ports test_mode]
+
+    # As in the test modes' constraints, every input then counts from clk,
+    # the tap ports too. OpenSTA cannot take back an input delay with a
+    # reference pin, so these stay, and in functional operation they only
+    # add clk to tck crossings, which carry no hold check.
+    set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clocks]
+    repair_timing -hold -hold_margin $margin -max_utilization $utilization
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+}

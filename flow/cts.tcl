@@ -104,16 +104,45 @@ puts "cts: $gate_buffers gate buffers"
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
+# The region group whose region holds a point, or NULL.
+proc region_group {x y} {
+  foreach group [$::block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
 # PARTITION CLOCK PINS
 # A partition's registers sit a whole tree behind its clk pin, so the pins
-# come off the top's tree here and get a tree of their own from the root,
-# which reaches them well before the top's registers.
+# come off the top's tree here. Each pin gets a branch of its own from the
+# root, whose delay scales over the corners as the top's tree does.
 set partition_pins {}
 foreach inst [$block getInsts] {
   if {![info exists partition_masters] || [[$inst getMaster] getName] ni $partition_masters} continue
   set pin [$inst findITerm clk]
   lappend partition_pins $pin
   set clock_root [$pin getNet]
+  $pin disconnect
+}
+
+# TEST CLOCK FEED
+# In test mode the tck registers run on clk through the clock mux. Fed from
+# a leaf of clk's tree, they came a whole mux and tree behind clk's own
+# registers, so the mux's clk input comes off the port net on a net of its
+# own here, and is delayed to clk's mean arrival once the tree is built.
+set clock_port_net [[$block findBTerm clk] getNet]
+set mux_pins [lmap term [$clock_port_net getITerms] {
+  set master [[$term getInst] getMaster]
+  if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+  set term
+}]
+foreach pin $mux_pins {
   $pin disconnect
 }
 
@@ -133,16 +162,69 @@ clock_tree_synthesis \
 
 if {[llength $partition_pins]} {
   set partition_net [odb::dbNet_create $block partition_clk]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] partition_clk_root]
-  [$driver findITerm A] connect $clock_root
-  [$driver findITerm Y] connect $partition_net
-  foreach pin $partition_pins {
-    $pin connect $partition_net
-  }
-
+  set driver_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] partition_clk_root]
+  [$driver_root findITerm A] connect $clock_root
+  [$driver_root findITerm Y] connect $partition_net
   set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  $driver setLocation [$port_box xMin] [expr {[$port_box yMax] + 2000}]
-  $driver setPlacementStatus PLACED
+  set root_x [$port_box xMin]
+  set root_y [expr {[$port_box yMax] + 2000}]
+  $driver_root setLocation $root_x $root_y
+  $driver_root setPlacementStatus PLACED
+
+  # Each branch runs up the middle column and then across to its pin, with
+  # a repeater every partition_branch_step um, so that cells and not wire
+  # make its delay. Each repeater joins the region that it stands in.
+  set branch_master [[ord::get_db] findMaster $partition_branch_buffer]
+  set repeaters 0
+  foreach pin $partition_pins {
+    set name [[$pin getInst] getName]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set rise [expr {abs($pin_y - $root_y)}]
+    set length [expr {abs($pin_x - $root_x) + $rise}]
+    set count [expr {max(1, int(ceil($length / ($partition_branch_step * 1e3))))}]
+    set input $partition_net
+    for {set index 0} {$index < $count} {incr index} {
+      set along [expr {$index * $length / $count}]
+      if {$along <= $rise} {
+        set x $root_x
+        set y [expr {$root_y + ($pin_y > $root_y ? $along : -$along)}]
+      } else {
+        set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $rise)}]
+        set y $pin_y
+      }
+      set repeater [odb::dbInst_create $block $branch_master partition_clk_${name}_$index]
+      set output [odb::dbNet_create $block partition_clk_${name}_$index]
+      $output setSigType CLOCK
+      [$repeater findITerm A] connect $input
+      [$repeater findITerm Y] connect $output
+      $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+      $repeater setPlacementStatus PLACED
+      set group [region_group $x $y]
+      if {$group ne "NULL"} {
+        $group addInst $repeater
+      }
+      set input $output
+      incr repeaters
+    }
+    $pin connect $input
+  }
+  puts "cts: $repeaters repeaters on the partitions' clock branches"
+  repair_clock_nets -max_wire_length $partition_clock_wire
+  detailed_placement -max_displacement $max_displacement
+}
+
+if {[llength $mux_pins]} {
+  set feed_net [odb::dbNet_create $block test_clk_feed]
+  $feed_net setSigType CLOCK
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] test_clk_feed_root]
+  [$feed findITerm A] connect $clock_port_net
+  [$feed findITerm Y] connect $feed_net
+  foreach pin $mux_pins {
+    $pin connect $feed_net
+  }
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  $feed setLocation [$port_box xMin] [expr {[$port_box yMax] + 4000}]
+  $feed setPlacementStatus PLACED
   repair_clock_nets -max_wire_length $partition_clock_wire
   detailed_placement -max_displacement $max_displacement
 }
@@ -197,6 +279,118 @@ foreach share {0.6 1.0} {
 puts [format "cts: median latency %.1f ps, %d delay buffers" [expr {$median * 1e12}] $delay_buffers]
 detailed_placement -max_displacement $max_displacement
 
+# TEST MODE BALANCE
+# With test_mode high, the registers behind the mux should meet clk's other
+# registers at their mean arrival, since both share the port budgets. Delay
+# buffers go on the feed at the mux, one at a time, until the mean of the
+# mux's registers is within half a step of the others'.
+proc mean_latencies {} {
+  estimate_parasitics -placement
+  set result {}
+  foreach {clock pins} [::clock_arrival::latencies] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $pins {
+      dict set result [string map {\\ {}} [get_full_name $pin]] [lindex [dict values $corners] 0]
+    }
+  }
+  return $result
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+if {[llength $mux_pins]} {
+  set functional [mean_latencies]
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  set feed_buffers 0
+  while 1 {
+    set test [mean_latencies]
+    set behind [lmap name [dict keys $test] {
+      expr {[dict exists $functional $name] ? [continue] : [dict get $test $name]}
+    }]
+    set others [lmap name [dict keys $test] {
+      expr {[dict exists $functional $name] ? [dict get $test $name] : [continue]}
+    }]
+    set gap [expr {([mean $others] - [mean $behind]) * 1e12}]
+    puts [format "cts: %d registers behind the clock mux, %.1f ps before clk's mean, %d feed buffers" \
+      [llength $behind] $gap $feed_buffers]
+    if {$gap < $balance_step / 2.0 || $feed_buffers >= 20} break
+    set mux_inst [[lindex $mux_pins 0] getInst]
+    insert_buffer -load_pins [get_pins [lmap pin $mux_pins {string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]] \
+      -buffer_cell $balance_buffer -location [list [expr {[[$mux_inst getBBox] xMin] / 1e3}] [expr {[[$mux_inst getBBox] yMin] / 1e3}]] \
+      -buffer_name test_clk_delay_$feed_buffers -net_name test_clk_delay_${feed_buffers}_net
+    incr feed_buffers
+  }
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 0 [get_ports test_mode]
+  detailed_placement -max_displacement $max_displacement
+}
+
+# PARTITION BALANCE
+# A partition's registers should meet the top's at both corners. Its own
+# insertion comes with its views, and delay buffers go in front of its clk
+# pin while the top's registers still arrive more than half a step later at
+# both corners.
+proc partition_insertion {master corner} {
+  set file [file dirname $::build]/$master/views/${master}_$corner.insertion
+  set channel [open $file]
+  set value [string trim [read $channel]]
+  close $channel
+  if {![string is double -strict $value]} {
+    error "cts: no insertion in $file"
+  }
+  return $value
+}
+
+proc corner_arrivals {} {
+  estimate_parasitics -placement
+  set top {slow {} fast {}}
+  set pins {}
+  foreach {clock registers} [::clock_arrival::latencies] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $registers {
+      set name [string map {\\ {}} [get_full_name $pin]]
+      if {[regexp {^(u_\w+)/clk$} $name -> instance]} {
+        dict set pins $instance $corners
+        continue
+      }
+      dict for {corner time} $corners {
+        dict lappend top $corner $time
+      }
+    }
+  }
+  return [list [dict map {corner times} $top {mean $times}] $pins]
+}
+
+set partition_buffers 0
+foreach pin $partition_pins {
+  set inst [$pin getInst]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set own [dict create slow [partition_insertion $master slow] fast [partition_insertion $master fast]]
+  while 1 {
+    lassign [corner_arrivals] top pins
+    if {![dict exists $pins $name]} {
+      error "cts: clk does not reach $name/clk"
+    }
+    set gaps [dict map {corner mean} $top {
+      expr {($mean - [dict get $pins $name $corner]) * 1e12 - [dict get $own $corner]}
+    }]
+    puts [format "cts: %s registers %.1f ps before the top's at the slow corner, %.1f ps at the fast one" \
+      $name [dict get $gaps slow] [dict get $gaps fast]]
+    if {[dict get $gaps slow] < $balance_step / 2.0 || [dict get $gaps fast] < $balance_step * $fast_share / 2.0
+        || $partition_buffers >= 100} break
+    lassign [$pin getAvgXY] found x y
+    insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $balance_buffer \
+      -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+      -buffer_name partition_delay_$partition_buffers -net_name partition_delay_${partition_buffers}_net
+    incr partition_buffers
+  }
+}
+detailed_placement -max_displacement $max_displacement
+
 # The port budgets are read again against the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $root/constraints/$level/func.sdc
@@ -207,17 +401,17 @@ report_clock_latency -include_internal_latency
 
 # TIMING REPAIR
 # Scan enable is released here so that the shift paths (QN to SI) get hold
-# buffers too. Its own paths to the SE pins and the chain ends to scan_out are
-# shift-mode paths at 5 ns, so they are kept out of the setup repair.
+# buffers too. Its own paths to the SE pins, the scan inputs and the chain
+# ends to scan_out are shift-mode paths at 5 ns, so they are kept out of the
+# setup repair.
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
 set_false_path -setup -to [get_ports scan_out*]
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -max_utilization [expr {100 * $place_density + 10}]
-repair_timing -hold -hold_margin $hold_margin \
-  -max_utilization [expr {100 * $place_density + 15}]
+repair_hold $hold_margin [expr {100 * $place_density + 15}]
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement

@@ -7,12 +7,44 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 
+# The wires are extracted from a copy of the database in a session of its
+# own, because extract_parasitics rewrites every wire that it measures and
+# drops the router's patches. The kept wires must stay exactly as the router
+# left them, or the next detailed route finds them full of shorts.
 proc extract {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/5_3_eco.spef
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $::build/5_3_eco.spef
+  set copy $::build/5_3_eco_extract.odb
+  set script $::build/5_3_eco_extract.tcl
+  set log $::build/5_3_eco_extract.log
+  set spef $::build/5_3_eco.spef
+  set out [open $script w]
+  puts $out "read_db $copy"
+  puts $out "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules"
+  puts $out "write_spef $spef"
+  close $out
+  write_db $copy
+  if {[catch {exec [info nameofexecutable] -threads [ord::thread_count] -no_init -no_splash -exit $script >& $log}]} {
+    error "eco: extraction failed, see $log"
   }
+  file delete $copy
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Every net's pins, to find the nets that the changes reached.
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names [lmap term [$net getITerms] {
+      list [[$term getInst] getName] [[$term getMTerm] getName]
+    }]
+    foreach term [$net getBTerms] {
+      lappend names [$term getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
 }
 
 # Slowest edge at a pin in ps, at one corner.
@@ -133,10 +165,10 @@ proc report_extraction {label} {
 }
 
 # ROUNDS
-# A round changes the block against its own extraction and routes it
-# again. Routing again moves wires everywhere, so a level can ask for more
-# rounds (eco_rounds), each judged on the extraction of the one before;
-# rounds after the first repair hold with eco_hold_margin.
+# A round changes the block against its own extraction and routes the nets
+# that it changed. A level can ask for more rounds (eco_rounds), each judged
+# on the extraction of the one before. Rounds after the first repair hold
+# with eco_hold_margin.
 if {![info exists eco_rounds]} {
   set eco_rounds 1
 }
@@ -155,12 +187,13 @@ report_check_types -max_slew -max_capacitance -violators -corner slow -digits 1
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco: round $round"
 
-  # The placement before the changes, to find the nets that must be routed
-  # again.
+  # The placement and the nets' pins before the changes, to find the nets
+  # that must be routed again.
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  set pins_before [net_pins]
   global_route -start_incremental
 
   # CLOCK LEAF NETS
@@ -243,13 +276,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # where it is missed, since the earlier stages kept their margins. New
   # wires are estimated from placement until the router has drawn them.
   unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports {scan_en scan_in*}]
   set_false_path -setup -to [get_ports scan_out*]
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin 0 -repair_tns 100 \
     -max_utilization [expr {100 * $place_density + 15}]
-  repair_timing -hold -hold_margin [expr {$round == 1 ? 0 : $eco_hold_margin}] \
-    -max_utilization [expr {100 * $place_density + 15}]
+  repair_hold [expr {$round == 1 ? 0 : $eco_hold_margin}] [expr {100 * $place_density + 15}]
 
   # LEGALIZATION
   # Only new and changed cells may move. The buffers that repair adds join
@@ -275,10 +307,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   check_placement -verbose
 
   # ROUTE
-  # The global routes of the nets on new, resized or moved cells are redone.
-  # The detailed router then routes the whole block again from the guides,
-  # because on a database with wires it took the kept wires for hundreds of
-  # thousands of violations.
+  # Only the nets with a pin on a new, resized or moved cell, or with pins
+  # added or taken away, lose their wires. The router routes what has no
+  # wire and leaves the kept wires alone unless they break a rule.
   set rerouted {}
   foreach inst $changed {
     foreach term [$inst getITerms] {
@@ -287,12 +318,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       dict set rerouted [$net getName] $net
     }
   }
-  puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets with new global routes"
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set rerouted $name [$block findNet $name]
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets to route again"
   global_route -end_incremental -allow_congestion
   if {![llength $changed]} {
     break
   }
-  foreach net [$block getNets] {
+  foreach net [dict values $rerouted] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -302,6 +338,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     -output_drc $build/5_3_eco_drc.rpt \
     -or_seed 42 \
     -verbose 1
+  puts "eco: round $round routed [dict size $rerouted] nets again, [drt::detailed_route_num_drvs] router violations"
   if {$round == $eco_rounds} {
     break
   }

@@ -18,7 +18,7 @@ report_worst_slack -min
 # their hold repair. A level may leave this repair out (grt_repair 0).
 if {![info exists grt_repair] || $grt_repair} {
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
 set_false_path -setup -to [get_ports scan_out*]
 repair_design -slew_margin $slew_margin
 global_route -start_incremental
@@ -28,8 +28,7 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -max_utilization [expr {100 * $place_density + 15}]
-repair_timing -hold -hold_margin $hold_margin \
-  -max_utilization [expr {100 * $place_density + 15}]
+repair_hold $hold_margin [expr {100 * $place_density + 15}]
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -allow_congestion \

@@ -413,18 +413,17 @@ proc join_region {inst x y} {
 }
 
 # STITCH
-# SI of the first flop takes the port net, each later SI the QN of the flop
-# before, and the last QN reaches scan_out through an AND with scan_en and an
-# output buffer. The
-# scan_en port drives only its port buffer, so the gates take the buffer's
-# output.
+# SI of the first flop takes the scan_in port's own buffer, each later SI
+# the QN of the flop before, and the last QN reaches scan_out through an AND
+# with scan_en and an output buffer. The scan_en port drives only its port
+# buffer, so the gates take the buffer's output.
 set scan_en [[$block findBTerm scan_en] getNet]
 set enable_loads [$scan_en getITerms]
 if {[llength $enable_loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $enable_loads 0] getInst] getMaster] getName]]} {
   set scan_en [[[[lindex $enable_loads 0] getInst] findITerm Y] getNet]
 }
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]   ;# each output port gets its own buffer
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]   ;# each scan port gets its own buffer
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gates [dict create]
@@ -433,7 +432,16 @@ set wires {}
 set lines {}
 
 dict for {port chain} $chains {
-  set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set input_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$port]
+  [$input_buffer findITerm A] connect [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set previous [odb::dbNet_create $block scan_in_buffered_$port]
+  [$input_buffer findITerm Y] connect $previous
+  lassign [pin_centre "scan_in\[$port\]"] x y
+  set x [expr {max([$core xMin], min([$core xMax] - [[$input_buffer getMaster] getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $row_height, $y - $row_height / 2))}]
+  $input_buffer setLocation $x $y
+  $input_buffer setPlacementStatus PLACED
+  join_region $input_buffer $x $y
   set wire 0
   set from [pin_centre "scan_in\[$port\]"]
   foreach flop $chain {

@@ -135,4 +135,26 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/views/${level}_$view.spef
+
+# The extraction stays in the database until it is read back, and a view
+# written without it had no wire delay inside the partition.
+read_spef $build/views/${level}_$view.spef
 write_timing_model -library_name ${level}_$view -cell_name $level $build/views/${level}_$view.lib
+
+# INSERTION
+# The mean arrival of clk at the partition's registers at this corner, in
+# ps, against which the top balances the partition's clk pin. The Liberty
+# view's clock tree path is no mean and leaves out the derates.
+set arrivals {}
+foreach {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  if {$clock ne "clk"} continue
+  dict for {pin corners} $pins {
+    lappend arrivals [lindex [dict values $corners] 0]
+  }
+}
+if {![llength $arrivals]} {
+  error "views: no register is clocked by clk"
+}
+set channel [open $build/views/${level}_$view.insertion w]
+puts $channel [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * 1e12}]]
+close $channel

@@ -100,8 +100,43 @@ if {$level ne "tme_top"} {
   set ::tme_timing_view 1
 }
 read_stage $odb $corner 1
-estimate_parasitics -placement
-set parasitics "placement estimate"
+
+# PARASITICS
+# A routed level is read with its sign-off run's extraction at the corner.
+# Without a file named, the placement estimate stands in, for a database from
+# before routing.
+set spef [expr {[info exists ::env(TME_CLOCK_SPEF)] ? $::env(TME_CLOCK_SPEF) : ""}]
+if {$spef eq ""} {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+} else {
+  if {![file readable $spef]} {
+    puts "FAIL $level: no parasitics, $spef does not exist"
+    exit 1
+  }
+  read_spef $spef
+  set parasitics "extracted, [file tail [file dirname [file dirname $spef]]]/[file tail $spef]"
+
+  # Dummy clock loads drive no net, so only drivers with loads count.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [split [sta::redirect_string_end] \n]
+  if {![regexp {Found (\d+) unannotated drivers} [lindex $annotation 0] -> count]} {
+    puts "FAIL $level: no annotation count in the report: [lindex $annotation 0]"
+    exit 1
+  }
+  set unannotated {}
+  foreach name [lrange $annotation 1 $count] {
+    set net [get_nets -quiet -of_objects [get_pins [string trim $name]]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+      lappend unannotated [string trim $name]
+    }
+  }
+  if {[llength $unannotated]} {
+    puts "FAIL $level: [llength $unannotated] drivers with loads and without parasitics in $spef: [lrange $unannotated 0 9]"
+    exit 1
+  }
+}
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 

@@ -130,16 +130,22 @@ flat-timing-fails: $(FLAT_PLACED)
 
 # CLOCK TREES OF EVERY LEVEL
 # One openroad session for each level and corner, then the flat composition.
-CLOCK_STAGE ?= 4_1_cts
+# The routed levels are read with the extraction of their sign-off runs.
+# CLOCK_PARASITICS=estimate reads an earlier stage with placement estimates.
+CLOCK_STAGE ?= 6_final
+CLOCK_PARASITICS ?= signoff
 CLOCK_ODB_tme_top     ?= $(FLAT_FLOW)/tme_top/$(CLOCK_STAGE).odb
 CLOCK_ODB_tme_bank    ?= $(FLAT_FLOW)/tme_bank/$(CLOCK_STAGE).odb
 CLOCK_ODB_tme_arbiter ?= $(FLAT_FLOW)/tme_arbiter/$(CLOCK_STAGE).odb
 CLOCK_OUT ?= $(FLAT_BUILD)/clocks
+CLOCK_SPEF_CORNER_slow := SS
+CLOCK_SPEF_CORNER_fast := FF
+CLOCK_SPEF = $(if $(filter signoff,$(CLOCK_PARASITICS)),$(FLAT_RUN_$(1))/parasitics/$(CLOCK_SPEF_CORNER_$(2)).spef)
 
 # $(1) level, $(2) corner, $(3) database, $(4) output folder
 # The top finds its partitions' views beside the folder of its database.
 CLOCK_SESSION = cd $(FLAT_ROOT) && TME_ROOT=$(FLAT_ROOT) TME_LEVEL=$(1) TME_BUILD=$(patsubst %/,%,$(dir $(3))) \
-  TME_CLOCK_CORNER=$(2) TME_CLOCK_ODB=$(3) TME_CLOCK_OUT=$(4) \
+  TME_CLOCK_CORNER=$(2) TME_CLOCK_ODB=$(3) TME_CLOCK_OUT=$(4) TME_CLOCK_SPEF=$(call CLOCK_SPEF,$(1),$(2)) \
   $(OPENROAD) -threads 2 -no_splash -exit scripts/clock_levels.tcl > $(4)/$(1)_$(2).log 2>&1
 
 define clock_session

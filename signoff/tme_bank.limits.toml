@@ -23,3 +23,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 1.2 }
+
+# Outline at 56% utilization of the frozen design's cells, taps and macros
+# (10,756 um2) over the core, 1.2:1, with the 1.08 um core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 19813

@@ -26,6 +26,11 @@ sdc = ["constraints/tme_bank/mbist.sdc"]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
+[[extra_bench]]
+top = "tme_bank_tb"
+files = ["model/tme_ref_pkg.sv", "tb/tme_tb_pkg.sv", "tb/tme_bank_tb.sv"]
+plusargs = ["+test=slots", "+test=window", "+test=reset", "+test=random +seed=1"]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -75,3 +75,9 @@ max = 13
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 3000
+
+# Outline of two stacked banks at their 56% outline (128.67 um high) with a
+# 10 um channel and the core margins, at 2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 154142

@@ -17,14 +17,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # gave V6 cuts 32 nm apart and M5 landing pads of a width the deck refuses,
 # so each step goes through a strap, and the V6 cuts get the pitch that the
 # deck's spacing needs.
+#
+# Each bump row gets a group of three M8 straps under its pad, so that the
+# bump feeds M8 through V8 on the spot. With one M8 strap 15 um away, every
+# bump's current ran along the thin M9 strap first. M8 and M9 stay at the
+# deck's 2 um width limit, and pdngen silently drops M8 straps that are
+# closer than 6 um apart. The M9 centres must not move, because the bump
+# feed points are taken from them.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 10
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 10
+set bump_row [expr {25.0 - [[[ord::get_db_block] getCoreArea] yMin] / 1e3}]  ;# first VDD bump row
+foreach shift {-6 0 6} {
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50 -offset [expr {$bump_row + $shift}] \
+    -starts_with POWER
+}
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50 -offset 10
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -15,7 +15,7 @@ set supply_pin_layer M9
 # PLACEMENT
 set place_density 0.62
 set setup_margin 0
-set slew_margin 15             ;# percent, so that legalization leaves the limits met
+set slew_margin 30             ;# percent: estimates read up to 26% under the extracted slew on long nets
 set max_displacement {100 60}   ;# um, for buffers that repair puts inside a region
 
 # CLOCK TREE
@@ -30,8 +30,11 @@ set gate_buffer BUFx6f_ASAP7_75t_L
 set clock_tree_nets {clk tck test_clk}
 set balanced_clocks {clk}
 set partition_masters {tme_bank tme_arbiter}
-set partition_clock_wire 100   ;# um between repeaters on the partitions' clock net
-set balance_target 430         ;# ps, the partitions' clk pins (about 230) and their views' insertion (about 205)
+set partition_clock_wire 100   ;# um between repeaters on the clock nets that the tree builder leaves
+set partition_branch_buffer BUFx16f_ASAP7_75t_L
+set partition_branch_step 60   ;# um between repeaters on a partition's clock branch
+set fast_share 0.63             ;# a tree cell's delay at the fast corner over the slow one
+set balance_target 480         ;# ps at the slow corner: u_bank0's clk branch (358 um, about 230 ps) and its insertion (236)
 set balance_buffer BUFx8_ASAP7_75t_L
 set balance_step 25             ;# ps, one balance buffer on a short leaf net
 set hold_margin 15              ;# ps, for the few ps that flat timing loses at the top
@@ -39,4 +42,4 @@ set hold_margin 15              ;# ps, for the few ps that flat timing loses at 
 # ROUTING STAGES
 set routing_adjustment 0.3      ;# share of each layer's tracks held back from global routing
 set eco_rounds 2                ;# change rounds, each on the extraction of the routing before it
-set eco_hold_margin 5           ;# ps, hold margin of the rounds after the first
+set eco_hold_margin 10          ;# ps after the first round: the last reroute took 9 ps of hold
