@@ -193,7 +193,7 @@ if {[llength $partition_pins]} {
         set y $pin_y
       }
       set repeater [odb::dbInst_create $block $branch_master partition_clk_${name}_$index]
-      set output [odb::dbNet_create $block partition_clk_${name}_$index]
+      set output [odb::dbNet_create $block partition_clk_${name}_${index}_net]
       $output setSigType CLOCK
       [$repeater findITerm A] connect $input
       [$repeater findITerm Y] connect $output

@@ -18,7 +18,7 @@ anything, in the same session that later routed. Extraction orders every
 net's wire again (``odb::orderWires``) and writes the new encoding back into
 the database, so the wires that the router later kept were no longer the
 router's own. The OpenROAD issue "extract_parasitics corrupts the routing it
-measures" (11471) reports the same rewrite on another kit.
+measures" reports the same rewrite on another kit.
 
 We read the arbiter's routed database (``5_2_route.odb``) twice with the
 stage's own setup, once as read and once after ``extract_parasitics``, and
