@@ -7,15 +7,18 @@ hardened arbiter ``u_arbiter``. Its ports and their behaviour are specified
 in *Riverview-TME interface*, and its floorplan, clocks and budgets in
 *Riverview-TME implementation plan*.
 
-No level has been built to GDS yet. Every view, size and length below is
-planned, and this note will be filled in from the first full run.
+Every level has been built to GDS (runs ``second-pass`` for the partitions
+and ``fourth-pass`` for the top). The block is not signed off yet, and the
+README lists what is open.
 
 Views
 -----
 
-``make handoff`` builds the views of every level into
-``build/handoff/<level>/``, where ``<level>`` is ``tme_top``, ``tme_bank`` or
-``tme_arbiter``.
+``make views`` builds the LEF, Liberty and SPEF views of every level into
+``build/flow/<level>/views/``, where ``<level>`` is ``tme_top``,
+``tme_bank`` or ``tme_arbiter``. The GDS and the netlist are
+``build/flow/<level>/6_final.gds`` and ``6_final.v`` (``make
+final-<level>``), and the SDC files are ``constraints/<level>/<mode>.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +51,11 @@ Views
 
 Each Liberty view is written in a session with one corner loaded, from an
 SDC without the clock port's driving cell, because the timing model would
-otherwise add that cell's delay to every clock-to-output arc. The SRAM model
+otherwise add that cell's delay to every clock-to-output arc. The session
+reads back the parasitics that it extracts before it writes the model.
+Beside each partition view, ``<level>_<corner>.insertion`` gives the mean
+arrival of ``clk`` at the partition's registers in ps, against which the top
+balances the partition's ``clk`` pin. The SRAM model
 of the kit is typical-only, so the SS and FF views of ``tme_bank`` and
 ``tme_top`` are estimates at the SRAM paths.
 

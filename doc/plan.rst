@@ -474,10 +474,22 @@ gate.
 
 Each partition builds its own clock tree from its ``clk`` pin, and its
 Liberty view carries the resulting insertion delay. The top builds its tree
-from the south pin and balances the partitions' ``clk`` pins, at their view
-latency, against its own registers. Port registers are kept near the mean
+from the south pin with its registers at 480 ps (SS). Each partition's
+``clk`` pin has a branch of its own from a root buffer at the pin, repeated
+by a ``BUFx16f`` every 60 um so that its delay scales over the corners as
+the top's cells do, and delay buffers in front of the pin bring the
+partition's registers (pin arrival plus the mean insertion that its views
+carry) to the top's at both corners. Port registers are kept near the mean
 arrival of their tree. Skew between separately built trees is covered by the
-40 ps allowance in the port budgets.
+40 ps allowance in the port budgets. The two north banks cannot reach the
+top's registers in time: their pins lie 358 and 302 um from the south clock
+pin, and a repeated branch takes about 0.6 ps a micron at SS.
+
+In test mode the tck registers run on ``clk`` through the clock mux. Its
+``clk`` input is fed from the port net by a buffer of its own, not from the
+tree, and delay buffers on that feed bring the registers behind the mux to
+the mean arrival of ``clk``'s other registers with ``test_mode`` high, since
+the test modes count every port budget from that mean.
 
 The tree is built in three steps.
 

@@ -115,10 +115,31 @@ can still be read with placement estimates (``CLOCK_PARASITICS=estimate``).
      - ``fourth-pass``
    * - Flat func hold at FF
      - -14.7 ps
-     - AFTER_FLAT_FF
+     - +4.9 ps
    * - Flat shift and capture hold at FF
      - -21.6 ps
-     - AFTER_FLAT_TEST
+     - +6.5 ps (shift), +4.9 ps (capture)
    * - Clock levels failures (pairs and corners)
      - 17 (placement estimates)
-     - AFTER_LEVELS
+     - 16 (extracted parasitics)
+
+Flat hold now passes in every mode and corner (worst +4.9 ps, func at FF).
+The clock levels check still fails. With the extraction, the registers'
+mean arrival at SS is 480.8 ps late and 415.3 ps early at the top, and
+476.5 to 562.7 ps late for the banks and 505.2 ps for the arbiter. The
+check takes the skew between two trees as the late arrival of one against
+the early arrival of the other, less the pessimism of their shared path.
+Late and early differ by about 65 ps on trees of 480 ps, from the 5% derates
+alone, and the trees share only the clk port and the root buffer, so even
+``u_bank2``, 4.3 ps from the top's mean, shows 75.3 ps against the 40 ps
+allowance. Meeting that allowance needs either much shorter trees or a
+shared path down to the partition pins, and we have not found either within
+the present floorplan. The two north banks are also late, by 81.9 and 44.7
+ps, as above.
+
+Flat setup at SS now misses by 4.0 ps in func and mbist and 4.9 ps in
+capture, at the request port's clock gate enables in ``u_ingress``
+(``req_valid`` to ``u_in_gate``). Flat timing counts the port budgets from
+the mean arrival of every level's registers (518 ps), 38 ps after the top's
+own (480 ps), because the north banks are late. The top's own run passes
+these paths by 31.7 ps (``top-timing``).

@@ -152,7 +152,36 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - sign-off drc and lvs pass
      - 1,327 (and 83,926 of partitions)
+   * - ``fourth-pass``
+     - ``tme_top``
+     - GDS from the floorplan, incremental change in two rounds, whole sign-off, SIGNOFF FAIL (slack; ir open)
+     - -39.1 (scan outputs through partition views)
+     - -127.5
+     - +9.1
+     - 0
+     - sign-off drc and lvs pass
+     - 1,407 (and 83,926 of partitions)
+   * - ``top-timing``
+     - ``tme_top``
+     - constraint checks on the ``fourth-pass`` layout with setup exceptions on the scan ports; constrained fails (a crossing lost its bound)
+     - +31.7
+     - 0.0
+     - +9.1
+     - -
+     - -
+     - -
+   * - ``top-timing2``
+     - ``tme_top``
+     - the same with the scan input exception narrowed to clk's registers; every check passes
+     - +16.9
+     - 0.0
+     - +9.1
+     - -
+     - -
+     - -
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
-``eco.rst``, ``second-pass.rst``, ``third-pass.rst``.
+``eco.rst``, ``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``,
+``test-clocks.rst``, ``slew.rst``, ``top-ir.rst``, ``clock-levels.rst``,
+``eco-incremental.rst``, ``mutants.rst``, ``buffers.rst``.

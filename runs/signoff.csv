@@ -32,16 +32,16 @@ tme_bank,wire_length_um,267681
 tme_top,bench_latency_cycles,10
 tme_top,bench_mbist_cycles,2681
 tme_top,bench_ops_per_cycle,1
-tme_top,cell_area_um2,1139.72
+tme_top,cell_area_um2,1219.19
 tme_top,core_area_um2,141934
 tme_top,die_area_um2,150212
-tme_top,excepted_endpoints,80
-tme_top,exceptions,12
-tme_top,hold_slack_ns,-0.106198
+tme_top,excepted_endpoints,921
+tme_top,exceptions,16
+tme_top,hold_slack_ns,0.009119
 tme_top,max_delays_ns,1
 tme_top,period_ns,1
-tme_top,power_mw,120.783
-tme_top,setup_slack_ns,0.055266
+tme_top,power_mw,121.933
+tme_top,setup_slack_ns,0.016946
 tme_top,synth_cells,3989
-tme_top,timed_endpoints,18933
-tme_top,wire_length_um,334179
+tme_top,timed_endpoints,18092
+tme_top,wire_length_um,337022

@@ -40,10 +40,16 @@ The partitions keep 15%, since their sign-off runs pass electrical with it.
      - ``fourth-pass``
    * - Routed, before the change stage
      - 68 pins, worst 378.2 ps
-     - AFTER_BEFORE_ECO
+     - 3 pins, worst 332.6 ps
    * - After the change stage
      - 2 pins, worst 330.8 ps
-     - AFTER_ECO
+     - none (round 1 left 8 ``scan_en`` pins, worst 347.5 ps, which round 2 buffered)
    * - Sign-off run, electrical
      - open (2 pins)
-     - AFTER_SIGNOFF
+     - passes (25 of 25)
+
+Note that the pins left before the change stage are again on the
+``scan_en`` tree (``place2436``, ``load_slew2900``), whose repair before
+routing runs with scan enable released. ``repair_design`` after extraction
+still prints EST-0027 in the change stage, so the stage relies on its own
+buffers at the loads for such nets.

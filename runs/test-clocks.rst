@@ -73,13 +73,20 @@ The second hold repair with ``test_mode`` high found 13 endpoints and added
      - ``fourth-pass``
    * - Shift and capture hold at SS
      - -106.2 ps
-     - AFTER_HOLD_SS
+     - +12.3 ps
    * - Shift and capture hold at FF
      - -66.0 ps
-     - AFTER_HOLD_FF
+     - +9.1 ps
    * - Capture port register skew at SS (limit 50 ps)
      - 51.0 ps
-     - AFTER_SKEW
+     - 39.2 ps (worst mode and corner)
+   * - Flat capture hold at SS
+     - -70.7 ps
+     - +22.9 ps
    * - Scan inputs without a port buffer
      - 1
-     - AFTER_PORTS
+     - 0 (electrical passes)
+
+The ``clocks`` check passes (26 of 26). ``fourth-pass`` is the whole sign-off
+run of the top; the hold figures are the same in its constraint run after
+the scan port exceptions (``top-timing2``).

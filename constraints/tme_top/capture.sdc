@@ -12,3 +12,12 @@ set_case_analysis 0 [get_ports scan_en]   ;# scan flops take D
 set input_budget 400
 set output_budget 500
 source [file join [file dirname [info script]] scan_modes.sdc]
+
+# SCAN PORTS
+# As in functional operation, scan_en is low, so no SI pin is selected and
+# every chain's end gate holds its scan_out low. test_mode reaches only the
+# clock mux. The partitions' timing views keep their scan arcs for shift,
+# and these paths would otherwise be timed here. Hold stays, as in
+# functional operation.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
+set_false_path -setup -to [get_ports scan_out*]

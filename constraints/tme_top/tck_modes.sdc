@@ -31,3 +31,14 @@ set_input_delay  {*}$test -max 8000 $tap_inputs
 set_input_delay  {*}$test -min 0    $tap_inputs
 set_output_delay {*}$test -max 8000 [get_ports tap_tdo]
 set_output_delay {*}$test -min 0    [get_ports tap_tdo]
+
+# SCAN PORTS
+# scan_en is held low in these modes, so no SI pin is selected and every
+# chain's end gate holds its scan_out low. The netlist matches the RTL with
+# scan_en low, where the scan inputs drive nothing, and the testbench asserts
+# the low outputs (a_scan_quiet). The partitions' timing views keep their
+# scan arcs for shift, and these paths would otherwise be timed here. Hold
+# stays, so that the flow keeps repairing the shift paths in this mode, and
+# the scan inputs' paths to tck registers keep the crossing bound above.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
+set_false_path -setup -to [get_ports scan_out*]
