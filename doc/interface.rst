@@ -584,8 +584,8 @@ edge, and until the engine has finished its clear after release,
 the two before it are discarded with every other request in flight, and
 their results are never presented. For a release of ``rst_n`` clear of a
 rising edge of ``clk``, ``req_ready`` rises at the ninth rising edge that
-samples ``rst_n`` high, so the first request can be accepted at the tenth. The first request can be accepted at the first edge at
-which ``req_ready`` is high, and sees an empty engine.
+samples ``rst_n`` high, so the first request can be accepted at the tenth,
+and sees an empty engine.
 
 ``trst_n`` takes effect at the third rising edge of ``tck`` after it falls.
 From then, and for the 3 ``tck`` cycles that its synchronizer takes after
@@ -609,8 +609,9 @@ Test mode
 With ``test_mode`` high, every register of the ``tck`` domain is clocked
 from ``clk``, so that every scan chain shifts on ``clk``. ``scan_en`` high
 shifts the chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and
-the chains are listed with their lengths and owners in the scan port map of
-the integration notes. ``scan_out`` is 0 while ``test_mode`` and ``scan_en``
+the chains are listed with their lengths and owners in the Scan section of
+Riverview-TME test access and in its generated chain table, Riverview-TME
+scan chains. ``scan_out`` is 0 while ``test_mode`` and ``scan_en``
 are low.
 
 Throughput

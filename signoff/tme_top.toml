@@ -60,6 +60,13 @@ from = ["u_bist_tdr.run", "u_mbist.done", "u_mbist.ready"]
 reason = "the MBIST run bit into the core clock, and done and ready back into tck, each through a two-stage synchroniser (tme_sync)"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_arbiter.scan_in", "u_bank*.scan_in"]
+modes = ["func", "capture", "mbist"]
+reason = "scan data into the partitions' chains with scan_en low, where no partition register selects its scan input; the partitions' timing views keep their scan arcs for shift mode, so these modes have no setup check from scan_in to clk, and shift mode times the paths"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail"]
 to = ["u_bist_tdr.data"]
