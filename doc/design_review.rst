@@ -104,11 +104,11 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
      - The limit adds 1.2 mW per macro. SRAM clocks are never gated, so the
        Liberty share holds, and each bump's feed points are spread over its
        pad.
-     - The IR check passes at the bank (0.41%) and the arbiter (0.18%)
-       against 1% (``second-pass``). The top drops 2.15% on VDD against its
-       2% share, which is open (``fourth-pass``). Power on ``+test=workload``
-       at TT is 27.0 mW for the bank, 4.3 mW for the arbiter
-       (``second-pass``) and 121.9 mW for the top (``fourth-pass``).
+     - The IR check passes at the bank (0.43%) and the arbiter (0.18%)
+       against 1%, and at the top (1.56% on VDD, 1.42% on VSS) against its
+       2% share. The top and its worst partition drop 1.89% against 3%.
+       Power on ``+test=workload`` at TT is 26.9 mW for the bank, 4.3 mW for
+       the arbiter and 121.7 mW for the top (all ``closure``).
    * - R7. The cell ceilings allow three times the plan.
      - Ceilings of twice the estimate, with the size check's factor of 1.5,
        allow a bank of 60,000 cells.
@@ -215,11 +215,14 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
      - 40 ps is subtracted before the split. Bank and arbiter outputs are at
        830 ps output delay and the arbiter's candidate inputs at 320 ps, as
        in *Partition ports*, section Port budgets.
-     - Flat timing is for now that of ``fourth-pass``, which passes hold in
-       every mode and misses setup at SS by 19.2 ps (``scan_in[142]`` to
-       ``u_bist_tdr/run``). Every crossing between partitions passes there.
-       The closing run will replace this entry. Each partition meets its
-       budgets, the bank with +3.2 ps and the arbiter with +6.0 ps of setup
-       slack, SIGNOFF PASS (``second-pass``). The clock levels check fails,
-       with 37.7 to 147.4 ps between the levels' trees against the 40 ps
-       allowance (``fourth-pass``).
+     - The closing flat run misses setup at SS by 0.3 ps (func and mbist,
+       ``req_valid`` into the ingress clock gates) and hold at FF by 3.2 ps
+       (func and mbist, ``res_data[35]`` and six more outputs) and 3.3 ps
+       (capture), and passes in shift. Its worst paths across the partition
+       boundaries pass, the tightest being ``u_bank0``'s candidates at
+       +49.7 ps of setup at SS. The misses come from the flat port reference,
+       which lies after the top's own because ``u_bank0``'s registers are
+       clocked 106 to 134 ps after the top's. The budget check finds 72
+       misses and the clock levels check 17 of 18 pairs over the 40 ps
+       allowance (all ``closure``). The bank signs off with +3.5 ps of setup
+       slack; the arbiter misses one output by 0.4 ps.

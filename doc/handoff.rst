@@ -313,21 +313,27 @@ GDS, the partitions' LEF and Liberty, and every netlist and SPEF match a
 sign-off run. ``tme_top.lef``, the top's Liberty, the insertion files and
 the SDC files match none, as expected.
 
+Release hand-off
+----------------
+
+For release 1.0 ``make handoff -j2`` ran on the build of the closing run
+(``closure``) in its own clone, after ``make signoff``, so the flow was
+brought up to date first and rebuilt nothing. It wrote 47 files (904 MB)
+in about 9 minutes, and every check passed: every SDC read cleanly on its
+netlist and applied the project's constraints, and every SPEF annotated
+every loaded driver (63 drivers without load and so without parasitics in
+the bank, 48 in the arbiter, 13 in the top). Every GDS, the partitions' LEF
+and Liberty, and every netlist and SPEF match a file that a sign-off run of
+``closure`` read or wrote. The manifest names the commit that it ran at.
+
 Open
 ----
 
-* The views are those of the databases in ``build/flow``, not of the flow
-  at the manifest's commit. A rebuild with ``make handoff`` is needed for a
-  hand-off of the current scripts.
-* The top's whole sign-off run read its constraints before the scan port
-  exceptions (``c9ed81b``) and before the test chain inputs of ``func`` and
-  ``mbist`` moved to ``tck`` (``3dd6bd3``). Run ``top-timing2`` checked the
-  first change on this layout, and no sign-off run has read the second.
 * ``tme_top.lef``, the top's Liberty views and every insertion file have
   been through no check.
 * The hand-off SDC files have been read by OpenSTA only.
-* The partitions' Liberty views are checked only in the top's run and not
-  against their own layouts, where flat timing missed setup at SS in run
-  ``fourth-pass``.
-* The top's own sign-off run fails on slack and leaves its IR drop open, so
-  the block is not signed off.
+* The partitions' Liberty views are checked only in the top's run and in
+  the per-group comparison of flat timing, where they are up to 75.2 ps
+  optimistic in setup at SS (``u_bank1/bist_addr[4]``, ``closure``).
+* The arbiter misses setup by 0.4 ps and flat timing fails, so the block is
+  not signed off.

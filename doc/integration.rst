@@ -7,17 +7,18 @@ hardened arbiter ``u_arbiter``. Its ports and their behaviour are specified
 in *Riverview-TME interface*, and its floorplan, clocks and budgets in
 *Riverview-TME implementation plan*.
 
-Every level has been built to GDS. Figures for the partitions come from
-their sign-off runs of ``second-pass`` and from the views that ``fourth-pass``
-wrote again from the same databases. Figures for the top come from
-``fourth-pass``. The block is not signed off. The top misses its 2% share of
-the IR drop, and flat timing misses setup at SS, both described below.
+Every level has been built to GDS. Figures name their run; most come from
+the closing run ``closure``, one ``make signoff`` from an empty build folder.
+The block is not signed off. The arbiter misses setup at one output by 0.4
+ps, flat timing misses setup at SS by 0.3 ps and hold at FF by 3.2 ps, and
+the levels' clock trees lie further apart than the 40 ps allowance, as
+described below.
 
 Block
 -----
 
 The partitions are placed in the top as below (final DEF of the
-``fourth-pass`` sign-off run). The two banks of each column are 9.95 um
+``closure`` sign-off run). The two banks of each column are 9.95 um
 apart, and the arbiter stands 75.9 um from the port edge of every bank.
 
 .. list-table::
@@ -76,43 +77,44 @@ level builds its own clock tree from its pin.
    * - ``tme_top``
      - ``clk``
      - south, M5, x = 302.08 um
-     - 448.0 / 340.5 / 280.5
-     - 292.8 / 228.6 / 193.1
+     - 441.7 / 336.8 / 278.2
+     - 335.6 / 265.3 / 225.9
    * - ``tme_top``
      - ``tck``
      - south, M5, x = 310.81 um
      - not written
-     - 181.4 / 128.4 / 101.0
+     - 176.9 / 127.6 / 100.5
    * - ``tme_bank``
      - ``clk``
      - west, M4, south end of the pin row
-     - 236.2 / 184.9 / 155.5
-     - 299.6 / 241.9 / 208.1
+     - 236.7 / 184.6 / 154.7
+     - 284.4 / 226.2 / 195.1
    * - ``tme_arbiter``
      - ``clk``
      - north, M3, x = 66.18 um
-     - 163.6 / 124.9 / 102.9
-     - 206.5 / 152.2 / 121.9
+     - 163.9 / 125.2 / 103.2
+     - 212.3 / 156.6 / 125.2
 
 The mean register arrival is read from ``<level>_<corner>.insertion`` in
 the views folder. It is the mean arrival of ``clk`` at the level's registers,
 without derates. The clock tree paths are the rise values of the Liberty
-views. Both come from the views of ``fourth-pass``.
+views. Both come from the views of the closing run, ``closure``.
 
 The top balances each partition's ``clk`` pin against the partition's mean
 arrival, so that the partition's registers arrive with the top's. The chip
-should balance the top's ``clk`` pin in the same way, against 448.0 ps at SS,
+should balance the top's ``clk`` pin in the same way, against 441.7 ps at SS,
 because the top counts its port budgets from the mean arrival of its registers.
 The Liberty clock tree path is not a mean and leaves out the derates, so it is
-not used for balancing. Note that in the top's TT and FF views the minimum
-clock tree path of ``clk`` lies above the maximum (303.3 against 228.6 ps at
-TT, 247.7 against 193.1 ps at FF). We have not traced why.
+not used for balancing. Note that in the top's views the minimum clock tree
+path of ``clk`` lies above the maximum at every corner (383.5 against 335.6 ps
+at SS, 290.8 against 265.3 ps at TT, 238.3 against 225.9 ps at FF). We have
+not traced why.
 
 The trees of the levels do not meet the allowance between them. The clock
-levels check finds 37.7 to 147.4 ps between the trees of the banks, the arbiter
+levels check finds 38.2 to 199.1 ps between the trees of the banks, the arbiter
 and the top against the 40 ps allowance, and the registers of ``u_bank0`` and
-``u_bank1`` arrive 81.9 and 44.7 ps after the top's (``fourth-pass``, run
-``clock-levels``). Port register skew at the top is 39.2 ps against 50 ps.
+``u_bank1`` arrive 134.1 and 36.2 ps after the top's at SS (``closure``).
+Port register skew at the top is 44.8 ps against 50 ps (``closure``).
 
 Resets
 ------
@@ -153,8 +155,7 @@ Pins
 Every signal pin lies on the die edge. The partitions' pins are 0.240 x
 0.024 um on M4 and 0.018 x 0.240 um on M3, and the top's are 0.240 x 0.024
 um on M4 and 0.024 x 0.240 um on M5. Positions are read from the LEF views,
-of ``second-pass`` for the partitions and ``fourth-pass`` for the top, in
-each level's own coordinates.
+of the closing run ``closure``, in each level's own coordinates.
 
 .. list-table:: ``tme_top``
    :header-rows: 1
@@ -188,12 +189,9 @@ groups in this order, north to south.
 4. ``rst_n``
 5. ``clk``
 
-The 404 pins span 77.4 um, so at the present outline ``clk`` stands about
-24.8 um above the bank's south edge. The bank's LEF view (``second-pass``)
-still has ``clk`` and ``rst_n`` right after the broadcast group, 75.85 um
-above the south edge, and its timing views (``fourth-pass``) carry the tree
-built from there. The new order shortens the feed of the two north banks by
-about 50 um and takes effect when the bank is built again.
+The 404 pins span 77.4 um, so ``clk`` stands about 24.8 um above the bank's
+south edge. This order shortens the feed of the two north banks by about 50
+um against the earlier one, with ``clk`` after the broadcast group.
 
 .. list-table:: ``tme_arbiter``
    :header-rows: 1
@@ -288,7 +286,7 @@ to the bumps is not part of these figures.
      - 2%
      - 1.56% (at ``u_bank1``)
      - 1.42%
-     - ``top_timing5`` (fifth-pass top, selected checks)
+     - ``closure``
    * - ``tme_top``, its own cells
      - 2%
      - 1.03%
@@ -296,23 +294,23 @@ to the bumps is not part of these figures.
      - ``fourth-pass``
    * - ``tme_bank``
      - 1%
-     - 0.34%
-     - 0.41%
-     - ``second-pass``
+     - 0.33%
+     - 0.43%
+     - ``closure``
    * - ``tme_arbiter``
      - 1%
      - 0.18%
      - 0.18%
-     - ``second-pass``
+     - ``closure``
    * - top and worst partition
      - 3%
-     - 2.49%
-     - 2.21%
-     - ``fourth-pass`` (``make measure-ir-share``)
+     - 1.89%
+     - 1.84%
+     - ``closure`` (``make measure-ir-share``)
 
-The top's own cells and the sum of the levels are ``fourth-pass`` figures,
-from the grid before M7 pairs over the bank middles and M8 rows at the edges
-were added (run ``top-ir2``). Sign-off models each partition as one node
+The top's own cells are a ``fourth-pass`` figure, from the grid before M7
+pairs over the bank middles and M8 rows at the edges were added (run
+``top-ir2``). Sign-off models each partition as one node
 joined to the middle of each of its M6 pins. Solved with each partition's
 current spread along its pins instead, the old grid read 1.94% (VDD) and
 2.24% (VSS, at a corner of ``u_bank2``) at its worst point, and the new one
@@ -433,14 +431,14 @@ Port budgets.
 
 For flat timing the chip reads each level's netlist, links ``tme_top``, and
 reads the top's SPEF and each partition's SPEF on its instance path. Flat
-timing decides over the Liberty views. In ``fourth-pass`` it passes hold in
-every mode (+4.9 ps worst, ``func`` at FF). Setup at SS misses by 19.2 ps in
-``func`` and ``mbist`` (``scan_in[142]`` to ``u_bist_tdr/run``, a ``clk`` to
-``tck`` crossing bounded at 1000 ps) and by 4.9 ps in ``capture``
-(``req_valid`` to the ingress clock gates). Both paths pass in the top's own
-constraint run (``top-timing2``). Flat timing counts the port budgets from
-the mean arrival of every level's registers, 518 ps at SS, which the late
-north banks put 38 ps after the top's own.
+timing decides over the Liberty views. In the closing run (``closure``) it
+misses setup at SS by 0.3 ps in ``func`` and ``mbist`` (``req_valid`` to the
+ingress clock gates) and hold at FF by 3.2 ps in ``func`` and ``mbist`` and
+3.3 ps in ``capture`` (``res_data[35]`` and six more outputs), and passes in
+``shift``. The top's own run passes the same paths (+46.5 ps setup, +11.5 ps
+hold). Flat timing counts the port budgets from the register nearest the mean
+arrival of every level's registers (``u_bank3/gen_way[3].raw[50]``, 284.3 ps at
+FF), which ``u_bank0``'s late tree puts after the top's own mean (278.2 ps).
 
 BIST port map
 -------------
@@ -486,10 +484,9 @@ one partition instance or the top.
 
 Bank i owns chains 30i to 30i+29. No chain is longer than 200 flops. The
 lengths come from the chain report of each level's stitched database (``make
-chains-tme_bank`` and the like), of ``second-pass`` for the partitions and
-``fourth-pass`` for the top: 5,136 flops in the bank, 2,642 in the arbiter and
+chains-tme_bank`` and the like) of the closing run ``closure``: 5,136 flops in the bank, 2,642 in the arbiter and
 1,409 in the top, 24,595 in all. The shift simulation passes at every level in
-the same runs. The ``tck`` registers have a chain of their own, which shifts on
+the same run. The ``tck`` registers have a chain of their own, which shifts on
 ``clk`` through the clock mux when ``test_mode`` is high. Every SDFH has only
 an inverted output, so a chain inverts once per flop and the data leaves
 ``scan_out`` inverted when its length is odd. ``scan_out`` is 0 whenever

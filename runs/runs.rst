@@ -206,10 +206,37 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - not run
      - -
+   * - ``closure``
+     - ``tme_bank``
+     - whole sign-off, SIGNOFF PASS
+     - +3.5
+     - 0.0
+     - +1.2
+     - 0
+     - sign-off drc and lvs pass
+     - 5,028
+   * - ``closure``
+     - ``tme_arbiter``
+     - whole sign-off, SIGNOFF OPEN on slack (output setup after the change stage's whole reroute)
+     - -0.4
+     - -0.4
+     - +4.9
+     - 0
+     - sign-off drc and lvs pass
+     - 4,031
+   * - ``closure``
+     - ``tme_top``
+     - whole sign-off, SIGNOFF FAIL on crossings (unlisted scan inputs), two stale pending rows and levels
+     - +46.5
+     - 0.0
+     - +11.5
+     - 0
+     - sign-off drc and lvs pass
+     - 1,364 (and the partitions)
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
 ``eco.rst``, ``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``,
 ``test-clocks.rst``, ``slew.rst``, ``top-ir.rst``, ``clock-levels.rst``,
 ``eco-incremental.rst``, ``mutants.rst``, ``buffers.rst``,
-``top-ir2.rst``, ``fifth-pass.rst``.
+``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``.
