@@ -316,10 +316,10 @@ the SDC files match none, as expected.
 Release hand-off
 ----------------
 
-For release 1.0 ``make handoff -j2`` ran on the build of the closing run
-(``closure``) in its own clone, after ``make signoff``, so the flow was
-brought up to date first and rebuilt nothing. It wrote 47 files (904 MB)
-in about 9 minutes, and every check passed: every SDC read cleanly on its
+For release 1.0 ``make handoff -j4`` ran at commit ``948cd4b`` on the build of
+the closing run (``closure``) in its own clone, after ``make signoff``, so the
+flow was brought up to date first and rebuilt nothing. It wrote 47 files
+(904 MB) in about 4 minutes, and every check passed: every SDC read cleanly on its
 netlist and applied the project's constraints, and every SPEF annotated
 every loaded driver (63 drivers without load and so without parasitics in
 the bank, 48 in the arbiter, 13 in the top). Every GDS, the partitions' LEF

@@ -295,6 +295,7 @@ Open
   ``flat-timing``, ``budget-check``).
 * The change stage's whole reroute after ``DRT-1231`` on the arbiter,
   cause not found.
-* The top's ``signoff run`` with the crossing entry and without the two
-  stale rows ran at the release commit (``doc/release.rst``); the closing
-  run itself had the old configuration.
+* The closing run itself had the old configuration of the top. Its release
+  run on the same build with the crossing entry and without the two stale
+  rows (``00e14af``) passes 28 checks, crossings 9 of 9 among them, and
+  fails only on ``levels`` (``doc/release.rst``).

@@ -1,0 +1,145 @@
+Riverview-TME release 1.0
+=========================
+
+Release 1.0 is the first complete build of Riverview-TME: the top
+``tme_top`` with four placed copies of the bin bank ``tme_bank`` and one match
+arbiter ``tme_arbiter``, each routed to GDS in ASAP7 at 1.0 GHz, with the
+March C- memory test over TCK and full scan. It is not signed off. The bank
+signs off; the arbiter misses one output by 0.4 ps, and flat timing, the
+partition budgets and the skew between the levels' clock trees are not met.
+
+Build
+-----
+
+The figures of this release come from one ``make signoff`` from an empty
+build folder in a fresh clone of commit ``1b3f4b3`` (run ``closure``, 3 h
+40 min, ``runs/closure.rst``). The release commit differs from ``1b3f4b3``
+only in files that no build step reads: the top's sign-off configuration
+(one crossing entry), the open rows in ``signoff/pending``, the documents,
+the generated tables of *Riverview-TME scan chains* and *Partition ports*,
+the run records and the layout pictures. On that build, at the release
+commit, ``make handoff`` and ``signoff run --release`` ran once for each
+level.
+
+Contents
+--------
+
+* RTL of every level, frozen at ``a426dc2``, with the testbench, the
+  reference model and the two Murphi models.
+* The flow from synthesis to GDS for each level (``flow/``), the SDC of each
+  level and mode (``constraints/``), and the sign-off configurations
+  (``signoff/``).
+* ``make handoff``: for each level GDS, LEF abstract, Liberty at SS, TT and
+  FF, final netlist, SPEF at each corner and the SDC of each mode, checked
+  (*Riverview-TME hand-off views*). Nothing under ``build/`` is committed.
+* Documents: *Riverview-TME interface*, *Riverview-TME implementation plan*,
+  *Partition ports* with the budgets, *Integration notes*, *Riverview-TME
+  test access* and its chain table, *Riverview-TME hand-off views* and the
+  design review table.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tme_bank``
+     - ``tme_arbiter``
+     - ``tme_top``
+   * - Sign-off in ``closure``
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (slack)
+     - SIGNOFF FAIL (crossings, two stale open rows, levels)
+   * - Setup, hold
+     - +3.5 ps, +1.2 ps
+     - -0.4 ps, +4.9 ps
+     - +46.5 ps, +11.5 ps
+   * - Placed cells, utilization
+     - 34,770, 57.4%
+     - 33,820, 63.8%
+     - 9,491, 60.2%
+   * - Static IR drop
+     - 0.43%
+     - 0.18%
+     - 1.56%
+   * - Power on the workload (TT)
+     - 26.9 mW
+     - 4.3 mW
+     - 121.7 mW
+
+The top meets its throughput (1 operation per cycle) and latency (10
+cycles) in every bench run, and the March C- reports every SRAM over TCK
+2,640 cycles after start on the final netlists, against 3,000. Every scan
+chain holds at most 173 flops within one instance, and the shift
+simulation passes at every level.
+
+Release runs
+------------
+
+``signoff run --release`` ran on each level of the closing build at commit
+``00e14af``, each into a folder of its own. Its configuration of the three
+levels equals the release commit's, but for the text of the own checks'
+rows in ``signoff/pending``. In the clean clone there is no copy of the
+locked limits beside the project, so ``lock`` had nothing to compare;
+``signoff lock`` in the working copy reads LOCK PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outcome
+   * - ``tme_bank``
+     - SIGNOFF PASS, 28 checks (``record`` included)
+   * - ``tme_arbiter``
+     - SIGNOFF FAIL on slack (43 of 45): output setup -0.4 ps at SS at
+       ``res_handle[6]`` in func and capture; 26 checks pass
+   * - ``tme_top``
+     - SIGNOFF FAIL on levels, because the arbiter has not passed; the other
+       28 checks pass, among them DRC, LVS, crossings (with the scan input
+       entry), slack (setup +46.5 ps, hold +11.5 ps), clocks (port register
+       skew 44.8 ps), electrical, IR (1.56% and 1.42%) and record
+
+The top's run took 92 minutes at ``-j 8``, beside the partitions' at
+``-j 3``.
+
+Known misses
+------------
+
+* ``tme_arbiter`` setup: -0.4 ps at SS on the output ``res_handle[6]`` in
+  func and capture. The change stage judged its outputs against a port
+  reference picked before its extraction and saw +14.4 ps. A trial with the
+  reference picked after the extraction saw the miss, but repair_timing
+  found no move on the path (two buffers, an inverter and the port buffer
+  behind the register).
+* Clock levels: 17 of 18 pairs and corners over the 40 ps allowance (43.2
+  to 199.1 ps). ``u_bank0``'s registers come 134.1 ps after the top's at SS
+  and 106.0 ps at FF, about 60 ps more than the tree stage estimated on
+  placement, and late against early arrival adds about 65 ps to every pair.
+* Flat timing: setup -0.3 ps at SS (``req_valid`` into the ingress clock
+  gates, func and mbist) and hold -3.2 ps at FF (``res_data[35]`` and six
+  more outputs, func and mbist; -3.3 ps in capture), because flat timing
+  counts the port budgets from the mean of every level's registers, which
+  ``u_bank0``'s late tree moves after the top's own.
+* Partition budgets: 72 group, mode and corner checks miss in the closing
+  flat run, from ``u_bank0``'s late clock and from output loads of 14 to 36
+  fF in the top against the 10 fF of the partitions' SDCs.
+
+Weaknesses
+----------
+
+* The arbiter's change stage stops in detailed routing with ``DRT-1231``
+  on ``stage7[93]/SE``, a kept pin on no changed net, and then routes the
+  whole block again. The cause was not found in five variants.
+* Mutants 4 and 104 at the top are seen at no port, and the bank's 15, 28
+  and 111 only by the bank's own bench.
+* The hold repair margin of 15 ps costs about 2,900 buffers in the bank and
+  1,400 in the arbiter.
+* The top's timing views give a minimum clock tree path above the maximum
+  at every corner, not traced.
+* The SRAM is the kit's ``fakeram_256x128``, with a typical view only and
+  no layout, so SRAM timing, power and IR are estimates.
+* The kit has no LVS deck: sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device. The lock check could not run in the
+  clean clone, which has no copy of the locked limits beside it; ``signoff
+  lock`` in the working copy reads LOCK PASS.
