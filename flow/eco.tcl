@@ -2,7 +2,10 @@ source $::env(TME_ROOT)/flow/common.tcl
 
 # The routed database is timed with its own extracted wires at the three
 # corners, because the clock limit is judged at the typical one.
-read_stage $build/5_2_route.odb {slow typical fast} 1
+read_kit {slow typical fast}
+read_db $build/5_2_route.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
@@ -180,6 +183,14 @@ set data_buffer BUFx16f_ASAP7_75t_R
 set copies 0
 set splits 0
 extract
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read before the extraction, it picked
+# a register about 15 ps later than sign-off's in the arbiter, whose outputs then
+# passed here and missed at sign-off, so the SDC follows the extraction.
+read_sdc $root/constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -corner slow -digits 1

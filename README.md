@@ -63,6 +63,11 @@ tables and the run records changed, none of which a build step reads
 | Clock levels (skew between levels) | 40 ps | 38.2 to 199.1 ps; `u_bank0`'s registers 134.1 ps (SS) and 106.0 ps (FF) after the top's | `closure` |
 | Sign-off | SIGNOFF PASS | tme_bank PASS; tme_arbiter OPEN (slack, -0.4 ps); tme_top FAIL (crossings and two open rows, since mended, and levels); release runs: bank PASS, arbiter FAIL (slack), top FAIL (levels only) | `closure`, `doc/release.rst` |
 
+After `v1.0`, main reads the change stage's SDC after its first extraction,
+so that its port budgets count from the register that sign-off picks. That
+change has run once, in a trial on the closing run's arbiter database, and
+no `make signoff` has run with it.
+
 Open:
 
 - Arbiter setup -0.4 ps at `res_handle[6]`. The change stage judged its
