@@ -123,7 +123,8 @@ Known misses
   ``u_bank0``'s late tree moves after the top's own.
 * Partition budgets: 72 group, mode and corner checks miss in the closing
   flat run, from ``u_bank0``'s late clock and from output loads of 14 to 36
-  fF in the top against the 10 fF of the partitions' SDCs.
+  fF in the top (measured in ``fourth-pass``) against the 10 fF of the
+  partitions' SDCs.
 
 Weaknesses
 ----------

@@ -284,7 +284,7 @@ to 3.2 ps, and ``req_valid`` misses setup at SS by 0.3 ps. The budget
 check's late outputs (``u_bank0`` candidates 42.9 ps over, ``bist_`` 36.8
 ps) and early inputs (``u_bank0`` ``bc_`` 31.2 ps early at FF) follow from
 ``u_bank0``'s late clock and from the output loads that the partitions'
-SDCs understate (14 to 36 fF against 10 fF, ``fifth-pass``).
+SDCs understate (14 to 36 fF against 10 fF, ``fourth-pass``).
 
 Open
 ----

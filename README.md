@@ -80,7 +80,7 @@ Open:
   65 ps to every pair. Flat timing and the budget check miss for the same
   reason, and because the partitions' outputs drive 14 to 36 fF against the
   10 fF of their SDCs. A change of the loads and of the minimum input delay
-  was written but not built (`closure`, `fifth-pass`).
+  was written but not built (`closure`; loads measured in `fourth-pass`).
 - The change stage routes the whole arbiter again when the router stops
   with `DRT-1231` on `stage7[93]/SE`; the cause was not found
   (`fifth-pass`).
