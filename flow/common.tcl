@@ -70,11 +70,25 @@ proc macro_lefs {} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
 
 # Once the tree is built, the port budgets follow its mean arrival, so the
-# SDC is read with propagated clocks.
+# SDC is read with propagated clocks. The budgets count from the register
+# nearest the mean arrival, and that register is picked when the SDC is
+# read: read on no wires, it was another than the one that sign-off picks on
+# the extraction, and the arbiter's stages met the outputs against a clock
+# 15 ps later than sign-off's (res_handle[6], -0.4 ps at sign-off in the
+# closing run). So the SDC is first read with ideal budgets, the wires are
+# estimated on the placement, and the SDC is read again, as the tree stage
+# does.
 proc read_stage {odb {corners slow} {tree 0}} {
   read_kit $corners
   read_db $odb
   source $::platform/setRC.tcl
+  if {$tree} {
+    set ::clock_tree_built 0
+    read_sdc $::root/constraints/$::level/func.sdc
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
   set ::clock_tree_built $tree
   read_sdc $::root/constraints/$::level/func.sdc
   if {$tree} {

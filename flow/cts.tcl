@@ -118,6 +118,120 @@ proc region_group {x y} {
   return NULL
 }
 
+# PARTITION CLOCK BRANCH PATHS
+# A point partition_access um outside a block pin, on the side of the block
+# edge that the pin sits on.
+proc access_point {pin distance} {
+  lassign [$pin getAvgXY] found x y
+  set box [[$pin getInst] getBBox]
+  set step [expr {int($distance * 1e3)}]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set side [lindex [lsort -real -index 0 [list [list [lindex $gaps 0] west] [list [lindex $gaps 1] east] \
+    [list [lindex $gaps 2] south] [list [lindex $gaps 3] north]]] 0 1]
+  switch $side {
+    west  { return [list [expr {[$box xMin] - $step}] $y] }
+    east  { return [list [expr {[$box xMax] + $step}] $y] }
+    south { return [list $x [expr {[$box yMin] - $step}]] }
+    north { return [list $x [expr {[$box yMax] + $step}]] }
+  }
+}
+
+proc path_length {points} {
+  set length 0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# The shortest path of at most three legs from one point to another that
+# keeps clear of every block: the two L-shaped paths, then Z-shaped paths
+# whose middle leg runs down the middle of a gap between the blocks' edges.
+proc branch_path {from to blocks clearance} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set candidates [list [list $from [list $x0 $y1] $to] [list $from [list $x1 $y0] $to]]
+  set margin [expr {int($clearance * 1e3)}]
+  foreach axis {0 1} {
+    set edges [list [lindex $from $axis] [lindex $to $axis]]
+    foreach box $blocks {
+      lappend edges [expr {[lindex $box $axis] - $margin}] [expr {[lindex $box [expr {$axis + 2}]] + $margin}]
+    }
+    set edges [lsort -integer -unique $edges]
+    for {set index 1} {$index < [llength $edges]} {incr index} {
+      set middle [expr {([lindex $edges [expr {$index - 1}]] + [lindex $edges $index]) / 2}]
+      if {$axis == 0} {
+        lappend candidates [list $from [list $middle $y0] [list $middle $y1] $to]
+      } else {
+        lappend candidates [list $from [list $x0 $middle] [list $x1 $middle] $to]
+      }
+    }
+  }
+  # Of paths within a micrometre of the same length, the one whose legs
+  # before the last keep furthest from the blocks wins: it stays out of the
+  # strips beside the partitions, where their port buffers stand.
+  set best {}
+  foreach points $candidates {
+    set clear 1
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      if {[leg_distance [lindex $points [expr {$index - 1}]] [lindex $points $index] $blocks] < $margin} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} continue
+    set length [path_length $points]
+    set room inf
+    for {set index 1} {$index < [llength $points] - 1} {incr index} {
+      set room [expr {min($room, [leg_distance [lindex $points [expr {$index - 1}]] [lindex $points $index] $blocks])}]
+    }
+    if {$best eq "" || $length < [lindex $best 0] - 1000
+        || ($length <= [lindex $best 0] + 1000 && $room > [lindex $best 1])} {
+      set best [list $length $room $points]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no clock branch path from $from to $to clear of the partitions"
+  }
+  return [lindex $best 2]
+}
+
+# The distance from a horizontal or vertical leg to the nearest block, in
+# database units.
+proc leg_distance {from to blocks} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set lx [expr {min($x0, $x1)}]
+  set hx [expr {max($x0, $x1)}]
+  set ly [expr {min($y0, $y1)}]
+  set hy [expr {max($y0, $y1)}]
+  set nearest inf
+  foreach box $blocks {
+    lassign $box bx0 by0 bx1 by1
+    set dx [expr {max(0, $bx0 - $hx, $lx - $bx1)}]
+    set dy [expr {max(0, $by0 - $hy, $ly - $by1)}]
+    set nearest [expr {min($nearest, max($dx, $dy))}]
+  }
+  return $nearest
+}
+
+# The point that lies a given distance along a path.
+proc point_along {points distance} {
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $leg || $index == [llength $points] - 1} {
+      set share [expr {$leg > 0 ? min(1.0, double($distance) / $leg) : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lindex $points end]
+}
+
 # PARTITION CLOCK PINS
 # A partition's registers sit a whole tree behind its clk pin, so the pins
 # come off the top's tree here. Each pin gets a branch of its own from the
@@ -171,27 +285,35 @@ if {[llength $partition_pins]} {
   $driver_root setLocation $root_x $root_y
   $driver_root setPlacementStatus PLACED
 
-  # Each branch runs up the middle column and then across to its pin, with
-  # a repeater every partition_branch_step um, so that cells and not wire
-  # make its delay. Each repeater joins the region that it stands in.
+  # Each branch follows a path of horizontal and vertical legs from the root
+  # to a point just outside its pin that crosses no partition, with a
+  # repeater every partition_branch_step um or less, so that cells and not
+  # wire make its delay. Each repeater joins the region that it stands in.
+  # The branches once ran up the middle column and across to the pin, through
+  # the arbiter: legalization took the repeaters out of it, up to 70 um from
+  # their places, and the gaps got an extra small buffer from the clock net
+  # repair, which put u_bank0's registers 134 ps after the top's at SS in the
+  # closing run against 74 ps estimated here.
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set branch_master [[ord::get_db] findMaster $partition_branch_buffer]
   set repeaters 0
   foreach pin $partition_pins {
     set name [[$pin getInst] getName]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set rise [expr {abs($pin_y - $root_y)}]
-    set length [expr {abs($pin_x - $root_x) + $rise}]
+    lassign [access_point $pin $partition_access] end_x end_y
+    set legs [branch_path [list $root_x $root_y] [list $end_x $end_y] $blocks $partition_clearance]
+    set length [path_length $legs]
     set count [expr {max(1, int(ceil($length / ($partition_branch_step * 1e3))))}]
+    puts [format "cts: %s clock branch %.1f um over %d legs, %d repeaters" $name [expr {$length / 1e3}] \
+      [expr {[llength $legs] - 1}] $count]
     set input $partition_net
     for {set index 0} {$index < $count} {incr index} {
-      set along [expr {$index * $length / $count}]
-      if {$along <= $rise} {
-        set x $root_x
-        set y [expr {$root_y + ($pin_y > $root_y ? $along : -$along)}]
-      } else {
-        set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $rise)}]
-        set y $pin_y
-      }
+      lassign [point_along $legs [expr {$index * $length / $count}]] x y
       set repeater [odb::dbInst_create $block $branch_master partition_clk_${name}_$index]
       set output [odb::dbNet_create $block partition_clk_${name}_${index}_net]
       $output setSigType CLOCK
@@ -236,6 +358,19 @@ if {[llength $mux_pins]} {
 # or below balance_target where a level sets one.
 set_propagated_clock [all_clocks]
 set delay_buffers 0
+
+# A partition's own insertion, at one corner, from its views.
+proc partition_insertion {master corner} {
+  set file [file dirname $::build]/$master/views/${master}_$corner.insertion
+  set channel [open $file]
+  set value [string trim [read $channel]]
+  close $channel
+  if {![string is double -strict $value]} {
+    error "cts: no insertion in $file"
+  }
+  return $value
+}
+
 # Two passes, the first short of the target, because the last buffer of a
 # chain drives the whole leaf and adds more than one step.
 foreach share {0.6 1.0} {
@@ -333,17 +468,6 @@ if {[llength $mux_pins]} {
 # insertion comes with its views, and delay buffers go in front of its clk
 # pin while the top's registers still arrive more than half a step later at
 # both corners.
-proc partition_insertion {master corner} {
-  set file [file dirname $::build]/$master/views/${master}_$corner.insertion
-  set channel [open $file]
-  set value [string trim [read $channel]]
-  close $channel
-  if {![string is double -strict $value]} {
-    error "cts: no insertion in $file"
-  }
-  return $value
-}
-
 proc corner_arrivals {} {
   estimate_parasitics -placement
   set top {slow {} fast {}}

@@ -4,12 +4,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
-# A timing view is written without the driving cell, because the top times its
-# own driver into the partition pin.
+# A timing view is written without the driving cell and the loads, because
+# the top times its own driver into the partition pin and its own wires and
+# pins on the outputs. The loads are the largest that the top's routed and
+# extracted wiring puts on each group in the closing run (closure), rounded
+# up: the budgets were missed in flat timing where 10 fF stood for up to
+# 25 fF.
 if {![info exists ::tme_timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 25 [all_outputs]
 }
-set_load 10 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -16,6 +16,8 @@ set place_density 0.68
 set setup_margin 20             ;# ps, for the candidate paths that lose about 40 ps to routed wires
 set slew_margin 15             ;# percent, so that legalization leaves the limits met
 set max_displacement 0          ;# the placer's default
+set pull_output_registers 1
+set pull_share 0.5              ;# of the way from an output register to its port buffer
 
 # CLOCK TREE
 set clock_min_layer M4

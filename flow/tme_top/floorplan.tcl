@@ -89,8 +89,13 @@ set west_scan [concat [chain_ports 0 [expr {$bank_chains - 1}]] \
   [chain_ports [expr {2 * $bank_chains}] [expr {3 * $bank_chains - 1}]]]
 set east_scan [concat [chain_ports $bank_chains [expr {2 * $bank_chains - 1}]] \
   [chain_ports [expr {3 * $bank_chains}] [expr {$arbiter_first - 1}]]]
-set middle [concat [chain_ports $arbiter_first [expr {$chains - 1}]] \
-  [port_names {scan_en test_mode rst_n}] clk [port_names {tck trst_n tap_*}]]
+# clk stands at the die's centre line, between the two pairs' clk pins, so
+# that the partitions' clock branches from it are of equal length on both
+# sides (at 28 um east of it, u_bank0's was 56 um longer than u_bank1's).
+set others [concat [chain_ports $arbiter_first [expr {$chains - 1}]] \
+  [port_names {scan_en test_mode rst_n}] [port_names {tck trst_n tap_*}]]
+set half [expr {[llength $others] / 2}]
+set middle [concat [lrange $others 0 [expr {$half - 1}]] clk [lrange $others $half end]]
 place_pin_row $west_scan south $column_west [expr {$centre - 40}] $end_pin_layer
 place_pin_row $middle south [expr {$centre - 38}] [expr {$centre + 38}] $end_pin_layer
 place_pin_row $east_scan south [expr {$centre + 40}] $column_east $end_pin_layer

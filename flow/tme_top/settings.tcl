@@ -33,6 +33,8 @@ set partition_masters {tme_bank tme_arbiter}
 set partition_clock_wire 100   ;# um between repeaters on the clock nets that the tree builder leaves
 set partition_branch_buffer BUFx16f_ASAP7_75t_L
 set partition_branch_step 60   ;# um between repeaters on a partition's clock branch
+set partition_clearance 10     ;# um between a clock branch and any partition, the width of the port buffer strips
+set partition_access 12        ;# um from a partition's clk pin to the end of its branch
 set fast_share 0.63             ;# a tree cell's delay at the fast corner over the slow one
 set balance_target 480         ;# ps at the slow corner: u_bank0's clk branch (358 um, about 230 ps) and its insertion (236)
 set balance_buffer BUFx8_ASAP7_75t_L
