@@ -371,6 +371,51 @@ proc partition_insertion {master corner} {
   return $value
 }
 
+# The clock gate that drives a net, directly or through its gate buffer, or
+# NULL.
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![string match gate_buffer_* [$driver getName]]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Where a partition's registers come after balance_target at the slow
+# corner, on their branch and their own insertion, the top's registers are
+# balanced to the latest partition instead. The branches can only be
+# delayed, and the north banks' are the longest (267 um).
+if {[info exists balance_target] && [llength $partition_pins]} {
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach {clock registers} [::clock_arrival::latencies] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $registers {
+      set name [string map {\\ {}} [get_full_name $pin]]
+      if {![regexp {^(u_\w+)/clk$} $name -> instance]} continue
+      set master [[[$block findInst $instance] getMaster] getName]
+      set latest [expr {max($latest, [dict get $corners slow] * 1e12 + [partition_insertion $master slow])}]
+    }
+  }
+  puts [format "cts: latest partition registers at %.1f ps at the slow corner, balance target %.1f ps" \
+    $latest $balance_target]
+  set balance_target [expr {max($balance_target, $latest)}]
+}
+
 # Two passes, the first short of the target, because the last buffer of a
 # chain drives the whole leaf and adds more than one step.
 foreach share {0.6 1.0} {
@@ -396,13 +441,24 @@ foreach share {0.6 1.0} {
     dict lappend by_net [[$clock_pin getNet] getName] [list [dict get $latencies $name] $name $clock_pin]
   }
   # Only the registers of a net move behind its delay buffers, never the
-  # clock buffers that share it.
+  # clock buffers that share it. Where a level asks for it, registers behind
+  # a gate copy take their delay in front of the gate, so that the gate moves
+  # with them and its enable keeps the cycle.
   dict for {net_name registers} $by_net {
     set values [lmap register $registers {lindex $register 0}]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set count [expr {int(($median - $mean) / ($balance_step * 1e-12) * $share + 0.5 * ($share == 1.0))}]
-    set pins [get_pins [lmap register $registers {lindex $register 1}]]
-    lassign [centre [lmap register $registers {lindex $register 2}]] x y
+    set gate NULL
+    if {[info exists balance_before_gates] && $balance_before_gates} {
+      set gate [clock_gate_of [$block findNet $net_name]]
+    }
+    if {$gate ne "NULL"} {
+      set pins [get_pins [string map {\\ {}} [$gate getName]]/CLK]
+      lassign [[$gate findITerm CLK] getAvgXY] found x y
+    } else {
+      set pins [get_pins [lmap register $registers {lindex $register 1}]]
+      lassign [centre [lmap register $registers {lindex $register 2}]] x y
+    }
     for {set index 0} {$index < $count} {incr index} {
       set name "balance_${delay_buffers}"
       insert_buffer -load_pins $pins -buffer_cell $balance_buffer \

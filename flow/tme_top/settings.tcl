@@ -36,7 +36,8 @@ set partition_branch_step 60   ;# um between repeaters on a partition's clock br
 set partition_clearance 10     ;# um between a clock branch and any partition, the width of the port buffer strips
 set partition_access 12        ;# um from a partition's clk pin to the end of its branch
 set fast_share 0.63             ;# a tree cell's delay at the fast corner over the slow one
-set balance_target 480         ;# ps at the slow corner: u_bank0's clk branch (358 um, about 230 ps) and its insertion (236)
+set balance_target 480         ;# ps at the slow corner, or the latest partition's registers where later
+set balance_before_gates 1      ;# delay for gated registers in front of their gate
 set balance_buffer BUFx8_ASAP7_75t_L
 set balance_step 25             ;# ps, one balance buffer on a short leaf net
 set hold_margin 15              ;# ps, for the few ps that flat timing loses at the top
