@@ -49,3 +49,69 @@ What each change did
 
 The arbiter is 33,662 cells after fill, against the plan's 19,000. The whole
 sign-off run on the routed arbiter is in ``first-pass``.
+
+Result outputs after the closing run
+------------------------------------
+
+In the closing run (``closure``) the arbiter missed setup by 0.4 ps at SS
+at ``res_handle[6]``. The change stage then read +14.4 ps on the same path,
+and the miss went to sign-off unrepaired. Two causes were found.
+
+* The port budgets count from the register nearest the mean clock arrival,
+  and that register is picked when the SDC is read. The stages read the SDC
+  before any wire was estimated, and picked a register whose clock came
+  15 ps later on real wires than the one that sign-off picks. The stages
+  now read the SDC once with ideal budgets, estimate the wires on the
+  placement, and read it again. The change stage reads it after its first
+  extraction (``9669813``).
+* The output register stood beside its fan-in, far from its port. Its
+  first buffer (``place4187``) stood at (39.7, 20.8) um and the port at
+  (70.6, 81.6) um, and the register reached the pin through two repair
+  buffers and an inverter. Its input path had 46.5 ps of slack.
+  ``repair_timing`` found no move on it in the change stage (``RSZ-0075``,
+  no buffered net for the register's ``QN``). From the first extraction of
+  the trial below with the registers left in place, SS alone (arrival in
+  ps):
+
+.. code-block:: text
+
+   res_handle[6]$_DFF_P_/CLK  SDFHx4_ASAP7_75t_SL   236.9
+   res_handle[6]$_DFF_P_/QN   SDFHx4_ASAP7_75t_SL   285.5
+   place4187/Y                BUFx12f_ASAP7_75t_SL  305.6
+   _2955_/Y                   INVx3_ASAP7_75t_SL    332.2
+   place4113/Y                BUFx6f_ASAP7_75t_SL   352.3
+   output908/Y                BUFx12f_ASAP7_75t_SL  376.7
+   res_handle[6] (out)                              377.6
+   data required time                               377.0
+   slack (VIOLATED)                                  -0.6
+
+The placement stage now moves each output register, with the single-load
+cells between it and its port buffer, half of the way to that buffer. The
+scan inputs do not count as loads, because the chains are stitched later.
+Trial runs of the arbiter from the closing run's global placement
+(``output-trial``), at global route with the router's estimate:
+
+.. list-table:: Arbiter at global route
+   :header-rows: 1
+
+   * - Output registers
+     - Worst output
+     - Worst slack
+     - Register inputs
+   * - left in place
+     - -2.8 ps (``res_handle[6]``)
+     - +3.8 ps
+     - not the worst
+   * - moved the whole way
+     - +16.8 ps
+     - -5.7 ps
+     - -4.9 ps (``res_handle[8]``)
+   * - moved half of the way
+     - +10.9 ps
+     - +10.9 ps
+     - +10.9 ps or more
+
+With the registers left in place and the budgets read on the placement
+wires, the change stage still read -2.0 ps at ``res_handle[6]`` on the
+trial's first extraction, with three corners loaded, and could not repair
+it (``RSZ-0075``).

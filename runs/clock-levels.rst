@@ -143,3 +143,107 @@ capture, at the request port's clock gate enables in ``u_ingress``
 the mean arrival of every level's registers (518 ps), 38 ps after the top's
 own (480 ps), because the north banks are late. The top's own run passes
 these paths by 31.7 ps (``top-timing``).
+
+Branches around the partitions
+------------------------------
+
+The closing run (``closure``) put ``u_bank0``'s registers 134.1 ps after
+the top's at SS and 106.0 ps at FF, against 73.6 and 65.1 ps that the tree
+stage estimated. We traced the branch on the routed top with the closing
+run's SS extraction (arrival at each repeater output):
+
+.. code-block:: text
+
+   partition_clk_root       BUFx16f  (302.1,   5.1)   59.1 ps
+   partition_clk_u_bank0_0  BUFx16f  (302.1,   5.7)   82.2 ps
+   partition_clk_u_bank0_1  BUFx16f  (302.1,  53.7)  114.2 ps
+   partition_clk_u_bank0_2  BUFx16f  (316.2,  96.7)  151.7 ps
+   partition_clk_u_bank0_3  BUFx16f  (316.2, 157.1)  190.6 ps
+   wire4869                 BUFx6f   (231.4, 169.0)  257.2 ps
+   partition_clk_u_bank0_4  BUFx16f  (229.6, 177.1)  281.4 ps
+   partition_clk_u_bank0_5  BUFx16f  (158.3, 166.9)  325.2 ps
+   u_bank0/clk                                       328.0 ps
+
+The branch ran up the middle column at the clk port's x (302 um) and then
+across to the pin. The arbiter stands in that column (233 to 315 um), so
+legalization moved four of the six repeaters out of it, the last two by
+27 and 46 um. The 97 um gap left behind got a small ``BUFx6f`` from the
+clock net repair (66 ps for that stage). ``u_bank1``'s branch, the mirror
+image, reached its pin at 235.8 ps. The clk port also stood 28 um east of
+the die's centre, so ``u_bank0``'s branch was 56 um longer than
+``u_bank1``'s.
+
+The fix has two parts:
+
+* Each branch follows the shortest path of at most three legs from the root
+  to a point 12 um outside its pin that keeps 10 um clear of every
+  partition. Among paths of equal length, the one whose legs keep furthest
+  from the partitions wins, so that the north banks' branches rise in the
+  gaps between the banks and the arbiter, not in the port buffer strips.
+  Repeaters stand at most 60 um apart along the path.
+* clk stands at the die's centre line on the south edge, between the two
+  pairs' pins, and both north branches are 267 um long.
+
+Balancing the top's registers to the latest partition (518 ps at SS,
+against the 480 ps target) was tried next and first failed. The delay
+buffers of gated registers stood behind their gate copies, so the gates
+stayed early while their registers, and the registers that drive their
+enables, moved late. The enables then missed setup by 27 ps on placement
+wires and 80 ps at global route (``u_reset/u_sync`` to the result counters'
+gates). The top now puts the delay of gated registers in front of their
+gate (``balance_before_gates``), so that the gate moves with its
+registers, and balances its registers to the latest partition where that
+comes after 480 ps. The partitions build as before.
+
+The trial (``branch-trial``) ran the top from the closing run's synthesis
+and partition views to detailed routing. Its routed database was read with
+the change stage's first extraction, against the closing run's partition
+measurements:
+
+.. list-table:: Partition registers after the top's (ps, offset of the means)
+   :header-rows: 1
+
+   * - Partition
+     - Tree stage SS/FF, ``closure``
+     - Tree stage SS/FF, ``branch-trial``
+     - Extracted SS/FF, ``closure``
+     - Extracted SS/FF, ``branch-trial``
+   * - ``u_bank0``
+     - 73.6 / 65.1
+     - 22.7 / 25.9
+     - 134.1 / 106.0
+     - 29.5 / 28.6
+   * - ``u_bank1``
+     - 11.2 / 20.8
+     - 20.7 / 24.1
+     - 36.2 / 32.5
+     - 32.8 / 31.9
+   * - ``u_bank2``
+     - -7.5 / -5.8
+     - 0.0 / -11.3
+     - 7.0 / 4.7
+     - 30.3 / 9.8
+   * - ``u_bank3``
+     - -18.3 / -15.3
+     - -0.6 / -11.8
+     - 21.9 / 9.4
+     - 21.2 / 2.3
+   * - ``u_arbiter``
+     - -6.9 / -11.1
+     - 2.9 / -7.0
+     - 23.3 / 11.6
+     - 11.6 / -0.9
+
+Every partition now lies within 33 ps of the top's mean at both corners.
+The rest of the gap comes from the estimates that the tree stage balances
+on. Read on the same routed database at SS, the top's own registers come
+40.2 ps earlier with the extraction than with placement estimates (mean
+439.4 against 479.6 ps), while the branches gain less: 36.6 ps at
+``u_bank0``'s pin, 31.5 at ``u_bank1``'s, 34.5 at the arbiter's, and only
+12.9 and 20.7 ps at the south banks' pins, whose branches are mostly delay
+buffers. The partitions' own insertion comes from their extracted views
+and does not move. So each partition lands 3 to 27 ps later against the top
+than the tree stage balanced it. Estimating the clock wires on the layers
+that the router uses for them, or balancing once more on the extraction,
+is the next step. The clock levels check still fails on the late against
+early skew (66 to 98 ps at SS), for the reason given above.
