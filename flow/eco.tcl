@@ -165,6 +165,7 @@ proc report_extraction {label} {
     }
   }
   puts "eco: $clock_misses clock pins over $::clock_slew_target ps at the typical corner after $label"
+  return $clock_misses
 }
 
 # ROUNDS
@@ -196,6 +197,7 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -corner slow -digits 1
 
 set extra_round 0
+set clock_rounds 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco: round $round"
 
@@ -379,15 +381,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   puts "eco: round $round routed [dict size $rerouted] nets again, [drt::detailed_route_num_drvs] router violations"
+
+  # A last round that leaves clock pins over the target is followed by one
+  # more, twice at most (closure-2: the arbiter's one round left 11 pins over
+  # 55 ps and one at 60.9 ps, over the 60 ps limit at sign-off).
+  set clock_misses [report_extraction "round $round"]
   if {$round == $eco_rounds} {
-    break
+    if {$clock_misses == 0 || $clock_rounds >= 2} {
+      break
+    }
+    incr eco_rounds
+    incr clock_rounds
   }
-  report_extraction "round $round"
 }
 
 check_antennas
 write_stage 5_3_eco
-
-report_extraction "the change"
 set stage 5_3_eco
 source $root/flow/report.tcl
