@@ -247,3 +247,15 @@ than the tree stage balanced it. Estimating the clock wires on the layers
 that the router uses for them, or balancing once more on the extraction,
 is the next step. The clock levels check still fails on the late against
 early skew (66 to 98 ps at SS), for the reason given above.
+
+In the second closing run (``closure-2``), with the branches, the centred
+clk port and the top balanced to the latest partition (497.4 ps at SS on
+the tree stage's estimates), the tree stage put every partition within
+6.6 ps of the top at SS and 15.6 ps at FF. Extracted, the partitions come
+after the top by 12.6 and 4.3 ps (north banks), 41.7 and 32.1 ps (south
+banks) and 29.2 ps (arbiter) at SS, and by 6.8 to 20.6 ps at FF, against
+up to 134.1 ps in ``closure``. Flat timing passes in every mode and corner.
+The south banks and the arbiter end their branches in delay buffers,
+which gain less from the extraction than the top's own wires, so the same
+estimate error now leaves them late. The clock levels check fails 16 of
+18 pairs and corners, on the late against early skew.

@@ -233,10 +233,64 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - sign-off drc and lvs pass
      - 1,364 (and the partitions)
+   * - ``branch-trial``
+     - ``tme_top``
+     - tree stage to detailed route, closing run's synthesis and partition views; clock branches around the partitions, clk centred
+     - +18.2 (global route)
+     - 0.0
+     - +15.0 (global route)
+     - 0
+     - not run
+     - -
+   * - ``output-trial``
+     - ``tme_arbiter``
+     - placement to global route from the closing run's global placement; output registers half of the way to their pins
+     - +10.9 (global route)
+     - 0.0
+     - +15.0 (global route)
+     - 0
+     - not run
+     - -
+   * - ``closure-2``
+     - ``tme_bank``
+     - whole sign-off, SIGNOFF PASS
+     - +0.09
+     - 0.0
+     - +6.1
+     - 0
+     - sign-off drc and lvs pass
+     - 5,099
+   * - ``closure-2``
+     - ``tme_arbiter``
+     - whole sign-off, SIGNOFF FAIL on clocks (one clock pin at 60.9 ps at TT)
+     - +3.2
+     - 0.0
+     - +7.2
+     - 0
+     - sign-off drc and lvs pass
+     - 4,034
+   * - ``closure-2``
+     - ``tme_top``
+     - whole sign-off, SIGNOFF FAIL on levels alone
+     - +55.6
+     - 0.0
+     - +10.4
+     - 0
+     - sign-off drc and lvs pass
+     - 1,213 (and the partitions)
+   * - ``arbiter-clock-trial``
+     - ``tme_arbiter``
+     - change stage with the extra clock round on the routed ``closure-2`` database, then whole sign-off, SIGNOFF PASS
+     - +3.8
+     - 0.0
+     - +8.7
+     - 0
+     - sign-off drc and lvs pass
+     - 4,035
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
 ``eco.rst``, ``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``,
 ``test-clocks.rst``, ``slew.rst``, ``top-ir.rst``, ``clock-levels.rst``,
 ``eco-incremental.rst``, ``mutants.rst``, ``buffers.rst``,
-``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``.
+``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``, ``closure-2.rst``.

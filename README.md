@@ -10,80 +10,83 @@ each, one per way of every bin) and one match arbiter `tme_arbiter` (the
 16-entry any-tag list and the tournament across the banks), with a March C-
 memory BIST reached over TCK and full scan.
 
-![Top level after routing (closure)](runs/img/tme_top_final.png)
+![Top level after routing (closure-2)](runs/img/tme_top_final.png)
 
-## Release 1.0
+## Status
 
-This is release 1.0 (tag `v1.0`). It is not signed off. Its figures come from
-one `make signoff` run from an empty build folder at commit `1b3f4b3`
-(`closure`, 3 h 40 min, record `runs/closure.rst`). On that build,
-`signoff run --release` ran on every level at `00e14af` and `make handoff` at
-`948cd4b`. Between `1b3f4b3` and the release commit only the top's crossing
-list, the open rows of `signoff/pending`, the documents, the generated
-tables and the run records changed, none of which a build step reads
-(`doc/release.rst`).
+The design is not signed off. The figures below come from one `make
+signoff` run from an empty build folder at commit `ea2f67d` (`closure-2`,
+2 h 56 min, record `runs/closure-2.rst`).
 
-- `tme_bank` signs off (SIGNOFF PASS in the closing run and in its release
-  run).
-- `tme_arbiter` passes every check but slack: one output, `res_handle[6]`,
-  misses setup by 0.4 ps at SS.
-- `tme_top` passes DRC, LVS, slack, clocks, electrical and IR on its own
-  layout. In the closing run it failed crossings (136 scan input paths into
-  the partitions that its configuration did not list) and two open rows that
-  nothing failed under; both are mended in its configuration, and its
-  release run fails on `levels` alone, because the arbiter has not passed.
-- Of the project's own checks, utilization, channels, SLVT share, SRAM path
-  slack, IR share, chains and shift, March C- on the final netlists and the
-  four-state check pass. Flat timing (-0.3 ps setup, -3.2 ps hold), the
-  partition budget check (72 misses) and the clock levels check (17 of 18
-  over 40 ps) fail, mostly because `u_bank0`'s registers are clocked 106 to
-  134 ps after the top's.
+- `tme_bank` signs off (SIGNOFF PASS). Its worst setup is an output,
+  `cand_handle[55]`, at +0.09 ps.
+- `tme_arbiter` passes every check but clocks: one clock pin,
+  `u_list/g_entry[5].handle_q[7]`, has a 60.9 ps edge at TT against 60 ps.
+  Its setup now passes (+3.2 ps; -0.4 ps in `closure`). After the run, the
+  change stage takes another round while clock pins stay over its 55 ps
+  target (`ba71cfe`). On this run's routed arbiter, that stage, fill, GDS,
+  views and the arbiter's whole sign-off give SIGNOFF PASS (50.9 ps,
+  `arbiter-clock-trial`). No whole `make signoff` has run with it.
+- `tme_top` passes every check of its own layout (crossings, clocks,
+  electrical, slack, IR, DRC, LVS among them) and fails only on `levels`,
+  because the arbiter failed.
+- Of the project's own checks, flat timing now passes in every mode and
+  corner, as do utilization, channels, SLVT share, SRAM path slack, IR
+  share, chains and shift, March C- on the final netlists and the
+  four-state check. The partition budget check (72 misses) and the clock
+  levels check (16 of 18 over 40 ps) fail.
+
+Release 1.0 (tag `v1.0`, commit `f702614`) was made from the earlier
+closing run, `closure`, and is described in `doc/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 operation per cycle | 1.00 | bench `+test=workload`, `closure` |
-| Arrival to result | at most 13 cycles | 10 in every run | bench, `closure` |
-| MBIST, start to done readable over TCK | at most 3,000 cycles | 2,681 (RTL); 2,640 on the final netlists, planted faults each in their own flag only | bench `+test=mbist`, `make mbist-gate`, `closure` |
-| Bench runs passing, RTL and netlists | every run | 16 of 16 at the top, gate level at every level | `closure` |
-| Line and branch coverage | 90% | 100% at every level | `closure` |
-| Mutants caught, all and control (at least 85% and 70%) | per level | bank and arbiter 100% and 100%, top 96.7% and 95.0% | `closure` |
-| Setup slack at sign-off, every mode and corner | not negative | bank +3.5 ps, arbiter -0.4 ps (`res_handle[6]`), top +46.5 ps | `closure` |
-| Hold slack at sign-off | not negative | bank +1.2 ps, arbiter +4.9 ps, top +11.5 ps | `closure` |
-| Clock slew (TT) | at most 60 ps | bank 49.1 ps, arbiter 54.1 ps, top 54.6 ps | `closure` |
-| Port register skew | 50 ps | bank 27.7 ps, arbiter 17.7 ps, top 44.8 ps | `closure` |
-| Utilization, bank | 56% | 57.4% | `make measure`, `closure` |
-| Utilization, arbiter | 62% | 63.8% | `make measure`, `closure` |
-| SLVT share of cells | at most 35% per level | bank 20.5%, arbiter 27.0%, top 5.5% | `make measure`, `closure` |
-| Channels between partitions | 10 um | 9.95 um (u_bank0 to u_bank2, u_bank1 to u_bank3) | `make measure`, `closure` |
-| SRAM path setup slack, func, SS | at least 30 ps | 261.8 ps worst (way 0, `ce_in`) | `make measure`, `closure` |
-| Scan chains | at most 200 flops, within one partition | bank 30 of 171 or 172, arbiter 16 of 165 or 166, top 145 chains of 26 to 173 (24,595 flops); shift simulation passes at every level | `closure` |
-| Static IR drop | 3% (2% top, 1% partition) | bank 0.43%, arbiter 0.18%, top 1.56% (VDD) and 1.42% (VSS); top and worst partition 1.89% and 1.84% | `closure` |
-| DRC, LVS, router violations | none | every level passes DRC and LVS; 0 router violations | `closure` |
-| Flat timing with extracted parasitics | no violation | setup -0.3 ps at SS (func, mbist; `req_valid`), hold -3.2 ps at FF (func, mbist; `res_data[35]`) and -3.3 ps (capture); shift passes | `closure` |
-| Clock levels (skew between levels) | 40 ps | 38.2 to 199.1 ps; `u_bank0`'s registers 134.1 ps (SS) and 106.0 ps (FF) after the top's | `closure` |
-| Sign-off | SIGNOFF PASS | tme_bank PASS; tme_arbiter OPEN (slack, -0.4 ps); tme_top FAIL (crossings and two open rows, since mended, and levels); release runs: bank PASS, arbiter FAIL (slack), top FAIL (levels only) | `closure`, `doc/release.rst` |
-
-After `v1.0`, main reads the change stage's SDC after its first extraction,
-so that its port budgets count from the register that sign-off picks. That
-change has run once, in a trial on the closing run's arbiter database, and
-no `make signoff` has run with it.
+| Throughput | 1 operation per cycle | 1.00 | bench `+test=workload`, `closure-2` |
+| Arrival to result | at most 13 cycles | 10 in every run | bench, `closure-2` |
+| MBIST, start to done readable over TCK | at most 3,000 cycles | 2,681 (RTL); 2,640 on the final netlists, planted faults each in their own flag only | bench `+test=mbist`, `make mbist-gate`, `closure-2` |
+| Bench runs passing, RTL and netlists | every run | 16 of 16 at the top, gate level at every level | `closure-2` |
+| Line and branch coverage | 90% | 100% at every level | `closure-2` |
+| Mutants caught, all and control (at least 85% and 70%) | per level | bank and arbiter 100% and 100%, top 96.7% and 95.0% | `closure-2` |
+| Setup slack at sign-off, every mode and corner | not negative | bank +0.09 ps, arbiter +3.2 ps, top +55.6 ps | `closure-2` |
+| Hold slack at sign-off | not negative | bank +6.1 ps, arbiter +7.2 ps, top +10.4 ps | `closure-2` |
+| Clock slew (TT) | at most 60 ps | bank 54.9 ps, arbiter 60.9 ps (50.9 ps in `arbiter-clock-trial`), top 52.8 ps | `closure-2` |
+| Port register skew | 50 ps | bank 27.3 ps, arbiter 23.9 ps, top 48.3 ps (capture) | `closure-2` |
+| Utilization, bank | 56% | 57.8% | `make measure`, `closure-2` |
+| Utilization, arbiter | 62% | 63.9% | `make measure`, `closure-2` |
+| SLVT share of cells | at most 35% per level | bank 20.9%, arbiter 26.9%, top 6.8% | `make measure`, `closure-2` |
+| Channels between partitions | 10 um | 9.95 um (u_bank0 to u_bank2, u_bank1 to u_bank3) | `make measure`, `closure-2` |
+| SRAM path setup slack, func, SS | at least 30 ps | 291.1 ps worst (way 0, `ce_in`) | `make measure`, `closure-2` |
+| Scan chains | at most 200 flops, within one partition | bank 30 of 171 or 172, arbiter 16 of 165 or 166, top 145 chains of 26 to 173 (24,595 flops); shift simulation passes at every level | `closure-2` |
+| Static IR drop | 3% (2% top, 1% partition) | bank 0.43%, arbiter 0.21%, top 1.56% (VDD) and 1.42% (VSS); top and worst partition 1.82% and 1.85% | `closure-2` |
+| DRC, LVS, router violations | none | every level passes DRC and LVS; 0 router violations | `closure-2` |
+| Flat timing with extracted parasitics | no violation | passes: setup +27.3 ps at SS, hold +4.8 ps at FF (func, capture, mbist); shift +9.3 ps hold | `closure-2` |
+| Clock levels (skew between levels) | 40 ps | 38.2 to 108.2 ps; partitions' registers 4.3 to 41.7 ps (SS) and 6.8 to 20.6 ps (FF) after the top's | `closure-2` |
+| Sign-off | SIGNOFF PASS | tme_bank PASS; tme_arbiter FAIL (clocks, 60.9 ps; PASS in `arbiter-clock-trial`); tme_top FAIL (levels only) | `closure-2` |
 
 Open:
 
-- Arbiter setup -0.4 ps at `res_handle[6]`. The change stage judged its
-  outputs against a port reference picked before its extraction, so it saw
-  +14.4 ps. With the SDC read after the extraction it sees the miss, but
-  repair_timing made no move on it in a trial (`closure`).
-- Clock levels: `u_bank0`'s registers come about 60 ps later once routed
-  than the tree stage estimated, on top of the 70 ps that its distance
-  from the clock port costs, and late against early arrival adds about
-  65 ps to every pair. Flat timing and the budget check miss for the same
-  reason, and because the partitions' outputs drive 14 to 36 fF against the
-  10 fF of their SDCs. A change of the loads and of the minimum input delay
-  was written but not built (`closure`; loads measured in `fourth-pass`).
-- The change stage routes the whole arbiter again when the router stops
-  with `DRT-1231` on `stage7[93]/SE`; the cause was not found
-  (`fifth-pass`).
+- The arbiter's clock slew: the change stage's extra clock round passes in
+  a trial on the routed database (`arbiter-clock-trial`) and has not run in
+  a whole `make signoff`.
+- The bank's output `cand_handle[55]` meets setup by 0.09 ps with the
+  25 fF load that its SDC now gives it, and the bank's stages repair setup
+  with no margin (`closure-2`).
+- Clock levels: the tree stage balances every partition within 16 ps of
+  the top, but it estimates the top's own clock wires about 40 ps slower
+  than the extraction, while the south banks' and the arbiter's branches,
+  which end in delay buffers, gain less. They land 29 to 42 ps after the
+  top at SS. Late against early arrival adds about 65 ps to every pair, so
+  16 of 18 pairs and corners stay over 40 ps after four attempts
+  (`clock-levels`, `closure-2`).
+- Budget check: the partitions' outputs come about 30 ps later in flat
+  timing than their own runs count, because flat timing launches them on
+  the late arrival through the top's branch, and inputs at the late
+  partitions come up to 13.2 ps before their mean clock against a minimum
+  delay of 0. Flat timing passes on all of these paths (`closure-2`).
+- The change stage routed the whole arbiter again when the router stopped
+  with `DRT-1231` on `stage7[93]/SE` in `fifth-pass` and `closure`. It did
+  not stop in `closure-2`, whose change stage was incremental (19 nets);
+  the cause was not found.
 - Mutant survivors at the top: 4 (a forwarded bit that the decoder
   corrects and whose flags the bank clears, seen at no port) and 104 (a
   list reset term that matters only in the first cycle of a reset). The
