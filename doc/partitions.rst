@@ -304,8 +304,28 @@ top's own layout, timed with the partitions' Liberty views as in its
 sign-off run, with the same group's worst path in flat timing. A group
 without a path there fails in the same way.
 
-Results of the closing run
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of closure-2
+~~~~~~~~~~~~~~~~~~~~
+
+The second closing run (``closure-2``) also fails 72 of the checks, and
+flat timing passes on every path (+27.3 ps setup at SS, +4.8 ps hold at
+FF). The misses now fall in two groups.
+
+* At SS the candidates of every bank come 30.2 to 30.7 ps late against the
+  bank's mean clock, the BIST fail flags 8.9 to 11.2 ps, and the arbiter's
+  result 27.3 ps and decisions 3.4 to 12.6 ps. Each partition's own run
+  meets these outputs, counted from its own tree. Flat timing launches them
+  on the late arrival through the top's branch as well, and counts from the
+  level's mean.
+* The south banks' and the arbiter's registers see clk 29 to 42 ps after the
+  top's at SS, so the top's scan inputs, broadcast and reset reach them up
+  to 13.2 ps before their mean clock, against a minimum delay of 0.
+
+The arbiter's ``cand1_`` inputs also come 13.1 ps late against the
+candidate budget less the allowance, counted from ``u_bank1``'s mean.
+
+Results of closure
+~~~~~~~~~~~~~~~~~~
 
 The closing run (``closure``) fails 72 of the checks. Flat timing misses
 setup by 0.3 ps and hold by 3.2 ps at the top's own ports, and every path
