@@ -86,14 +86,14 @@ proc read_stage {odb {corners slow} {tree 0}} {
     set ::clock_tree_built 0
     read_sdc $::root/constraints/$::level/func.sdc
     set_propagated_clock [all_clocks]
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer $::clock_wire_layer
     estimate_parasitics -placement
   }
   set ::clock_tree_built $tree
   read_sdc $::root/constraints/$::level/func.sdc
   if {$tree} {
     set_propagated_clock [all_clocks]
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer $::clock_wire_layer
   }
 }
 

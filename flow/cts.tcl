@@ -6,7 +6,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 
 # The platform estimates clock wires at the lower layers' resistance, while
 # the tree is routed on M5 and up.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # CLOCK GATE SPLIT

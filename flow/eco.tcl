@@ -191,7 +191,7 @@ extract
 # passed here and missed at sign-off, so the SDC follows the extraction.
 read_sdc $root/constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -corner slow -digits 1

@@ -21,6 +21,7 @@ set max_displacement 0          ;# the placer's default
 
 # CLOCK TREE
 set clock_min_layer M4
+set clock_wire_layer M5         ;# whose resistance estimates the clock wires
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20

@@ -19,7 +19,12 @@ set slew_margin 30             ;# percent: estimates read up to 26% under the ex
 set max_displacement {100 60}   ;# um, for buffers that repair puts inside a region
 
 # CLOCK TREE
+# Estimated at M5's resistance, the top's clock read 45 ps slow at its
+# registers and 14 to 38 ps slow at the partition pins against the
+# extraction, so the partitions came 4 to 42 ps late. At M7's the error is
+# 12 ps at most.
 set clock_min_layer M4
+set clock_wire_layer M7
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
@@ -36,7 +41,7 @@ set partition_branch_step 60   ;# um between repeaters on a partition's clock br
 set partition_clearance 10     ;# um between a clock branch and any partition, the width of the port buffer strips
 set partition_access 12        ;# um from a partition's clk pin to the end of its branch
 set fast_share 0.63             ;# a tree cell's delay at the fast corner over the slow one
-set balance_target 480         ;# ps at the slow corner, or the latest partition's registers where later
+set balance_target 440         ;# ps at the slow corner, or the latest partition's registers where later
 set balance_before_gates 1      ;# delay for gated registers in front of their gate
 set balance_buffer BUFx8_ASAP7_75t_L
 set balance_step 25             ;# ps, one balance buffer on a short leaf net
