@@ -215,14 +215,12 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
      - 40 ps is subtracted before the split. Bank and arbiter outputs are at
        830 ps output delay and the arbiter's candidate inputs at 320 ps, as
        in *Partition ports*, section Port budgets.
-     - The closing flat run misses setup at SS by 0.3 ps (func and mbist,
-       ``req_valid`` into the ingress clock gates) and hold at FF by 3.2 ps
-       (func and mbist, ``res_data[35]`` and six more outputs) and 3.3 ps
-       (capture), and passes in shift. Its worst paths across the partition
-       boundaries pass, the tightest being ``u_bank0``'s candidates at
-       +49.7 ps of setup at SS. The misses come from the flat port reference,
-       which lies after the top's own because ``u_bank0``'s registers are
-       clocked 106 to 134 ps after the top's. The budget check finds 72
-       misses and the clock levels check 17 of 18 pairs over the 40 ps
-       allowance (all ``closure``). The bank signs off with +3.5 ps of setup
-       slack; the arbiter misses one output by 0.4 ps.
+     - Flat timing of the third closing run passes in every mode and
+       corner (setup +28.0 ps at SS, hold +4.7 ps in shift at SS), with every
+       partition's registers within 17.6 ps of the top's at SS. The budget
+       check finds 54 misses, the partitions' outputs about 30 ps late
+       against their level's mean because flat timing launches them on the
+       late arrival of the whole clock path, and the clock levels check 18
+       of 18 pairs over the 40 ps allowance on the late against early skew
+       (all ``closure-3``). Every level signs off; the bank's tightest
+       output has +0.09 ps of setup slack.

@@ -482,22 +482,24 @@ gate.
 
 Each partition builds its own clock tree from its ``clk`` pin, and its
 Liberty view carries the resulting insertion delay. The top builds its tree
-from the south pin with its registers at 480 ps (SS). Each partition's
+from the ``clk`` port at the middle of the south edge, with its registers
+at the latest partition's (481.5 ps at SS in ``closure-3``). Each partition's
 ``clk`` pin has a branch of its own from a root buffer at the pin, repeated
 by a ``BUFx16f`` every 60 um so that its delay scales over the corners as
 the top's cells do, and delay buffers in front of the pin bring the
 partition's registers (pin arrival plus the mean insertion that its views
 carry) to the top's at both corners. Port registers are kept near the mean
-arrival of their tree. Skew between separately built trees was to be covered
-by the 40 ps allowance in the port budgets, but the clock levels check finds
-37.7 to 147.4 ps between the levels (``fourth-pass``). On trees of 480 ps the
-5% derates alone part late from early arrival by about 65 ps, and the trees
-share only the ``clk`` port and the root buffer (run ``clock-levels``). The
-two north banks also arrive late, ``u_bank0`` by 81.9 ps and ``u_bank1`` by
-44.7 ps, because their ``clk`` pins lay 358 and 302 um from the south clock
-pin and a repeated branch takes about 0.6 ps a micron at SS. The bank's
-floorplan now places ``clk`` at the south end of its pin row, which shortens
-those branches by about 50 um. That change has not been built.
+arrival of their tree. Each branch follows a path of at most three legs
+around the partitions, and the top's registers are balanced to the latest
+partition where it comes after 440 ps. The tree
+stage estimates the top's clock wires at M7's resistance, which lies within
+12 ps of the extraction, so the partitions' registers land within 17.6 ps
+of the top's at SS (``closure-3``). Skew between separately built trees was
+to be covered by the 40 ps allowance in the port budgets, but the clock
+levels check, which takes late against early arrival, finds 41.3 to 93.6
+ps between the levels. On trees of about 470 ps the derates part late
+from early arrival by 68 to 77 ps, and the trees share only the
+``clk`` port and the root buffer (run ``clock-levels``).
 
 In test mode the tck registers run on ``clk`` through the clock mux. Its
 ``clk`` input is fed from the port net by a buffer of its own, not from the
@@ -780,8 +782,9 @@ built clock trees leaves 930 ps, which is split as in *Partition ports*,
 section Port budgets. Each partition's own constraints count the 30 ps once.
 The budgets are set in each partition's sign-off configuration, and flat
 timing of the assembled top, with every level's netlist and parasitics,
-decides. The 40 ps does not cover the skew that the levels' trees now show
-(section Clocks), and flat setup at SS misses by 19.2 ps (``fourth-pass``).
+decides. The 40 ps does not cover the skew that the levels' trees show
+under the derates (section Clocks), while flat timing passes in every mode
+and corner (``closure-3``).
 
 .. table:: External ports
 

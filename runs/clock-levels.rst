@@ -259,3 +259,147 @@ The south banks and the arbiter end their branches in delay buffers,
 which gain less from the extraction than the top's own wires, so the same
 estimate error now leaves them late. The clock levels check fails 16 of
 18 pairs and corners, on the late against early skew.
+
+Clock wire estimate
+-------------------
+
+The tree stage balances on placement estimates, and it estimated every
+clock wire at M5's resistance. We read ``closure-2``'s routed top at SS
+with the estimate at the resistance of M5, M6 and M7, and against its
+sign-off extraction (arrival at each partition's clk pin, and the mean at
+the top's 1,383 registers):
+
+.. list-table:: Arrival at SS on ``closure-2``'s routed top (ps)
+   :header-rows: 1
+
+   * - Pin
+     - M5 estimate
+     - M6 estimate
+     - M7 estimate
+     - Extracted
+   * - ``u_arbiter/clk``
+     - 343.9
+     - 329.5
+     - 319.3
+     - 312.9
+   * - ``u_bank0/clk``
+     - 252.1
+     - 234.2
+     - 225.4
+     - 220.4
+   * - ``u_bank1/clk``
+     - 250.0
+     - 232.6
+     - 223.9
+     - 212.5
+   * - ``u_bank2/clk``
+     - 262.8
+     - 257.0
+     - 251.2
+     - 249.3
+   * - ``u_bank3/clk``
+     - 262.0
+     - 256.4
+     - 250.6
+     - 240.2
+   * - top's registers, mean
+     - 495.0
+     - 470.0
+     - 453.3
+     - 450.4
+
+At M5 the top's registers read 44.6 ps slow and the south banks' pins only
+13.5 and 21.8 ps, so those banks landed late by the difference. At M7
+every figure is within 11.4 ps of the extraction. The top now estimates its
+clock wires at M7 (``clock_wire_layer``); the partitions keep M5. The
+balance target goes from 480 to 440 ps, the same point on the new estimate
+(495.0 to 453.3 ps scaled). The latest partition then set the target, at
+481.5 ps.
+
+The trial (``wire-trial``) ran the top from ``closure-2``'s stitched
+placement to detailed routing, and its routed database was extracted and
+read with each partition's insertion from its views:
+
+.. list-table:: Partition registers against the top's mean (ps, extracted, positive is later)
+   :header-rows: 1
+
+   * - Partition
+     - SS, ``closure-2``
+     - SS, ``wire-trial``
+     - FF, ``closure-2``
+     - FF, ``wire-trial``
+   * - ``u_bank0``
+     - +7.5
+     - +0.1
+     - +10.5
+     - +16.1
+   * - ``u_bank1``
+     - -0.4
+     - -3.7
+     - +3.9
+     - +14.2
+   * - ``u_bank2``
+     - +36.4
+     - -5.8
+     - +18.2
+     - -5.6
+   * - ``u_bank3``
+     - +27.3
+     - -14.9
+     - +10.8
+     - -13.0
+   * - ``u_arbiter``
+     - +25.1
+     - +4.4
+     - +10.9
+     - -1.2
+
+These offsets come from a development reading of the routed database with
+OpenROAD's extraction and the views' insertion, which sits 4 to 5 ps under
+the clock levels check's offsets for ``closure-2``. The worst offset falls
+from 36.4 to 16.1 ps. The top's own registers come 20 ps later than in
+``closure-2`` (470.5 against 450.4 ps at SS), so its late against early
+skew grows by about 2 ps. The north banks stay late at FF, where their
+long branches shrink less than the top's cells.
+
+The third closing run (``closure-3``) built the top with this estimate in
+a whole ``make signoff``. The clock levels check reads its extraction:
+every partition lies within 17.6 ps of the top's mean at SS (``u_bank1``
+17.6 ps early, the arbiter 10.0 ps late) and within 13.0 ps at FF, against
+41.7 and 20.6 ps in ``closure-2``. The check still fails all 18 pairs and
+corners (75.3 to 93.6 ps at SS, 41.3 to 56.3 ps at FF), since late against
+early differs by 68 to 77 ps on each tree at SS, and the top's tree is now
+about 20 ps longer.
+
+.. list-table:: Attempts on the clock levels check
+   :header-rows: 1
+
+   * - Attempt
+     - Run
+     - Pairs and corners over 40 ps
+     - Largest offset of the means at SS
+   * - Top balanced to the partitions at SS only
+     - ``third-pass``
+     - 17 (placement estimates)
+     - 72.0 ps (``u_bank1``)
+   * - A repeated branch to each partition, balanced at both corners
+     - ``fourth-pass``
+     - 16
+     - 82 ps (north banks)
+   * - The bank's clk pin at the south end of its port edge
+     - ``closure``
+     - 17
+     - 134.1 ps (``u_bank0``)
+   * - Branches around the partitions, top balanced to the latest partition
+     - ``closure-2``
+     - 16
+     - 41.7 ps (``u_bank2``)
+   * - The top's clock wires estimated at M7's resistance
+     - ``closure-3``
+     - 18
+     - 17.6 ps (``u_bank1``)
+
+Meeting 40 ps on this check needs trees of about half the present
+insertion, or a path shared by the top and the partitions down to the
+partition's registers, neither of which the present floorplan and
+partition views give.

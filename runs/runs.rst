@@ -287,10 +287,47 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - sign-off drc and lvs pass
      - 4,035
+   * - ``wire-trial``
+     - ``tme_top``
+     - tree stage to detailed route from ``closure-2``'s stitched placement, its bank views and ``arbiter-clock-trial``'s arbiter views; the top's clock wires estimated at M7's resistance
+     - +20.5 (global route)
+     - 0.0
+     - +15.0 (global route)
+     - 0
+     - 0 router violations
+     - -
+   * - ``closure-3``
+     - ``tme_bank``
+     - whole sign-off, SIGNOFF PASS
+     - +0.09
+     - 0.0
+     - +6.1
+     - 0
+     - sign-off drc and lvs pass
+     - 5,099
+   * - ``closure-3``
+     - ``tme_arbiter``
+     - whole sign-off, SIGNOFF PASS
+     - +3.8
+     - 0.0
+     - +8.7
+     - 0
+     - sign-off drc and lvs pass
+     - 4,035
+   * - ``closure-3``
+     - ``tme_top``
+     - whole sign-off, SIGNOFF PASS
+     - +71.9
+     - 0.0
+     - +10.3
+     - 0
+     - sign-off drc and lvs pass
+     - 1,225 (and the partitions)
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
 ``eco.rst``, ``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``,
 ``test-clocks.rst``, ``slew.rst``, ``top-ir.rst``, ``clock-levels.rst``,
 ``eco-incremental.rst``, ``mutants.rst``, ``buffers.rst``,
-``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``, ``closure-2.rst``.
+``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``, ``closure-2.rst``,
+``closure-3.rst``.

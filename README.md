@@ -10,83 +10,70 @@ each, one per way of every bin) and one match arbiter `tme_arbiter` (the
 16-entry any-tag list and the tournament across the banks), with a March C-
 memory BIST reached over TCK and full scan.
 
-![Top level after routing (closure-2)](runs/img/tme_top_final.png)
+![Top level after routing (closure-3)](runs/img/tme_top_final.png)
 
 ## Status
 
-The design is not signed off. The figures below come from one `make
-signoff` run from an empty build folder at commit `ea2f67d` (`closure-2`,
-2 h 56 min, record `runs/closure-2.rst`).
+Every level signs off. One `make signoff` run from an empty build folder
+at commit `2cbf4d3` (`closure-3`, 2 h 54 min, record `runs/closure-3.rst`)
+gives SIGNOFF PASS at `tme_bank`, `tme_arbiter` and `tme_top`, and the
+figures below come from it.
 
-- `tme_bank` signs off (SIGNOFF PASS). Its worst setup is an output,
-  `cand_handle[55]`, at +0.09 ps.
-- `tme_arbiter` passes every check but clocks: one clock pin,
-  `u_list/g_entry[5].handle_q[7]`, has a 60.9 ps edge at TT against 60 ps.
-  Its setup now passes (+3.2 ps; -0.4 ps in `closure`). After the run, the
-  change stage takes another round while clock pins stay over its 55 ps
-  target (`ba71cfe`). On this run's routed arbiter, that stage, fill, GDS,
-  views and the arbiter's whole sign-off give SIGNOFF PASS (50.9 ps,
-  `arbiter-clock-trial`). No whole `make signoff` has run with it.
-- `tme_top` passes every check of its own layout (crossings, clocks,
-  electrical, slack, IR, DRC, LVS among them) and fails only on `levels`,
-  because the arbiter failed.
-- Of the project's own checks, flat timing now passes in every mode and
-  corner, as do utilization, channels, SLVT share, SRAM path slack, IR
-  share, chains and shift, March C- on the final netlists and the
-  four-state check. The partition budget check (72 misses) and the clock
-  levels check (16 of 18 over 40 ps) fail.
+- Of the project's own checks, flat timing passes in every mode and corner,
+  as do utilization, channels, SLVT share, SRAM path slack, IR share,
+  chains and shift, March C- on the final netlists and the four-state
+  check.
+- The clock levels check (18 of 18 pairs and corners over 40 ps) and the
+  partition budget check (54 misses) fail, and are open in
+  `signoff/pending`.
 
 Release 1.0 (tag `v1.0`, commit `f702614`) was made from the earlier
 closing run, `closure`, and is described in `doc/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 operation per cycle | 1.00 | bench `+test=workload`, `closure-2` |
-| Arrival to result | at most 13 cycles | 10 in every run | bench, `closure-2` |
-| MBIST, start to done readable over TCK | at most 3,000 cycles | 2,681 (RTL); 2,640 on the final netlists, planted faults each in their own flag only | bench `+test=mbist`, `make mbist-gate`, `closure-2` |
-| Bench runs passing, RTL and netlists | every run | 16 of 16 at the top, gate level at every level | `closure-2` |
-| Line and branch coverage | 90% | 100% at every level | `closure-2` |
-| Mutants caught, all and control (at least 85% and 70%) | per level | bank and arbiter 100% and 100%, top 96.7% and 95.0% | `closure-2` |
-| Setup slack at sign-off, every mode and corner | not negative | bank +0.09 ps, arbiter +3.2 ps, top +55.6 ps | `closure-2` |
-| Hold slack at sign-off | not negative | bank +6.1 ps, arbiter +7.2 ps, top +10.4 ps | `closure-2` |
-| Clock slew (TT) | at most 60 ps | bank 54.9 ps, arbiter 60.9 ps (50.9 ps in `arbiter-clock-trial`), top 52.8 ps | `closure-2` |
-| Port register skew | 50 ps | bank 27.3 ps, arbiter 23.9 ps, top 48.3 ps (capture) | `closure-2` |
-| Utilization, bank | 56% | 57.8% | `make measure`, `closure-2` |
-| Utilization, arbiter | 62% | 63.9% | `make measure`, `closure-2` |
-| SLVT share of cells | at most 35% per level | bank 20.9%, arbiter 26.9%, top 6.8% | `make measure`, `closure-2` |
-| Channels between partitions | 10 um | 9.95 um (u_bank0 to u_bank2, u_bank1 to u_bank3) | `make measure`, `closure-2` |
-| SRAM path setup slack, func, SS | at least 30 ps | 291.1 ps worst (way 0, `ce_in`) | `make measure`, `closure-2` |
-| Scan chains | at most 200 flops, within one partition | bank 30 of 171 or 172, arbiter 16 of 165 or 166, top 145 chains of 26 to 173 (24,595 flops); shift simulation passes at every level | `closure-2` |
-| Static IR drop | 3% (2% top, 1% partition) | bank 0.43%, arbiter 0.21%, top 1.56% (VDD) and 1.42% (VSS); top and worst partition 1.82% and 1.85% | `closure-2` |
-| DRC, LVS, router violations | none | every level passes DRC and LVS; 0 router violations | `closure-2` |
-| Flat timing with extracted parasitics | no violation | passes: setup +27.3 ps at SS, hold +4.8 ps at FF (func, capture, mbist); shift +9.3 ps hold | `closure-2` |
-| Clock levels (skew between levels) | 40 ps | 38.2 to 108.2 ps; partitions' registers 4.3 to 41.7 ps (SS) and 6.8 to 20.6 ps (FF) after the top's | `closure-2` |
-| Sign-off | SIGNOFF PASS | tme_bank PASS; tme_arbiter FAIL (clocks, 60.9 ps; PASS in `arbiter-clock-trial`); tme_top FAIL (levels only) | `closure-2` |
+| Throughput | 1 operation per cycle | 1.00 | bench `+test=workload`, `closure-3` |
+| Arrival to result | at most 13 cycles | 10 in every run | bench, `closure-3` |
+| MBIST, start to done readable over TCK | at most 3,000 cycles | 2,681 (RTL); 2,640 on the final netlists, planted faults each in their own flag only | bench `+test=mbist`, `make mbist-gate`, `closure-3` |
+| Bench runs passing, RTL and netlists | every run | 16 of 16 at the top, gate level at every level | `closure-3` |
+| Line and branch coverage | 90% | 100% at every level | `closure-3` |
+| Mutants caught, all and control (at least 85% and 70%) | per level | bank and arbiter 100% and 100%, top 96.7% and 95.0% | `closure-3` |
+| Setup slack at sign-off, every mode and corner | not negative | bank +0.09 ps, arbiter +3.8 ps, top +71.9 ps | `closure-3` |
+| Hold slack at sign-off | not negative | bank +6.1 ps, arbiter +8.7 ps, top +10.3 ps | `closure-3` |
+| Clock slew (TT) | at most 60 ps | bank 54.9 ps, arbiter 50.9 ps, top 50.7 ps | `closure-3` |
+| Port register skew | 50 ps | bank 27.3 ps, arbiter 24.5 ps, top 48.4 ps (capture) | `closure-3` |
+| Utilization, bank | 56% | 57.8% | `make measure`, `closure-3` |
+| Utilization, arbiter | 62% | 63.9% | `make measure`, `closure-3` |
+| SLVT share of cells | at most 35% per level | bank 20.9%, arbiter 26.9%, top 6.7% | `make measure`, `closure-3` |
+| Channels between partitions | 10 um | 9.95 um (u_bank0 to u_bank2, u_bank1 to u_bank3) | `make measure`, `closure-3` |
+| SRAM path setup slack, func, SS | at least 30 ps | 291.1 ps worst (way 0, `ce_in`) | `make measure`, `closure-3` |
+| Scan chains | at most 200 flops, within one partition | bank 30 of 171 or 172, arbiter 16 of 165 or 166, top 145 chains of 26 to 173; shift simulation passes at every level | `closure-3` |
+| Static IR drop | 3% (2% top, 1% partition) | bank 0.43%, arbiter 0.21%, top 1.56% (VDD) and 1.42% (VSS); top and worst partition 1.82% and 1.85% | `closure-3` |
+| DRC, LVS, router violations | none | every level passes DRC and LVS; 0 router violations | `closure-3` |
+| Flat timing with extracted parasitics | no violation | passes: setup +28.0 ps at SS, hold +6.7 ps at FF (func, capture, mbist); shift +4.7 ps hold at SS | `closure-3` |
+| Clock levels (skew between levels) | 40 ps | 41.3 to 93.6 ps; partitions' registers within 17.6 ps (SS) and 13.0 ps (FF) of the top's | `closure-3` |
+| Partition budgets in flat timing | every group | 54 group, mode and corner misses | `closure-3` |
+| Sign-off | SIGNOFF PASS | tme_bank, tme_arbiter and tme_top PASS | `closure-3` |
 
 Open:
 
-- The arbiter's clock slew: the change stage's extra clock round passes in
-  a trial on the routed database (`arbiter-clock-trial`) and has not run in
-  a whole `make signoff`.
-- The bank's output `cand_handle[55]` meets setup by 0.09 ps with the
-  25 fF load that its SDC now gives it, and the bank's stages repair setup
-  with no margin (`closure-2`).
-- Clock levels: the tree stage balances every partition within 16 ps of
-  the top, but it estimates the top's own clock wires about 40 ps slower
-  than the extraction, while the south banks' and the arbiter's branches,
-  which end in delay buffers, gain less. They land 29 to 42 ps after the
-  top at SS. Late against early arrival adds about 65 ps to every pair, so
-  16 of 18 pairs and corners stay over 40 ps after four attempts
-  (`clock-levels`, `closure-2`).
+- Clock levels: the tree stage now estimates the top's clock wires at
+  M7's resistance, and every partition lands within 17.6 ps of the top.
+  The check takes late against early arrival, which differs by 68 to 77 ps
+  on each tree of about 470 ps at SS, so every pair stays over 40 ps after
+  five attempts (`clock-levels`, `closure-3`).
 - Budget check: the partitions' outputs come about 30 ps later in flat
   timing than their own runs count, because flat timing launches them on
-  the late arrival through the top's branch, and inputs at the late
-  partitions come up to 13.2 ps before their mean clock against a minimum
-  delay of 0. Flat timing passes on all of these paths (`closure-2`).
+  the late arrival of the whole clock path and counts from the level's
+  mean. The arbiter's scan inputs and `rst_n` come up to 18.9 ps before its
+  mean clock against a minimum delay of 0. Flat timing passes on all of
+  these paths (`closure-3`).
+- The bank's output `cand_handle[55]` meets setup by 0.09 ps, and the
+  bank's stages repair setup with no margin. The top's capture port
+  register skew is 48.4 ps against 50 ps.
 - The change stage routed the whole arbiter again when the router stopped
   with `DRT-1231` on `stage7[93]/SE` in `fifth-pass` and `closure`. It did
-  not stop in `closure-2`, whose change stage was incremental (19 nets);
-  the cause was not found.
+  not stop in `closure-2` or `closure-3`; the cause was not found.
 - Mutant survivors at the top: 4 (a forwarded bit that the decoder
   corrects and whose flags the bank clears, seen at no port) and 104 (a
   list reset term that matters only in the first cycle of a reset). The
