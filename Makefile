@@ -107,8 +107,8 @@ own-checks:
 	done; \
 	$(MAKE) mbist-gate || status=1; \
 	$(MAKE) flat-timing || status=1; \
-	$(MAKE) budget-check || status=1; \
 	$(MAKE) clock-levels || status=1; \
+	$(MAKE) budget-check || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
 

@@ -3,7 +3,8 @@ Design review
 
 The findings below were found in the implementation plan of Riverview-TME
 before design work, by checking it against the requirements alone. The S
-findings were found in the plan as changed for the R findings. Each finding
+findings were found in the plan as changed for the R findings, and the C
+findings in its clock contract between the levels for release 1.1. Each finding
 was shown with a failing case, and the plan was changed for each one except
 R7, where the reason is given. Slots are numbered as in *Riverview-TME
 implementation plan*, section Pipeline.
@@ -224,3 +225,60 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        of 18 pairs over the 40 ps allowance on the late against early skew
        (all ``closure-3``). Every level signs off; the bank's tightest
        output has +0.09 ps of setup slack.
+   * - C1. The allowance was held per level against one reference, while
+       transfers run between two partitions.
+     - At ``closure-3`` ``u_bank1`` sits 17.6 ps before the top and the
+       arbiter 10.0 ps after it at SS, 35.7 ps apart by flat timing's
+       means, so each level within 20 ps of the reference still lets two
+       partitions that use their shares fully miss flat timing.
+     - high
+     - The allowance is held pair by pair, sender against receiver, in
+       every mode and corner, from the flat sessions' late means, with the
+       receiver's uncharged spread and the common-path credit (plan,
+       section Budgets).
+     - [[C1]]
+   * - C2. A source latency at the partitions' clk pins would count the top
+       branch's derate twice on port paths.
+     - The outputs' 29.3 to 31.4 ps lateness was read as clock. Adding the
+       top's branch as source latency would charge it in every own run on
+       top of flat timing's launch.
+     - high
+     - No source latency. The lateness was traced line by line: the timer
+       takes a reference register at its late arrival on setup paths, the
+       output paths are 7 to 11 ps faster in flat timing than in the own
+       runs, and the whole lateness was the budget check counting from the
+       midway mean (run ``budget-contract``). The check now counts from the
+       late and early means, and outputs keep 10 ps of their share.
+     - [[C2]]
+   * - C3. A source latency in a partition SDC would enter the Liberty views
+       and insertion files.
+     - With a source latency S every clock-to-output arc and the insertion
+       file grow by S, so the top would balance its registers about 300 ps
+       after the partitions' real ones and pad every partition input at
+       FF.
+     - high
+     - No source latency (C2). The views are written as before. The top's
+       own views had clk clock tree paths that stopped at a partition pin
+       (minimum 205.7 against maximum 324.5 ps rise at SS in
+       ``closure-3``, 383.5 against 335.6 ps in ``closure``), and are now
+       written from the whole latency.
+     - [[C3]]
+   * - C4. One bank SDC cannot carry four placements within 5 ps.
+     - The four banks' late register arrivals span 12.2 ps at SS and
+       15.3 ps at FF, and the top's pin balance moves in 25 ps buffers.
+     - high
+     - The clock levels check holds each bank placement as its own pair
+       with the arbiter and the top, and the four banks' late and early
+       means within a 20 ps envelope, which the allowances include.
+     - [[C4]]
+   * - C5. Positive minimum input delays would break the sign-off
+       command's port rule.
+     - Minimum delays taken from the earliest arrivals at FF would be 11.6
+       to 41.3 ps, which the command fails, and for most inputs the sender
+       is the top, whose run never holds them.
+     - medium
+     - Minimum delays stay 0 except where the top's signal comes before the
+       receiver: the arbiter's scan inputs (21.0 ps before) take -31 ps and
+       its reset (10.4 ps) -21 ps. Flat timing and the budget check hold
+       the top's minima.
+     - [[C5]]

@@ -234,10 +234,11 @@ Port budgets
 ------------
 
 Every transfer between partitions is one cycle of 1000 ps. We take 30 ps of
-setup uncertainty and a further 40 ps for skew between the separately built
-clock trees of the sender and the receiver, including the 5% derate on their
-uncommon clock paths, and split the remaining 930 ps as below. Each
-partition's own constraints count the 30 ps of uncertainty once.
+setup uncertainty, which each partition's own constraints count once, and
+split the remaining 970 ps between the sender, the top's wiring, an
+allowance for skew between the clock trees of sender and receiver, and the
+receiver. The allowance depends on the pair (plan, section Budgets), and
+only the candidates keep the 40 ps of the earlier split.
 
 .. list-table::
    :header-rows: 1
@@ -245,59 +246,77 @@ partition's own constraints count the 30 ps of uncertainty once.
    * - Transfer
      - Sender
      - Wire in the top
+     - Allowance
      - Receiver
    * - broadcast and BIST control (top to bank, arbiter)
-     - 610 ps in the top
+     - 590 ps in the top
      - included
+     - 60 ps
      - 320 ps (input delay 650 ps)
    * - candidates (bank to arbiter)
      - 140 ps (output delay 830 ps)
      - 140 ps
+     - 40 ps
      - 650 ps (input delay 320 ps)
    * - decisions (arbiter to bank)
      - 140 ps (output delay 830 ps)
-     - 470 ps
+     - 450 ps
+     - 60 ps
      - 320 ps (input delay 650 ps)
    * - result and BIST fail (arbiter, bank to top)
      - 140 ps (output delay 830 ps)
      - 790 ps in the top, including the wire
+     - 40 ps
      -
 
-Every budget counts from the mean arrival of clk at the registers of one
-level, which is the reference that the SDCs give their port delays. A
-receiver's input delay holds the sender's share and the allowance, so the
-broadcast's 650 ps is the top's 1000 - 30 - 40 - 320 = 610 ps, from the mean
-arrival at its own registers to the partition pin, plus 40 ps. A sender's
-output delay holds everything after its own share, so 830 ps leaves
-1000 - 30 - 830 = 140 ps inside the sender. In shift, clk has a period of
-5000 ps and every partition port gets half of it. The minimum delays are 0,
-so a partition expects no input to change before its own mean clock arrival
-and the allowance is not given to hold. Inputs are driven by a
-``BUFx2_ASAP7_75t_R`` and outputs carry 10 fF. The arbiter has no mbist
-constraints and runs as in func, so its func budgets stand for mbist.
+Each SDC counts its port delays from the register nearest its mean clock
+arrival, which the timer takes at its late arrival on setup paths and at
+its early arrival on hold paths. A receiver's input delay holds the
+sender's share, the wire and the allowance, so the broadcast's 650 ps is
+the top's 590 ps plus 60 ps. A sender's output delay holds everything after
+its own share, so 830 ps leaves 1000 - 30 - 830 = 140 ps inside the sender,
+of which 10 ps must be left in flat timing. The partitions' flow therefore
+repairs outputs against 130 ps (``output_margin``). In shift, clk has a
+period of 5000 ps and every partition port gets half of it. The minimum
+delays are 0, except the arbiter's scan inputs (-31 ps) and reset (-21 ps),
+which the top drives before the arbiter's early mean clock arrival. Inputs
+are driven by a ``BUFx2_ASAP7_75t_R``, and outputs carry the largest load
+that the top's routed wiring puts on their group (15 or 25 fF). The
+arbiter has no mbist constraints and runs as in func, so its func budgets
+stand for mbist.
 
 Checking the budgets
 ~~~~~~~~~~~~~~~~~~~~
 
 Flat timing of the assembled top, with every level's netlist and
-parasitics, measures the budgets (``make budget-check`` after ``make
-flat-timing``). Each flat session writes the latest and earliest arrival of
-clk's data at every partition pin, and the mean arrival of clk at each
-level's registers. A hierarchical pin has no timing node, so an input is
+parasitics, measures the budgets (``make clock-levels budget-check`` after
+``make flat-timing``). Each flat session writes the latest and earliest
+arrival of clk's data at every partition pin, the late and early mean
+arrival of clk at each level's registers, and the common-path credit
+between each pair of levels. The clock levels check adds each partition's
+late and early mean in its own run, alone with its SDC, and from them its
+uncharged spread. A hierarchical pin has no timing node, so an input is
 read at the partition's cells behind it, which counts the whole wire in the
 top, and an output at the cell that drives it, whose delay is into its real
-load. For each pin group, mode and corner the check compares:
+load. For each pin group, mode and corner the budget check compares:
 
-* the latest arrival after the partition's own mean clock with the input
-  delay, or for an output with the share inside (140 ps, 2470 ps in shift)
-* for an input, the latest arrival after the sender's mean clock with the
-  input delay less the 40 ps allowance
-* the earliest arrival after the partition's own mean clock with the minimum
-  delay
+* for an output, the latest arrival after the partition's late mean with
+  its share less 10 ps (130 ps, 2460 ps in shift), and the earliest arrival
+  after its early mean with the minimum delay
+* for an input, the latest arrival after the partition's late mean, plus
+  its uncharged spread and less the credit, with the input delay
+* for an input, the latest arrival after the sender's late mean with the
+  input delay less the allowance
+* for an input, the earliest arrival after the partition's early mean, less
+  its uncharged spread and plus the credit, with the minimum delay of the
+  port nearest its limit
 
 A group without an arrival fails, except the scan groups in func, capture
 and mbist, where the top takes its scan inputs out of setup and scan_en
-holds every chain end low.
+holds every chain end low. The clock levels check holds, for every sender
+and receiver, mode and corner, the sender's late mean less the receiver's
+plus the receiver's uncharged spread less the credit within the allowance,
+and the four banks' late and early means within 20 ps of each other.
 
 The flat timing summary also compares each pin group's worst path in the
 top's own layout, timed with the partitions' Liberty views as in its

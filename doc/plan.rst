@@ -494,12 +494,13 @@ around the partitions, and the top's registers are balanced to the latest
 partition where it comes after 440 ps. The tree
 stage estimates the top's clock wires at M7's resistance, which lies within
 12 ps of the extraction, so the partitions' registers land within 17.6 ps
-of the top's at SS (``closure-3``). Skew between separately built trees was
-to be covered by the 40 ps allowance in the port budgets, but the clock
-levels check, which takes late against early arrival, finds 41.3 to 93.6
-ps between the levels. On trees of about 470 ps the derates part late
-from early arrival by 68 to 77 ps, and the trees share only the
-``clk`` port and the root buffer (run ``clock-levels``).
+of the top's at SS (``closure-3``). On trees of about 470 ps the derates
+part late from early arrival by 68 to 77 ps, and the trees share only the
+``clk`` port and the root buffer. The port budgets carry this as described
+in section Budgets: each partition's own run sees the spread of its own
+tree, the receiving level's uncharged spread goes into the allowance, and
+the clock levels check holds every pair of levels against it (runs
+``clock-levels`` and ``budget-contract``).
 
 In test mode the tck registers run on ``clk`` through the clock mux. Its
 ``clk`` input is fed from the port net by a buffer of its own, not from the
@@ -777,14 +778,73 @@ Budgets
 -------
 
 Every transfer between partitions is one register-to-register cycle. Its
-1000 ps less 30 ps of setup uncertainty and 40 ps for skew between separately
-built clock trees leaves 930 ps, which is split as in *Partition ports*,
-section Port budgets. Each partition's own constraints count the 30 ps once.
-The budgets are set in each partition's sign-off configuration, and flat
-timing of the assembled top, with every level's netlist and parasitics,
-decides. The 40 ps does not cover the skew that the levels' trees show
-under the derates (section Clocks), while flat timing passes in every mode
-and corner (``closure-3``).
+1000 ps less 30 ps of setup uncertainty leaves 970 ps, which the sending
+level, the top's wiring, an allowance for skew between the levels' clock
+trees and the receiving level share (*Partition ports*, section Port
+budgets). Each partition counts its port delays from a reference register
+near its mean clock arrival, and no source latency enters its SDC. The
+timer takes the reference at its late arrival on setup paths and at its
+early arrival on hold paths, with no common-path credit, so a partition's
+own run charges the launching register's offset from the reference but
+none of the late against early spread of the tree (run
+``budget-contract``).
+
+Flat timing of a transfer from sender *s* to receiver *r* then holds
+whenever both levels meet their shares and
+
+    L\ :sub:`s` - L\ :sub:`r` + U\ :sub:`r` - C\ :sub:`sr` <= A
+
+where L is the mean late arrival of clk at a level's registers in flat
+timing, U the receiver's uncharged spread (its late less early mean in
+flat timing less the same in its own run, 0 for the top), C the credit for
+the clock path that the two share, and A the allowance. The hold side is
+held pin group by pin group: an input's earliest arrival, counted from the
+receiver's early mean plus U less C, must not come before its minimum
+delay.
+
+The terms measured on ``closure-3`` at SS and FF in every mode are U of
+24.5 to 40.7 ps at SS (15.6 to 27.0 at FF), C of 14.6 ps between
+partitions (6.6 at FF) and none between the top and a partition. The
+allowances below take the worst skew measured, add the room left in the
+20 ps envelope that the four bank placements must keep, and round up.
+
+.. list-table:: Allowance by sender and receiver (ps)
+   :header-rows: 1
+
+   * - Sender to receiver
+     - Worst skew, ``closure-3``
+     - With the bank envelope
+     - Allowance
+     - Taken from
+   * - a bank to the arbiter (``cand``)
+     - 15.3
+     - 18.9
+     - 40
+     - the top's wiring, 140 ps
+   * - the arbiter to a bank (``dec``)
+     - 48.4
+     - 56.8
+     - 60
+     - the top's wiring, 450 ps
+   * - the top to a partition
+     - 44.1
+     - 52.5
+     - 60
+     - the top's share, 590 ps
+   * - a partition to the top
+     - 19.1
+     - 19.1
+     - 40
+     - the top's share
+
+Only the candidates are short of time, and they keep the 40 ps of the
+earlier plan. Every output share keeps 10 ps in flat timing, so the
+partitions' flow repairs outputs against their share less 10 ps, while
+sign-off, the views and the hand-off read the share itself. Minimum input
+delays are 0 except where the top's signal comes before the receiver's
+early mean: the arbiter's scan inputs (21.0 ps before it) take -31 ps and
+its reset (10.4 ps) takes -21 ps. The budget check and the clock levels
+check measure these terms on every run.
 
 .. table:: External ports
 
@@ -912,5 +972,6 @@ Known risks
 * Every SRAM figure rests on a typical-only model with a flat derate.
 * The MBIST budget keeps 319 cycles of margin as measured, and 60 of its
   cycles assume that ``tck`` runs at 50 MHz.
-* Skew between the levels' clock trees exceeds the 40 ps allowance (section
-  Clocks), and flat setup at SS misses by 19.2 ps (``fourth-pass``).
+* The allowances between levels rest on the uncharged spread measured on
+  ``closure-3``. A partition rebuilt with a deeper tree moves these terms,
+  and only the clock levels check on the assembled top shows it.

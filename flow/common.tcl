@@ -79,6 +79,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
 # estimated on the placement, and the SDC is read again, as the tree stage
 # does.
 proc read_stage {odb {corners slow} {tree 0}} {
+  flow_margins
   read_kit $corners
   read_db $odb
   source $::platform/setRC.tcl
@@ -95,6 +96,12 @@ proc read_stage {odb {corners slow} {tree 0}} {
     set_propagated_clock [all_clocks]
     set_wire_rc -clock -layer $::clock_wire_layer
   }
+}
+
+# The partitions' SDCs take the output margin from here, so that only the
+# flow's own repair works against it.
+proc flow_margins {} {
+  set ::flow_output_margin [expr {[info exists ::output_margin] ? $::output_margin : 0}]
 }
 
 # Cells added since the grid was built join the supply nets here.

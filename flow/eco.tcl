@@ -189,6 +189,7 @@ extract
 # which the SDC picks when it is read. Read before the extraction, it picked
 # a register about 15 ps later than sign-off's in the arbiter, whose outputs then
 # passed here and missed at sign-off, so the SDC follows the extraction.
+flow_margins
 read_sdc $root/constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer

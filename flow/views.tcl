@@ -177,3 +177,52 @@ if {![llength $arrivals]} {
 set channel [open $build/views/${level}_$view.insertion w]
 puts $channel [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * 1e12}]]
 close $channel
+
+# CLOCK TREE PATH
+# The model writer picks the earliest and the latest sink of each clock with
+# a partition's own clock tree path added to its pin, but writes the arrival
+# at the picked pin alone, so at the top a partition's tree drops out of the
+# arc and min can exceed max. There the arcs are written again from the whole
+# latency, without the derates, as the writer leaves them out of every other
+# arc. A partition holds no such pin and keeps the writer's arcs.
+if {$level eq "tme_top"} {
+  unset_timing_derate
+  set tree_paths {}
+  foreach clock [all_clocks] {
+    set port [get_full_name [get_property $clock sources]]
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -include_internal_latency -digits 5
+    set report [sta::redirect_string_end]
+    foreach {- clock_edge end_edge} [regexp -all -inline -line {^(rise|fall) -> (rise|fall)$} $report] \
+            {- early late} [regexp -all -inline -line {^\s*(\S+)\s+(\S+) latency$} $report] {
+      dict set tree_paths $port $clock_edge,$end_edge [dict create min $early max $late]
+    }
+  }
+
+  set channel [open $build/views/${level}_$view.lib]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pin ""
+  set count 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    regexp {timing_sense : (\w+);} $line -> sense
+    regexp {timing_type : (\w+);} $line -> type
+    regexp {cell_(rise|fall)\(} $line -> end_edge
+    if {![regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]} continue
+    if {![regexp {^(min|max)_clock_tree_path$} $type -> side] || ![dict exists $tree_paths $pin]} continue
+    set clock_edge [expr {$sense eq "negative_unate" ? [dict get {rise fall fall rise} $end_edge] : $end_edge}]
+    if {![dict exists $tree_paths $pin $clock_edge,$end_edge]} {
+      error "views: no $clock_edge to $end_edge latency for $pin"
+    }
+    lset lines $index $head[dict get $tree_paths $pin $clock_edge,$end_edge $side]$tail
+    incr count
+  }
+  if {$count == 0} {
+    error "views: no clock tree path in the timing model"
+  }
+  set channel [open $build/views/${level}_$view.lib w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+}

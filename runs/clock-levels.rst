@@ -403,3 +403,59 @@ Meeting 40 ps on this check needs trees of about half the present
 insertion, or a path shared by the top and the partitions down to the
 partition's registers, neither of which the present floorplan and
 partition views give.
+
+Pairs of levels against the contract
+------------------------------------
+
+Up to ``closure-3`` the check composed each level's tree from a session of
+its own (the top's pin arrival plus the partition's mean insertion) and
+took, for each of nine pairs, the worse of late against early mean arrival
+in either direction, less the top's common-path credit, against one 40 ps
+allowance, in func at SS and FF. ``closure-3`` failed all 18 pairs and
+corners (41.3 to 93.6 ps at FF and SS). That measure counted the whole
+late against early spread of both trees, of which each partition's own run
+already charges its own, and it did not follow the edges the timer takes
+for a port delay (run ``budget-contract``).
+
+The check now reads the flat sessions of every mode and corner, as the
+budget check does:
+
+* each level's late and early mean in flat timing, SRAMs left out, and the
+  common-path credit of each pair of levels
+* each partition alone, in each of its modes at SS and FF, from its
+  sign-off layout and extraction with its own SDC, for its own late and
+  early mean
+* the receiver's uncharged spread, its late less early mean in flat timing
+  less the same alone
+* for every sender and receiver (the top to each partition and back, each
+  bank to the arbiter and back), the sender's late mean less the
+  receiver's, plus the uncharged spread, less the credit, against the
+  allowance of the pair (plan, section Budgets)
+* the four banks' late and early means within 20 ps of each other
+
+.. list-table:: ``closure-3`` under both definitions (ps, worst of each kind)
+   :header-rows: 1
+
+   * - Pair
+     - Before, func SS / FF
+     - Now, worst mode at SS / FF
+     - Allowance now
+   * - top and ``u_bank1``
+     - 93.6 / 50.7 (both ways)
+     - 44.1 / 23.5 (top to bank)
+     - 60
+   * - ``u_bank1`` and the arbiter
+     - 89.0 / 47.1 (both ways)
+     - 48.4 / 24.1 (arbiter to bank), -9.9 / 8.5 (bank to arbiter)
+     - 60, 40
+   * - four banks, late means
+     - not checked
+     - 11.6 / 16.4 spread
+     - 20
+
+``make clock-levels-fails`` copies a finished run's func SS measurements
+and fails them twice: once with the credit between the arbiter and
+``u_bank1`` taken away, which moves that pair alone over its allowance, and
+once with ``u_bank3``'s early mean 15 ps earlier, which takes the banks out
+of the envelope. On ``closure-3`` the first gave 63.0 ps against 60 for
+that pair and no other failure, and the second an early spread of 23.5 ps.

@@ -1,9 +1,10 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-set options [dict create -run "" -constraints $root/constraints -overlay "" -modes {func shift capture mbist} \
-  -corners {SS FF} -report "" -table "" -name ""]
+set options [dict create -run "" -uncharged "" -constraints $root/constraints -overlay "" \
+  -modes {func shift capture mbist} -corners {SS FF} -report "" -table "" -name ""]
 foreach {key value} $argv {
   if {![dict exists $options $key]} {
-    puts "usage: budget_check.tcl -run FOLDER ?-constraints FOLDER? ?-overlay FOLDER? ?-report FILE? ?-table RST -name RUN?"
+    puts "usage: budget_check.tcl -run FOLDER -uncharged FILE ?-constraints FOLDER? ?-overlay FOLDER? ?-report FILE?\
+      ?-table RST -name RUN?"
     exit 2
   }
   dict set options $key [expr {$key in {-modes -corners -name} ? $value : [file normalize $value]}]
@@ -12,8 +13,7 @@ dict with options {}
 set constraints ${-constraints}
 set overlay ${-overlay}
 
-set allowance 40.0              ;# ps of skew between separately built trees
-set partitions {u_bank0 tme_bank u_bank1 tme_bank u_bank2 tme_bank u_bank3 tme_bank u_arbiter tme_arbiter}
+source $root/scripts/levels.tcl
 
 # The top's constraints leave these groups without paths in the modes named,
 # on the sides named.
@@ -138,7 +138,7 @@ proc budgets {file} {
             -clock - -reference_pin { incr index }
             -max - -min { lappend sides [string range $word 1 end] }
             default {
-              if {[string match -* $word]} {
+              if {[string match -* $word] && ![string is double -strict $word]} {
                 error "$file: $command $word is not understood"
               }
               lappend words $word
@@ -195,31 +195,57 @@ proc sender {instance group direction} {
 }
 
 proc read_measurement {file} {
-  set means {}
-  set pins {}
+  set found [dict create edges {} credits {} pins {}]
   set channel [open $file]
   gets $channel
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     switch [lindex $fields 0] {
-      mean { dict set means [lindex $fields 1] [lindex $fields 2] }
-      pin { lappend pins [lrange $fields 1 end] }
+      edges { dict set found edges [lindex $fields 1] [lrange $fields 2 3] }
+      credit { dict set found credits [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] }
+      pin { dict lappend found pins [lrange $fields 1 end] }
     }
   }
   close $channel
-  return [list $means $pins]
+  return $found
+}
+
+# Spread of each partition's clock in flat timing that its own run does not
+# charge, by mode and corner, from the clock levels check.
+proc read_uncharged {file} {
+  set found {}
+  set channel [open $file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] mode corner instance spread
+    dict set found $mode $corner $instance $spread
+  }
+  close $channel
+  return $found
 }
 
 # CHECK
-# Times are ps after the mean arrival of clk at a level's registers. An
-# input's latest arrival is counted from its own level's mean against the
-# input delay, and from the sender's mean against the input delay less the
-# allowance. An output's latest arrival is counted from its own level's mean
-# against the period less the setup uncertainty and the output delay. The
-# earliest arrival must not come before the -min delay (negated for an
-# output).
+# Times are ps in flat timing. The timer counts a port delay from its
+# reference register's late arrival on a max path and from its early
+# arrival on a min path, so the budgets count from the late and early means
+# of the levels' registers. An output's latest arrival after its own
+# level's late mean must leave the output margin in its share (the period
+# less the setup uncertainty and the output delay), and its earliest after
+# the early mean must not come before the negated -min delay. An input's
+# latest arrival after the receiver's late mean, plus the spread that the
+# receiver's own run does not charge and less the common-path credit
+# between sender and receiver, must not pass the input delay. Counted from
+# the sender's late mean it must not pass the input delay less the
+# allowance. Its earliest arrival after the receiver's early mean, less
+# that spread and plus the credit, must not come before the -min delay.
 set rows {}
 set sdc_files {}
+set uncharged {}
+if {${-uncharged} eq "" || ![file readable ${-uncharged}]} {
+  fail "no uncharged spread, [expr {${-uncharged} eq "" ? "no file named" : "${-uncharged} is missing"}]"
+} else {
+  set uncharged [read_uncharged ${-uncharged}]
+}
 foreach mode ${-modes} {
   foreach corner ${-corners} {
     set file ${-run}/${mode}_$corner/pins.tsv
@@ -227,12 +253,26 @@ foreach mode ${-modes} {
       fail "$mode $corner: no measurement, $file is missing"
       continue
     }
-    lassign [read_measurement $file] means pins
+    set measured [read_measurement $file]
+    set edges [dict get $measured edges]
+    set pins [dict get $measured pins]
+    set complete 1
+    foreach level [concat top [dict keys $partitions]] {
+      if {![dict exists $edges $level]} {
+        fail "$mode $corner: no late and early mean for $level in $file"
+        set complete 0
+      }
+    }
     foreach instance [dict keys $partitions] {
       if {[lsearch -index 0 $pins $instance] < 0} {
         fail "$mode $corner: $file has no pins of $instance"
       }
+      if {![dict exists $uncharged $mode $corner $instance]} {
+        fail "$mode $corner: no uncharged spread for $instance"
+        set complete 0
+      }
     }
+    if {!$complete} continue
     set groups {}
     foreach pin $pins {
       lassign $pin instance port direction group late early
@@ -257,44 +297,55 @@ foreach mode ${-modes} {
         continue
       }
       set from [sender $instance $group $direction]
-      foreach level_name [list $instance $from] {
-        if {![dict exists $means $level_name] || ![string is double -strict [dict get $means $level_name]]} {
-          fail "$mode $corner: no mean clock arrival for $level_name in $file"
-          dict set means $level_name none
+      lassign [dict get $edges $instance] own_late own_early
+      set sent_late [lindex [dict get $edges $from] 0]
+      set spread 0.0
+      set credit 0.0
+      if {$direction eq "in"} {
+        set spread [dict get $uncharged $mode $corner $instance]
+        if {![dict exists $measured credits $from $instance]} {
+          fail "$mode $corner: no common-path credit between $from and $instance in $file"
+          continue
         }
+        set credit [dict get $measured credits $from $instance]
       }
-      set own [dict get $means $instance]
-      set sent [dict get $means $from]
-      if {![string is double -strict $own] || ![string is double -strict $sent]} continue
 
       set period [dict get $budgets period]
       set key [list $mode $corner $instance $group $direction]
       if {![dict exists $groups $key]} {
+        set class [pair_class $from [expr {$direction eq "in" ? $instance : "-"}]]
+        set allowance [expr {$direction eq "in" ? [dict get $::allowances $class] : "-"}]
         set limit [expr {$direction eq "in" ? [dict get $budget max]
-          : $period - [dict get $budgets setup] - [dict get $budget max]}]
+          : $period - [dict get $budgets setup] - [dict get $budget max] - $::output_margin}]
         dict set groups $key [dict create sdc $sdc sender $from budget $budget period $period \
-          setup [dict get $budgets setup] limit $limit sender_limit [expr {$direction eq "in" ? [dict get $budget max] - $::allowance : "-"}] \
+          setup [dict get $budgets setup] limit $limit allowance $allowance spread $spread credit $credit \
+          sender_limit [expr {$direction eq "in" ? [dict get $budget max] - $allowance : "-"}] \
           early_limit [expr {$direction eq "in" ? [dict get $budget min] : -[dict get $budget min]}] \
           late none late_port - sent none sent_port - early none early_port -]
       }
       set entry [dict get $groups $key]
       if {[string is double -strict $late]} {
-        set used [expr {$late - $own}]
+        set used [expr {$late - $own_late + $spread - $credit}]
         if {[dict get $entry late] eq "none" || $used > [dict get $entry late]} {
           dict set entry late $used
           dict set entry late_port $port
         }
-        set used [expr {$late - $sent}]
+        set used [expr {$late - $sent_late}]
         if {$direction eq "in" && ([dict get $entry sent] eq "none" || $used > [dict get $entry sent])} {
           dict set entry sent $used
           dict set entry sent_port $port
         }
       }
+      # Minimum delays differ within a group (scan_en and scan_in), so the
+      # earliest port is the one nearest its own limit.
       if {[string is double -strict $early]} {
-        set used [expr {$early - $own}]
-        if {[dict get $entry early] eq "none" || $used < [dict get $entry early]} {
+        set used [expr {$early - $own_early - $spread + $credit}]
+        set early_limit [expr {$direction eq "in" ? [dict get $budget min] : -[dict get $budget min]}]
+        if {[dict get $entry early] eq "none" ||
+            $used - $early_limit < [dict get $entry early] - [dict get $entry early_limit]} {
           dict set entry early $used
           dict set entry early_port $port
+          dict set entry early_limit $early_limit
         }
       }
       dict set groups $key $entry
@@ -323,8 +374,10 @@ proc order {first second} {
 
 set lines {}
 lappend lines "Latest and earliest arrival of clk's data at each partition pin group in flat timing (${-run})," \
-  "in ps after the mean arrival of clk at the registers of the level named, against the budgets of the" \
-  "partitions' SDCs. The allowance for skew between levels is [ps $allowance] ps." ""
+  "in ps after the late or early mean arrival of clk at the registers of the level named, inputs with the" \
+  "receiver's uncharged spread and the common-path credit, against the budgets of the partitions' SDCs." \
+  "Allowances for skew between levels: [join [lmap {class value} $allowances {string cat $class " " [ps $value]}] {, }] ps;" \
+  "outputs keep [ps $output_margin] ps of their share." ""
 set format "%-7s %-3s %-9s %-6s %-3s %6s %6s  %8s %8s %-17s  %-9s %8s %8s  %8s %8s %-17s  %s"
 lappend lines [format $format mode cnr instance group dir max min limit latest "at port" sender limit latest min earliest "at port" verdict]
 foreach key [lsort -command order [dict keys $rows]] {
@@ -427,9 +480,10 @@ if {${-table} ne ""} {
         set row [dict get $rows [lindex $keys 0]]
         if {$direction eq "in"} {
           set derived "[whole $period] - [whole $setup] - [whole [expr {$period - $setup - $max}]] =\
-            [whole [dict get $row sender_limit]] + [whole $allowance]"
+            [whole [dict get $row sender_limit]] + [whole [dict get $row allowance]]"
         } else {
-          set derived "[whole $period] - [whole $setup] - [whole [dict get $row limit]]"
+          set derived "[whole $period] - [whole $setup] - [whole $max] = [whole [expr {$period - $setup - $max}]],\
+            less [whole $output_margin] of margin"
         }
         set cells {}
         foreach {figure limit sense} [list late [dict get $row limit] 1 sent [dict get $row sender_limit] 1 \
@@ -470,10 +524,12 @@ if {${-table} ne ""} {
     set document [concat [lrange $document 0 $first] [list "" \
       "Figures from the flat timing run ``$name``, in ps. An input delay is the period" \
       "less the setup uncertainty and the partition's own share, and holds the sender's" \
-      "share and the [whole $allowance] ps allowance. An output delay is the period less the" \
-      "uncertainty and the partition's own share. Arrivals count from the mean arrival" \
-      "of clk at the registers of the partition or of the sender, with the worst" \
-      "partition, mode and corner in parentheses." ""] [lrange $text 0 end-1] [list ""] [lrange $document $last end]]
+      "share and the allowance between the two levels. An output delay is the period less" \
+      "the uncertainty and the partition's own share, of which [whole $output_margin] ps must be left in flat" \
+      "timing. Latest arrivals count from the late mean arrival of clk at the registers of" \
+      "the partition or of the sender, earliest arrivals from the early mean, and an input's" \
+      "own figures add the receiver's uncharged spread less the common-path credit. The" \
+      "worst partition, mode and corner is in parentheses." ""] [lrange $text 0 end-1] [list ""] [lrange $document $last end]]
     set channel [open ${-table} w]
     puts $channel [join $document \n]
     close $channel

@@ -1,288 +1,189 @@
 set out $::env(TME_CLOCK_OUT)
 file mkdir $out
-set limit 40.0                  ;# ps between separately built trees
-set corners [expr {[info exists ::env(TME_CLOCK_CORNERS)] ? $::env(TME_CLOCK_CORNERS) : {slow fast}}]
-set pairs {
-  {top u_bank0} {top u_bank1} {top u_bank2} {top u_bank3} {top u_arbiter}
-  {u_bank0 u_arbiter} {u_bank1 u_arbiter} {u_bank2 u_arbiter} {u_bank3 u_arbiter}
-}
+set step [expr {[info exists ::env(TME_CLOCK_STEP)] ? $::env(TME_CLOCK_STEP) : "level"}]
+
+source [file join [file dirname [info script]] levels.tcl]
+set level_modes {tme_bank {func shift capture mbist} tme_arbiter {func shift capture}}
 
 proc ps {value} {
   return [format %.1f $value]
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+# LEVEL
+# A partition alone, as its own sign-off run times it: its layout and
+# extraction from that run, its SDC for the mode, driving cells included.
+if {$step eq "level"} {
+  set mode $::env(TME_CLOCK_MODE)
+  set corner $::env(TME_CLOCK_CORNER)
+  set run $::env(TME_CLOCK_RUN)
+  source $::env(TME_ROOT)/flow/common.tcl
+  set result $out/${level}_${mode}_$corner.tcl
+  file delete $result
+  set sdc $root/constraints/$level/$mode.sdc
+  foreach file [list $run/layout/final.odb $run/parasitics/$corner.spef $sdc] {
+    if {![file readable $file]} {
+      puts "FAIL $level $mode $corner: $file is missing"
+      exit 1
+    }
+  }
+  source $root/scripts/timing_libs.tcl
+  source $platform/liberty_suppressions.tcl
+  foreach file [concat [timing_liberty_files $corner $out/liberty] [macro_views [dict get {SS slow FF fast} $corner]]] {
+    read_liberty $file
+  }
+  read_db $run/layout/final.odb
+  read_spef $run/parasitics/$corner.spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+
+  set late {}
+  set early {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] eq "fakeram_256x128"} continue
+    set times [clk_edges $pin]
+    if {![llength $times]} continue
+    lappend late [lindex $times 0]
+    lappend early [lindex $times 1]
+  }
+  if {![llength $late]} {
+    puts "FAIL $level $mode $corner: clk reaches no register with a late and an early arrival"
+    exit 1
+  }
+  set measured [dict create registers [llength $late] \
+    late [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+    early [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+  set channel [open $result w]
+  puts $channel $measured
+  close $channel
+  puts "$level $mode $corner: [dict get $measured registers] registers, late mean [ps [dict get $measured late]],\
+    early mean [ps [dict get $measured early]] ps"
+  exit
 }
 
 # FLAT
-# Each partition's registers see the top's arrival at its clk pin plus its own
-# insertion. Skew between two trees is the worse of late against early mean
-# arrival in either direction, less the pessimism of the top's path that the
-# two share.
-if {[info exists ::env(TME_CLOCK_STEP)] && $::env(TME_CLOCK_STEP) eq "flat"} {
-  set failures {}
-  set lines {}
-  lappend lines [format "%-6s %-22s %9s %9s %9s %9s  %s" corner "pair or tree" late early offset skew verdict]
+# From the flat sessions: each level's late and early mean, and the credit
+# for the clock path that two levels share. The part of a partition's
+# spread that its own run does not charge is its late less early mean in
+# flat timing less the same in its own run. For each sender and receiver
+# the late mean of the sender less that of the receiver, plus the
+# receiver's uncharged spread, less the credit, must stay within the
+# allowance.
+set modes [expr {[info exists ::env(TME_CLOCK_MODES)] ? $::env(TME_CLOCK_MODES) : {func shift capture mbist}}]
+set corners [expr {[info exists ::env(TME_CLOCK_CORNERS)] ? $::env(TME_CLOCK_CORNERS) : {SS FF}}]
+set sessions $::env(TME_CLOCK_FLAT)
+set failures {}
+set lines {}
+set spreads {}
+
+proc read_flat {file} {
+  set found [dict create edges {} credits {}]
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+      edges { dict set found edges [lindex $fields 1] [lrange $fields 2 3] }
+      credit { dict set found credits [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] }
+    }
+  }
+  close $channel
+  return $found
+}
+
+lappend lines [format "%-7s %-3s %-20s %-14s %8s %8s %8s %8s %8s %8s  %s" mode cnr "sender-receiver" class \
+  "late s" "late r" spread credit skew limit verdict]
+foreach mode $modes {
   foreach corner $corners {
-    set levels {}
-    foreach level {tme_top tme_bank tme_arbiter} {
-      set file $out/${level}_$corner.tcl
-      if {![file readable $file]} {
-        lappend failures "$level $corner: no measurement, $file is missing"
+    set file $sessions/${mode}_$corner/pins.tsv
+    if {![file readable $file]} {
+      lappend failures "$mode $corner: no flat measurement, $file is missing"
+      continue
+    }
+    set flat [read_flat $file]
+    set edges [dict get $flat edges]
+    foreach level [concat top [dict keys $partitions]] {
+      if {![dict exists $edges $level]} {
+        lappend failures "$mode $corner: $file gives no late and early mean for $level"
+      }
+    }
+    if {[dict size $edges] < 6 || ![dict size [dict get $flat credits]]} {
+      lappend failures "$mode $corner: $file gives no credits or too few means"
+      continue
+    }
+
+    # UNCHARGED SPREAD
+    set uncharged [dict create top 0.0]
+    foreach {instance level} $partitions {
+      set own_mode [expr {$mode in [dict get $level_modes $level] ? $mode : "func"}]
+      set own_file $out/${level}_${own_mode}_$corner.tcl
+      if {![file readable $own_file]} {
+        lappend failures "$mode $corner: no own measurement of $level, $own_file is missing"
         continue
       }
-      set channel [open $file]
-      dict set levels $level [read $channel]
+      set channel [open $own_file]
+      set own [read $channel]
       close $channel
+      lassign [dict get $edges $instance] late early
+      set spread [expr {$late - $early - ([dict get $own late] - [dict get $own early])}]
+      dict set uncharged $instance $spread
+      lappend spreads [join [list $mode $corner $instance [ps $spread] [ps [expr {$late - $early}]] \
+        [ps [expr {[dict get $own late] - [dict get $own early]}]]] \t]
     }
-    if {[dict size $levels] < 3} continue
+    if {[dict size $uncharged] < 6} continue
 
-    set top [dict get $levels tme_top]
-    set trees [dict create top [list [dict get $top late_mean] [dict get $top early_mean]]]
-    foreach {instance level} {u_bank0 tme_bank u_bank1 tme_bank u_bank2 tme_bank u_bank3 tme_bank u_arbiter tme_arbiter} {
-      lassign [dict get $top macros $instance/clk] pin_late pin_early
-      dict set trees $instance [list \
-        [expr {$pin_late + [dict get $levels $level late_mean]}] \
-        [expr {$pin_early + [dict get $levels $level early_mean]}]]
+    # PAIRS
+    set pairs {}
+    foreach {instance level} $partitions {
+      lappend pairs [list top $instance] [list $instance top]
     }
-
+    foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+      lappend pairs [list $bank u_arbiter] [list u_arbiter $bank]
+    }
     foreach pair $pairs {
-      lassign $pair first second
-      lassign [dict get $trees $first] first_late first_early
-      lassign [dict get $trees $second] second_late second_early
-      set credit [dict get $top credit $pair]
-      set offset [expr {$second_late - $first_late}]
-      set skew [expr {max($first_late - $second_early, $second_late - $first_early) - $credit}]
-      set verdict [expr {$skew <= $limit ? "ok" : "over $limit ps"}]
+      lassign $pair sender receiver
+      set class [pair_class $sender $receiver]
+      set limit [dict get $allowances $class]
+      set credit [dict get $flat credits $sender $receiver]
+      set sender_late [lindex [dict get $edges $sender] 0]
+      set receiver_late [lindex [dict get $edges $receiver] 0]
+      set spread [dict get $uncharged $receiver]
+      set skew [expr {$sender_late - $receiver_late + $spread - $credit}]
+      set verdict ok
       if {$skew > $limit} {
-        lappend failures "$corner $first-$second: skew [ps $skew] ps, limit $limit ps"
+        set verdict "over by [ps [expr {$skew - $limit}]]"
+        lappend failures "$mode $corner $sender-$receiver: skew [ps $skew] ps, allowance [ps $limit] ps"
       }
-      lappend lines [format "%-6s %-22s %9s %9s %9s %9s  %s" $corner "$first-$second" \
-        "" "" [ps $offset] [ps $skew] $verdict]
+      lappend lines [format "%-7s %-3s %-20s %-14s %8s %8s %8s %8s %8s %8s  %s" $mode $corner "$sender-$receiver" \
+        $class [ps $sender_late] [ps $receiver_late] [ps $spread] [ps $credit] [ps $skew] [ps $limit] $verdict]
     }
-    foreach tree {top u_bank0 u_bank1 u_bank2 u_bank3 u_arbiter} {
-      lassign [dict get $trees $tree] late early
-      lappend lines [format "%-6s %-22s %9s %9s" $corner "$tree registers" [ps $late] [ps $early]]
-    }
-  }
 
-  foreach failure $failures {
-    lappend lines "FAIL $failure"
-  }
-  lappend lines "clock levels: [llength $failures] failures"
-  puts [join $lines \n]
-  set channel [open $out/flat.txt w]
-  puts $channel [join $lines \n]
-  close $channel
-  exit [expr {[llength $failures] > 0}]
-}
-
-# LEVEL
-# One level at one corner, from a database that holds its tree.
-set corner $::env(TME_CLOCK_CORNER)
-set odb $::env(TME_CLOCK_ODB)
-source $::env(TME_ROOT)/flow/common.tcl
-set result $out/${level}_$corner.tcl
-file delete $result
-if {![file readable $odb]} {
-  puts "FAIL $level: no database with a clock tree, $odb does not exist"
-  exit 1
-}
-if {[regexp {^([0-9])_} [file tail $odb] -> stage] && $stage < 4} {
-  puts "FAIL $level: [file tail $odb] is from before clock tree synthesis"
-  exit 1
-}
-
-# A partition's insertion is measured from its clk pin without a driving
-# cell, because in the top a tree buffer drives that pin.
-if {$level ne "tme_top"} {
-  set ::tme_timing_view 1
-}
-read_stage $odb $corner 1
-
-# PARASITICS
-# A routed level is read with its sign-off run's extraction at the corner.
-# Without a file named, the placement estimate stands in, for a database from
-# before routing.
-set spef [expr {[info exists ::env(TME_CLOCK_SPEF)] ? $::env(TME_CLOCK_SPEF) : ""}]
-if {$spef eq ""} {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-} else {
-  if {![file readable $spef]} {
-    puts "FAIL $level: no parasitics, $spef does not exist"
-    exit 1
-  }
-  read_spef $spef
-  set parasitics "extracted, [file tail [file dirname [file dirname $spef]]]/[file tail $spef]"
-
-  # Dummy clock loads drive no net, so only drivers with loads count.
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [split [sta::redirect_string_end] \n]
-  if {![regexp {Found (\d+) unannotated drivers} [lindex $annotation 0] -> count]} {
-    puts "FAIL $level: no annotation count in the report: [lindex $annotation 0]"
-    exit 1
-  }
-  set unannotated {}
-  foreach name [lrange $annotation 1 $count] {
-    set net [get_nets -quiet -of_objects [get_pins [string trim $name]]]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
-      lappend unannotated [string trim $name]
-    }
-  }
-  if {[llength $unannotated]} {
-    puts "FAIL $level: [llength $unannotated] drivers with loads and without parasitics in $spef: [lrange $unannotated 0 9]"
-    exit 1
-  }
-}
-sta::worst_slack_cmd max
-sta::worst_slack_cmd min
-
-set sinks [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
-if {$sinks > 64} {
-  puts "FAIL $level: clk has no tree, its port drives $sinks pins"
-  exit 1
-}
-
-# ARRIVALS
-# Rise arrival in ps of clk at a pin, {late early}, with the SDC's derates.
-proc arrival {pin {edge rise}} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {max min} {
-    set found {}
-    set paths [$vertex path_iterator $edge $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ clk \^ \(clock prop} [$path tag]]} continue
-      set time [expr {1e12 * [$path arrival]}]
-      set found [expr {$found eq "" ? $time : ($side eq "max" ? max($found, $time) : min($found, $time))}]
-    }
-    $paths finish
-    lappend times $found
-  }
-  return $times
-}
-
-proc clock_path {pin} {
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-  return [lreverse [lmap step [$path pins] {get_full_name $step}]]
-}
-
-# SRAMs and partitions have timing checks but are macros, so they are
-# counted apart from the registers.
-set masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set masters [[$inst getMaster] getName] 1
-  }
-}
-set registers {}
-foreach pin [all_registers -clock_pins] {
-  if {[dict exists $masters [[[$pin instance] cell] name]]} continue
-  lassign [arrival $pin] late early
-  if {$late eq "" || $early eq ""} continue
-  dict set registers [get_full_name $pin] [list $late $early]
-}
-if {![dict size $registers]} {
-  puts "FAIL $level: no register is clocked by clk"
-  exit 1
-}
-set late [lmap {name times} $registers {lindex $times 0}]
-set early [lmap {name times} $registers {lindex $times 1}]
-set measured [dict create \
-  registers [dict size $registers] parasitics $parasitics \
-  late_min [tcl::mathfunc::min {*}$late] late_max [tcl::mathfunc::max {*}$late] late_mean [mean $late] \
-  early_min [tcl::mathfunc::min {*}$early] early_mean [mean $early]]
-
-set macros {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [get_pins [$inst getName]/clk]
-  lassign [arrival $pin] pin_late pin_early
-  if {$pin_late eq ""} {
-    puts "FAIL $level: clk does not reach [$inst getName]/clk"
-    exit 1
-  }
-  dict set macros [$inst getName]/clk [list $pin_late $pin_early]
-}
-dict set measured macros $macros
-
-# COMMON PATHS
-# The top's path to each partition pin is compared with its path to the
-# register nearest the mean arrival, which the port budgets count from, and
-# with the other partitions' pins. The credit is late less early arrival at
-# the last pin that two paths share.
-if {$level eq "tme_top"} {
-  set target [dict get $measured late_mean]
-  set reference [lindex [lsort -real -index 1 [lmap {name times} $registers {
-    list $name [expr {abs([lindex $times 0] - $target)}]
-  }]] 0 0]
-  set paths [dict create top [clock_path [get_pins $reference]]]
-  foreach instance {u_bank0 u_bank1 u_bank2 u_bank3 u_arbiter} {
-    dict set paths $instance [clock_path [get_pins $instance/clk]]
-  }
-  foreach pair $pairs {
-    lassign $pair first second
-    set common ""
-    foreach one [dict get $paths $first] other [dict get $paths $second] {
-      if {$one ne $other} break
-      set common $one
-    }
-    set credit 0.0
-    if {$common ne ""} {
-      set times [arrival [sta::find_pin $common]]
-      if {[lindex $times 0] eq ""} {
-        set times [arrival [sta::find_pin $common] fall]
+    # BANK ENVELOPE
+    foreach side {0 1} name {late early} {
+      set values [lmap bank {u_bank0 u_bank1 u_bank2 u_bank3} {lindex [dict get $edges $bank] $side}]
+      set width [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+      set verdict ok
+      if {$width > $envelope} {
+        set verdict "over by [ps [expr {$width - $envelope}]]"
+        lappend failures "$mode $corner banks: $name means spread over [ps $width] ps, envelope [ps $envelope] ps"
       }
-      if {[lindex $times 0] ne ""} {
-        set credit [expr {[lindex $times 0] - [lindex $times 1]}]
-      }
+      lappend lines [format "%-7s %-3s %-20s %-14s %8s %8s %8s %8s %8s %8s  %s" $mode $corner "four banks" \
+        "$name spread" [ps [tcl::mathfunc::max {*}$values]] [ps [tcl::mathfunc::min {*}$values]] "" "" \
+        [ps $width] [ps $envelope] $verdict]
     }
-    dict set measured common $pair $common
-    dict set measured credit $pair $credit
-  }
-  dict set measured reference $reference
-}
-
-set channel [open $result w]
-puts $channel $measured
-close $channel
-
-# REPORT
-set report $out/${level}_$corner.txt
-set channel [open $report w]
-puts $channel "$level at $corner, [file tail $odb], $parasitics, propagated clocks, SDC derates"
-puts $channel ""
-puts $channel [format "%-28s %9s %9s %9s" "clk at" min max mean]
-puts $channel [format "%-28s %9s %9s %9s" "registers, late ([dict size $registers])" \
-  [ps [dict get $measured late_min]] [ps [dict get $measured late_max]] [ps [dict get $measured late_mean]]]
-puts $channel [format "%-28s %9s %9s %9s" "registers, early" \
-  [ps [dict get $measured early_min]] "" [ps [dict get $measured early_mean]]]
-puts $channel [format "%-28s %9s" "spread, late" [ps [expr {[dict get $measured late_max] - [dict get $measured late_min]}]]]
-if {[dict size $macros]} {
-  puts $channel ""
-  puts $channel [format "%-28s %9s %9s %12s %12s" "macro clock pin" late early "to late mean" "to late min"]
-}
-dict for {pin times} $macros {
-  lassign $times pin_late pin_early
-  puts $channel [format "%-28s %9s %9s %12s %12s" $pin [ps $pin_late] [ps $pin_early] \
-    [ps [expr {$pin_late - [dict get $measured late_mean]}]] [ps [expr {$pin_late - [dict get $measured late_min]}]]]
-}
-if {$level eq "tme_top"} {
-  puts $channel ""
-  puts $channel "reference register [dict get $measured reference]"
-  dict for {pair common} [dict get $measured common] {
-    puts $channel [format "%-22s shares %s, credit %s ps" [join $pair -] $common [ps [dict get $measured credit $pair]]]
   }
 }
-puts $channel ""
-close $channel
-report_clock_skew >> $report
-report_clock_latency -include_internal_latency >> $report
 
-set channel [open $report]
-puts [read $channel]
+set channel [open $out/uncharged.tsv w]
+puts $channel [join [concat [list [join {mode corner instance uncharged flat own} \t]] $spreads] \n]
 close $channel
+foreach failure $failures {
+  lappend lines "FAIL $failure"
+}
+lappend lines "clock levels: [llength $failures] failures"
+puts [join $lines \n]
+set channel [open $out/flat.txt w]
+puts $channel [join $lines \n]
+close $channel
+exit [expr {[llength $failures] > 0}]

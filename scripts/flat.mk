@@ -175,7 +175,7 @@ flat-groups-fails:
 # written even where a budget is missed.
 BUDGET_RUN   ?= $(FLAT_BUILD)/signoff
 BUDGET_NAME  ?= fourth-pass
-BUDGET_CHECK  = tclsh $(FLAT_ROOT)/scripts/budget_check.tcl -run $(BUDGET_RUN)
+BUDGET_CHECK  = tclsh $(FLAT_ROOT)/scripts/budget_check.tcl -run $(BUDGET_RUN) -uncharged $(CLOCK_OUT)/uncharged.tsv
 .PHONY: budget-check budget-table budget-check-fails
 budget-check:
 	$(BUDGET_CHECK) -report $(FLAT_BUILD)/budget.txt
@@ -199,58 +199,61 @@ budget-check-fails:
 	cmp $(BUDGET_BAD)/good_other.txt $(BUDGET_BAD)/cut_other.txt
 	@echo "budget_check.tcl fails on a cut candidate budget"
 
-# CLOCK TREES OF EVERY LEVEL
-# One openroad session for each level and corner, then the flat composition.
-# The routed levels are read with the extraction of their sign-off runs.
-# CLOCK_PARASITICS=estimate reads an earlier stage with placement estimates.
-CLOCK_STAGE ?= 6_final
-CLOCK_PARASITICS ?= signoff
-CLOCK_ODB_tme_top     ?= $(FLAT_FLOW)/tme_top/$(CLOCK_STAGE).odb
-CLOCK_ODB_tme_bank    ?= $(FLAT_FLOW)/tme_bank/$(CLOCK_STAGE).odb
-CLOCK_ODB_tme_arbiter ?= $(FLAT_FLOW)/tme_arbiter/$(CLOCK_STAGE).odb
+# CLOCK LEVELS
+# Each partition alone in every mode and corner, from its sign-off run's
+# layout and extraction, then the pairs of levels from the flat sessions.
 CLOCK_OUT ?= $(FLAT_BUILD)/clocks
-CLOCK_SPEF_CORNER_slow := SS
-CLOCK_SPEF_CORNER_fast := FF
-CLOCK_SPEF = $(if $(filter signoff,$(CLOCK_PARASITICS)),$(FLAT_RUN_$(1))/parasitics/$(CLOCK_SPEF_CORNER_$(2)).spef)
+CLOCK_FLAT ?= $(FLAT_BUILD)/signoff
+CLOCK_MODES_tme_bank    := func shift capture mbist
+CLOCK_MODES_tme_arbiter := func shift capture
 
-# $(1) level, $(2) corner, $(3) database, $(4) output folder
-# The top finds its partitions' views beside the folder of its database.
-CLOCK_SESSION = cd $(FLAT_ROOT) && TME_ROOT=$(FLAT_ROOT) TME_LEVEL=$(1) TME_BUILD=$(patsubst %/,%,$(dir $(3))) \
-  TME_CLOCK_CORNER=$(2) TME_CLOCK_ODB=$(3) TME_CLOCK_OUT=$(4) TME_CLOCK_SPEF=$(call CLOCK_SPEF,$(1),$(2)) \
-  $(OPENROAD) -threads 2 -no_splash -exit scripts/clock_levels.tcl > $(4)/$(1)_$(2).log 2>&1
-
+# $(1) level, $(2) mode, $(3) corner
 define clock_session
-.PHONY: clock-$(1)-$(2)
-clock-$(1)-$(2):
+.PHONY: clock-$(1)-$(2)-$(3)
+clock-$(1)-$(2)-$(3):
 	@mkdir -p $(CLOCK_OUT)
-	-$(call CLOCK_SESSION,$(1),$(2),$(CLOCK_ODB_$(1)),$(CLOCK_OUT))
-	@grep -h "^FAIL" $(CLOCK_OUT)/$(1)_$(2).log || true
+	-cd $(FLAT_ROOT) && TME_ROOT=$(FLAT_ROOT) TME_LEVEL=$(1) TME_BUILD=$(CLOCK_OUT) TME_CLOCK_STEP=level \
+	  TME_CLOCK_MODE=$(2) TME_CLOCK_CORNER=$(3) TME_CLOCK_RUN=$(FLAT_RUN_$(1)) TME_CLOCK_OUT=$(CLOCK_OUT) \
+	  $(OPENROAD) -threads 1 -no_splash -exit scripts/clock_levels.tcl > $(CLOCK_OUT)/$(1)_$(2)_$(3).log 2>&1
+	@tail -1 $(CLOCK_OUT)/$(1)_$(2)_$(3).log
 endef
 
-$(foreach level,$(FLAT_LEVELS),$(foreach corner,slow fast,$(eval $(call clock_session,$(level),$(corner)))))
+$(foreach level,tme_bank tme_arbiter,$(foreach mode,$(CLOCK_MODES_$(level)),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call clock_session,$(level),$(mode),$(corner))))))
 
 .PHONY: clock-sessions
-clock-sessions: $(foreach level,$(FLAT_LEVELS),clock-$(level)-slow clock-$(level)-fast)
+clock-sessions: $(foreach level,tme_bank tme_arbiter,$(foreach mode,$(CLOCK_MODES_$(level)),\
+  $(foreach corner,$(FLAT_CORNERS),clock-$(level)-$(mode)-$(corner))))
 
 clock-levels:
 	rm -f $(CLOCK_OUT)/*.tcl
-	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk -j3 clock-sessions
-	cd $(FLAT_ROOT) && TME_CLOCK_STEP=flat TME_CLOCK_OUT=$(CLOCK_OUT) $(OPENROAD) -threads 1 -no_splash -exit scripts/clock_levels.tcl
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk -j$(FLAT_JOBS) clock-sessions
+	cd $(FLAT_ROOT) && TME_CLOCK_STEP=flat TME_CLOCK_OUT=$(CLOCK_OUT) TME_CLOCK_FLAT=$(CLOCK_FLAT) \
+	  tclsh scripts/clock_levels.tcl
 
-# Measurements of balanced trees pass. The same with u_bank3/clk 60 ps later
-# must fail for that bank against the top and the arbiter.
+# A copy of a finished run's measurements at func and SS must fail for one
+# pair once the arbiter's path to u_bank1 loses its common-path credit, and
+# for the bank envelope once u_bank3's early mean comes 15 ps earlier.
 CLOCK_BAD := $(FLAT_BUILD)/clocks_bad
+CLOCK_BAD_RUN = cd $(FLAT_ROOT) && $(2) TME_CLOCK_STEP=flat TME_CLOCK_MODES=func TME_CLOCK_CORNERS=SS \
+  TME_CLOCK_OUT=$(CLOCK_BAD)/$(1) TME_CLOCK_FLAT=$(CLOCK_BAD)/$(1) tclsh scripts/clock_levels.tcl > $(CLOCK_BAD)/$(1).log 2>&1
 clock-levels-fails:
-	rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)/balanced $(CLOCK_BAD)/late_bank3
-	cp $(FLAT_ROOT)/tests/cases/clock_levels/*.tcl $(CLOCK_BAD)/balanced/
-	cp $(FLAT_ROOT)/tests/cases/clock_levels/*.tcl $(CLOCK_BAD)/late_bank3/
-	sed -i 's|u_bank3/clk {500.0 452.4}|u_bank3/clk {560.0 506.7}|' $(CLOCK_BAD)/late_bank3/tme_top_slow.tcl
-	grep -q "u_bank3/clk {560.0 506.7}" $(CLOCK_BAD)/late_bank3/tme_top_slow.tcl
-	cd $(FLAT_ROOT) && TME_CLOCK_STEP=flat TME_CLOCK_CORNERS=slow TME_CLOCK_OUT=$(CLOCK_BAD)/balanced \
-	  $(OPENROAD) -threads 1 -no_splash -exit scripts/clock_levels.tcl > $(CLOCK_BAD)/balanced.log 2>&1
-	cd $(FLAT_ROOT) && ! TME_CLOCK_STEP=flat TME_CLOCK_CORNERS=slow TME_CLOCK_OUT=$(CLOCK_BAD)/late_bank3 \
-	  $(OPENROAD) -threads 1 -no_splash -exit scripts/clock_levels.tcl > $(CLOCK_BAD)/late_bank3.log 2>&1
-	grep "^FAIL slow top-u_bank3: skew" $(CLOCK_BAD)/late_bank3.log
-	grep "^FAIL slow u_bank3-u_arbiter: skew" $(CLOCK_BAD)/late_bank3.log
-	test $$(grep -c "^FAIL" $(CLOCK_BAD)/late_bank3.log) -eq 2
-	@echo "clock_levels.tcl passes balanced trees and rejects a late u_bank3"
+	rm -rf $(CLOCK_BAD)
+	for case in good credit envelope; do \
+	  mkdir -p $(CLOCK_BAD)/$$case/func_SS && cp $(CLOCK_OUT)/*_func_SS.tcl $(CLOCK_BAD)/$$case/ && \
+	  grep -v "^pin" $(CLOCK_FLAT)/func_SS/pins.tsv > $(CLOCK_BAD)/$$case/func_SS/pins.tsv || exit 1; \
+	done
+	sed -i 's/^credit\tu_arbiter\tu_bank1\t[0-9.]*\t/credit\tu_arbiter\tu_bank1\t0.0\t/' $(CLOCK_BAD)/credit/func_SS/pins.tsv
+	grep -q "^credit.u_arbiter.u_bank1.0\.0" $(CLOCK_BAD)/credit/func_SS/pins.tsv
+	awk -F'\t' -v OFS='\t' '$$1 == "edges" && $$2 == "u_bank3" { $$4 = sprintf("%.1f", $$4 - 15) } { print }' \
+	  $(CLOCK_BAD)/good/func_SS/pins.tsv > $(CLOCK_BAD)/envelope/func_SS/pins.tsv
+	-$(call CLOCK_BAD_RUN,good)
+	$(call CLOCK_BAD_RUN,credit,!)
+	$(call CLOCK_BAD_RUN,envelope,!)
+	grep "^FAIL func SS u_arbiter-u_bank1: skew" $(CLOCK_BAD)/credit.log
+	! grep "^FAIL func SS u_arbiter-u_bank1: skew" $(CLOCK_BAD)/good.log
+	test $$(grep -c "^FAIL" $(CLOCK_BAD)/credit.log) -eq $$(($$(grep -c "^FAIL" $(CLOCK_BAD)/good.log) + 1))
+	grep "^FAIL func SS banks: early means spread over" $(CLOCK_BAD)/envelope.log
+	! grep "^FAIL func SS banks: early means" $(CLOCK_BAD)/good.log
+	test $$(grep -c "^FAIL" $(CLOCK_BAD)/envelope.log) -eq $$(($$(grep -c "^FAIL" $(CLOCK_BAD)/good.log) + 1))
+	@echo "clock_levels.tcl fails one pair without its credit and the banks outside the envelope, and nothing else"

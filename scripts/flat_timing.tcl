@@ -115,11 +115,22 @@ proc read_groups {file} {
 # One line for each partition pin with the latest and earliest arrival of
 # clk's data there, after one line for the mean arrival of clk at each
 # level's registers, in ps from clk's edge.
-proc write_pins {file groups arrivals means} {
+proc write_pins {file groups arrivals means {edges {}} {clk_pins {}} {credits {}}} {
   set channel [open $file w]
   puts $channel [join {kind instance port direction group late early} \t]
   dict for {level mean} $means {
     puts $channel [join [list mean $level [ps $mean]] \t]
+  }
+  dict for {level times} $edges {
+    puts $channel [join [list edges $level {*}[lmap time $times {ps $time}]] \t]
+  }
+  dict for {instance times} $clk_pins {
+    puts $channel [join [list clk_pin $instance {*}[lmap time $times {ps $time}]] \t]
+  }
+  dict for {first seconds} $credits {
+    dict for {second figures} $seconds {
+      puts $channel [join [list credit $first $second [ps [lindex $figures 0]] [lindex $figures 1]] \t]
+    }
   }
   dict for {key pins} $groups {
     lassign $key instance group direction
@@ -332,6 +343,8 @@ if {$step eq "summary"} {
 
 # SESSION
 source $::env(TME_ROOT)/flow/common.tcl
+source $::env(TME_ROOT)/scripts/timing_libs.tcl
+source $::env(TME_ROOT)/scripts/levels.tcl
 
 set mode $::env(TME_FLAT_MODE)
 set corner $::env(TME_FLAT_CORNER)
@@ -456,7 +469,7 @@ if {$step eq "views"} {
   require [concat [liberty_files $corner] $views [list $sdc $top/layout/final.odb $top/parasitics/$corner.spef]]
 
   suppress_msg 1212
-  foreach file [concat [liberty_files $corner] $views] {
+  foreach file [concat [timing_liberty_files $corner $out/liberty] $views] {
     read_liberty $file
   }
   read_db $top/layout/final.odb
@@ -497,7 +510,7 @@ require $inputs
 # LIBRARIES
 # The cells come first so that the session's units are ps and fF.
 suppress_msg 1212
-foreach file [liberty_files $corner] {
+foreach file [timing_liberty_files $corner $out/liberty] {
   read_liberty $file
 }
 read_liberty $sram_lib
@@ -681,6 +694,89 @@ if {$clocks eq "propagated"} {
   set means {}
 }
 
+# REFERENCE EDGES
+# A port delay with a reference register counts from that register's late
+# arrival on a max path and from its early arrival on a min path, with no
+# common-path credit between the reference and the register at the other
+# end; the partitions' own sign-off reports show it. So that the budgets
+# are counted from the same edges, the session also gives, for each level,
+# the mean of its registers' late and of their early arrivals; for each
+# partition, the late and early arrival at its clk pin (at the leaf loads
+# beside it), whose difference is the part of the derated spread that the
+# partition's own run does not see; and for each pair of levels, the late
+# less early arrival at the last clock pin that the paths to their
+# registers share, which the timer credits to a path between them.
+set edges [dict create]
+set clk_pins [dict create]
+set credits [dict create]
+if {$clocks eq "propagated"} {
+  set registers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] eq "fakeram_256x128"} continue
+    set times [clk_edges $pin]
+    if {![llength $times]} continue
+    set level top
+    regexp {^(u_bank[0-3]|u_arbiter)/} [get_full_name $pin] -> level
+    dict lappend registers $level [list $pin {*}$times]
+  }
+  foreach level [dict keys $means] {
+    if {![dict exists $registers $level]} {
+      stop "clk reaches no register of $level with a late and an early arrival"
+    }
+    set entries [dict get $registers $level]
+    set late [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set early [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+    dict set edges $level [list $late $early]
+    # The register nearest the late mean stands for the level's paths.
+    set nearest [lindex [lsort -real -index 0 [lmap entry $entries {
+      list [expr {abs([lindex $entry 1] - $late)}] [lindex $entry 0]
+    }]] 0 1]
+    set path [sta::vertex_worst_arrival_path [lindex [$nearest vertices] 0] max]
+    dict set clock_paths $level [lreverse [lmap step [$path pins] {get_full_name $step}]]
+  }
+  foreach instance $instances {
+    set near [beside [get_pins $instance/clk] $instance in]
+    set times {}
+    foreach leaf $near {
+      set leaf_times [clk_edges $leaf rise]
+      if {![llength $leaf_times]} continue
+      if {![llength $times]} {
+        set times $leaf_times
+      } else {
+        set times [list [expr {max([lindex $times 0], [lindex $leaf_times 0])}] \
+          [expr {min([lindex $times 1], [lindex $leaf_times 1])}]]
+      }
+    }
+    if {![llength $times]} {
+      stop "clk has no late and early arrival at the loads of $instance/clk"
+    }
+    dict set clk_pins $instance $times
+  }
+  set levels [dict keys $means]
+  foreach first $levels {
+    foreach second $levels {
+      if {$first eq $second} continue
+      set common ""
+      foreach one [dict get $clock_paths $first] other [dict get $clock_paths $second] {
+        if {$one ne $other} break
+        set common $one
+      }
+      set credit 0.0
+      if {$common ne ""} {
+        set times [clk_edges [sta::find_pin $common] rise]
+        if {![llength $times]} {
+          set times [clk_edges [sta::find_pin $common] fall]
+        }
+        if {![llength $times]} {
+          stop "clk has no late and early arrival at $common, which the paths to $first and $second share"
+        }
+        set credit [expr {[lindex $times 0] - [lindex $times 1]}]
+      }
+      dict set credits $first $second [list $credit $common]
+    }
+  }
+}
+
 # Reading a pin's slack has the timer find the required times there, which
 # tell the paths that the constraints time from the rest.
 set groups [partition_groups $instances]
@@ -707,7 +803,7 @@ dict for {key pins} $groups {
     }
   }
 }
-write_pins $out/pins.tsv $groups $arrivals $means
+write_pins $out/pins.tsv $groups $arrivals $means $edges $clk_pins $credits
 set paths [group_paths $groups $leaves]
 write_groups $out/groups.tsv $paths
 dict set result means $means

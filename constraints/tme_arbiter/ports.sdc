@@ -12,13 +12,26 @@ if {![info exists ::tme_timing_view]} {
 }
 
 # PORT BUDGETS
+# The flow repairs the outputs against a share smaller by its own output
+# margin, so that the share keeps room in flat timing. Sign-off, the views
+# and the hand-off read the share itself.
 source /opt/signoff/sdc.tcl
+set output_margin [expr {[info exists ::flow_output_margin] ? $::flow_output_margin : 0}]
 set outside [at_mean_arrival clk]
 set candidates [get_ports cand*]
-set others [get_ports {bc_* rst_n scan_en scan_in*}]
+set others [get_ports {bc_* scan_en}]
+set scan_inputs [get_ports scan_in*]
+set reset [get_ports rst_n]
 set_input_delay  {*}$outside -max $candidate_budget $candidates
 set_input_delay  {*}$outside -min 0                 $candidates
-set_input_delay  {*}$outside -max $input_budget     $others
+set_input_delay  {*}$outside -max $input_budget     [concat $others $scan_inputs $reset]
 set_input_delay  {*}$outside -min 0                 $others
-set_output_delay {*}$outside -max $output_budget    [all_outputs]
+
+# The top's scan inputs and reset arrive before the arbiter's early mean
+# clock arrival, by up to 21.0 and 10.4 ps in flat timing (closure-3), so
+# their minimum delays are those figures less 10 ps of margin.
+set_input_delay  {*}$outside -min -31               $scan_inputs
+set_input_delay  {*}$outside -min -21               $reset
+
+set_output_delay {*}$outside -max [expr {$output_budget + $output_margin}] [all_outputs]
 set_output_delay {*}$outside -min 0                 [all_outputs]

@@ -16,9 +16,13 @@ if {![info exists ::tme_timing_view]} {
 }
 
 # PORT BUDGETS
+# The flow repairs the outputs against a share smaller by its own output
+# margin, so that the share keeps room in flat timing. Sign-off, the views
+# and the hand-off read the share itself.
 source /opt/signoff/sdc.tcl
+set output_margin [expr {[info exists ::flow_output_margin] ? $::flow_output_margin : 0}]
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max $input_budget  [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0              [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $output_budget [all_outputs]
+set_output_delay {*}$outside -max [expr {$output_budget + $output_margin}] [all_outputs]
 set_output_delay {*}$outside -min 0              [all_outputs]

@@ -14,6 +14,7 @@ set supply_pin_layer M6
 # PLACEMENT
 set place_density 0.68
 set setup_margin 20             ;# ps, for the candidate paths that lose about 40 ps to routed wires
+set output_margin 10             ;# ps that repair leaves on output paths beyond their share
 set slew_margin 15             ;# percent, so that legalization leaves the limits met
 set max_displacement 0          ;# the placer's default
 set pull_output_registers 1
