@@ -71,14 +71,58 @@ flattened hierarchy) and declare ``/`` as the divider. OpenSTA reads them
 with every loaded driver annotated (see Checks), and other readers have not
 been tried.
 
+Clock tree paths
+~~~~~~~~~~~~~~~~
+
+Each Liberty view has ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on ``clk`` (and on ``tck`` at the top). OpenSTA's model writer takes
+them from the ``func`` SDC and the view's own extraction, without the
+derates, as it does every arc. It picks the earliest and the latest sink,
+counting a partition's ``clk`` pin with the clock tree path of the
+partition's view added, but writes only the arrival at the picked pin. At
+the top a partition's own tree then drops out of the arc, and a minimum
+picked at a top register with a maximum at a partition pin lay above it
+(383.5 against 335.6 ps at SS in ``closure``). In ``closure-3`` the slow
+view gave 205.7 ps (rise, the arrival at ``u_bank1/clk`` alone) and
+324.5 ps (``u_arbiter/clk`` alone, whose registers arrive 219.9 ps later).
+
+The views of ``tme_top`` now take both arcs of ``clk`` from the whole
+latency at each sink, partitions' trees included and derates left out
+(``report_clock_latency -include_internal_latency``). The partitions' views
+hold no sink with a tree of its own, and keep the writer's arcs.
+
+.. list-table:: ``clk`` clock tree paths of the top's views, ``release-1.1`` (ps, rise / fall)
+   :header-rows: 1
+
+   * - Corner
+     - Minimum
+     - Maximum
+     - Mean register arrival (insertion file)
+   * - SS
+     - 403.2 / 423.1
+     - 554.6 / 586.1
+     - 461.4
+   * - TT
+     - 310.4 / 324.5
+     - 425.8 / 449.0
+     - 353.7
+   * - FF
+     - 258.9 / 268.2
+     - 354.4 / 372.6
+     - 293.7
+
+The chip should still balance ``clk`` against the mean register arrival
+in the insertion file, which lies inside each range.
+
 Checks
 ------
 
 A sign-off run reads the flow's files, not the copies here. The manifest's
 last column shows which run read the same bytes, or, for the netlist and the
 SPEF, wrote the same netlist or extraction from the same database. The runs
-are the whole sign-off runs of ``second-pass`` (partitions) and
-``fourth-pass`` (top).
+compared are the sign-off runs of the build that the hand-off was written
+from, and the manifest lists them (``second-pass`` and ``fourth-pass`` in the
+first hand-off, ``closure`` in that of release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +133,8 @@ are the whole sign-off runs of ``second-pass`` (partitions) and
      - the partition's own run, ``drc`` and ``lvs`` (PASS). The top's run
        merges them and traces their pins in ``lvs``
    * - ``tme_top.gds``
-     - the top's run, ``drc`` and ``lvs`` (pass, in a run that fails on
-       slack)
+     - the top's run, ``drc`` and ``lvs`` (PASS in ``release-1.1``, whose
+       top fails ``clocks``)
    * - ``tme_bank.lef``, ``tme_arbiter.lef``
      - the top's run, ``macros`` (the LEF that the layout was made with, and
        pins that agree with the Liberty views and the RTL) and ``routing``
@@ -118,24 +162,25 @@ are the whole sign-off runs of ``second-pass`` (partitions) and
      - nothing. The top's clock tree stage reads the partitions' figures
    * - ``<level>_<mode>.sdc``
      - ``make handoff`` only (see Constraints). The sign-off runs read the
-       project's SDC, and the top's constraints have changed since its
-       whole run
+       project's SDC
 
 Each sign-off check has limits of its own that carry over to the views:
 
 * ``drc`` runs the platform's KLayout deck on a sample of 10 um windows,
   42 of 208 in the bank, 36 of 81 in the arbiter and 308 of 1,540 in the
-  top, and does not judge the rules that stock blocks break too.
+  top (``release-1.1``), and does not judge the rules that stock blocks
+  break too.
 * ``lvs`` has no device extraction on ASAP7. It traces metal and vias to
   every cell pin, and at the top it does not look inside the partitions.
 * ``equiv`` and ``rtl`` compare the netlists with ``scan_en`` low (and
   ``test_mode`` low at the top), and leave out ``scan_out``. The scan paths
   are covered by the project's shift runs (``make shift-<level>``).
 * ``rtl`` is not a full proof in the bank (476 of 16,172 points) and the top
-  (27 of 5,909 points), which rest on random cycles.
+  (26 of 5,909 points), which rest on random cycles (``release-1.1``).
 * Sign-off does not judge a partition's Liberty against its layout. Only
-  the project's flat timing does, and it missed setup at SS on these
-  layouts in run ``fourth-pass``.
+  the project's flat timing does, and it passes on the layouts of
+  ``release-1.1`` in every mode and corner (setup +3.2 ps at SS, hold
+  +5.0 ps at FF).
 
 Constraints
 -----------
@@ -333,7 +378,11 @@ Open
   been through no check.
 * The hand-off SDC files have been read by OpenSTA only.
 * The partitions' Liberty views are checked only in the top's run and in
-  the per-group comparison of flat timing, where they are up to 75.2 ps
-  optimistic in setup at SS (``u_bank1/bist_addr[4]``, ``closure``).
-* The arbiter misses setup by 0.4 ps and flat timing fails, so the block is
-  not signed off.
+  the per-group comparison of flat timing, where they are up to 75.1 ps
+  optimistic in setup at SS (``u_bank1/bist_addr[5]``, ``release-1.1``).
+* In ``release-1.1`` the bank and the arbiter sign off, but the top fails
+  its ``clocks`` check on port register skew in ``capture`` (74.2 ps at SS
+  against 50 ps, at ``u_bist_tdr/u_trst_sync/stage1``), so the block is not
+  signed off. The project's clock levels check (12 misses at SS) and budget
+  check (8 misses, scan inputs of ``u_bank2`` and ``u_bank3`` early by 0.1
+  to 1.8 ps) fail as well.

@@ -7,18 +7,22 @@ hardened arbiter ``u_arbiter``. Its ports and their behaviour are specified
 in *Riverview-TME interface*, and its floorplan, clocks and budgets in
 *Riverview-TME implementation plan*.
 
-Every level has been built to GDS. Figures name their run; most come from
-the closing run ``closure``, one ``make signoff`` from an empty build folder.
-The block is not signed off. The arbiter misses setup at one output by 0.4
-ps, flat timing misses setup at SS by 0.3 ps and hold at FF by 3.2 ps, and
-the levels' clock trees lie further apart than the 40 ps allowance, as
-described below.
+Every level has been built to GDS. Figures name their run. Most come from
+the release run ``release-1.1``, one ``make signoff`` from an empty build
+folder at commit ``a962d47``. The block is not signed off. ``tme_bank`` and
+``tme_arbiter`` give SIGNOFF PASS, but ``tme_top`` fails its clock check on
+port register skew in ``capture`` (74.2 ps against 50 ps at SS). Flat timing
+passes in every mode and corner. The clock levels check misses at SS, where
+the four banks spread over more than their 20 ps envelope and ``u_bank2`` to
+the arbiter comes to 40.4 ps against 40 ps. The budget check finds the scan
+inputs of ``u_bank2`` and ``u_bank3`` up to 1.8 ps earlier than their minimum
+delay of 0. Clocks and Timing below give the other figures.
 
 Block
 -----
 
 The partitions are placed in the top as below (final DEF of the
-``closure`` sign-off run). The two banks of each column are 9.95 um
+``release-1.1`` sign-off run). The two banks of each column are 9.95 um
 apart, and the arbiter stands 75.9 um from the port edge of every bank.
 
 .. list-table::
@@ -76,45 +80,68 @@ level builds its own clock tree from its pin.
      - Liberty ``max_clock_tree_path``, SS / TT / FF (ps)
    * - ``tme_top``
      - ``clk``
-     - south, M5, x = 302.08 um
-     - 441.7 / 336.8 / 278.2
-     - 335.6 / 265.3 / 225.9
+     - south, M5, x = 273.42 um
+     - 461.4 / 353.7 / 293.7
+     - 554.6 / 425.8 / 354.4
    * - ``tme_top``
      - ``tck``
      - south, M5, x = 310.81 um
      - not written
-     - 176.9 / 127.6 / 100.5
+     - 203.1 / 147.3 / 116.4
    * - ``tme_bank``
      - ``clk``
-     - west, M4, south end of the pin row
-     - 236.7 / 184.6 / 154.7
-     - 284.4 / 226.2 / 195.1
+     - west, M4, y = 24.97 um, above ``rst_n`` at the south end of the row
+     - 227.2 / 176.2 / 146.9
+     - 299.3 / 235.8 / 201.3
    * - ``tme_arbiter``
      - ``clk``
      - north, M3, x = 66.18 um
-     - 163.9 / 125.2 / 103.2
-     - 212.3 / 156.6 / 125.2
+     - 163.9 / 125.1 / 103.0
+     - 208.9 / 154.8 / 124.7
 
 The mean register arrival is read from ``<level>_<corner>.insertion`` in
 the views folder. It is the mean arrival of ``clk`` at the level's registers,
 without derates. The clock tree paths are the rise values of the Liberty
-views. Both come from the views of the closing run, ``closure``.
+views. Both come from the views of the release run, ``release-1.1``.
 
 The top balances each partition's ``clk`` pin against the partition's mean
 arrival, so that the partition's registers arrive with the top's. The chip
-should balance the top's ``clk`` pin in the same way, against 441.7 ps at SS,
-because the top counts its port budgets from the mean arrival of its registers.
-The Liberty clock tree path is not a mean and leaves out the derates, so it is
-not used for balancing. Note that in the top's views the minimum clock tree
-path of ``clk`` lies above the maximum at every corner (383.5 against 335.6 ps
-at SS, 290.8 against 265.3 ps at TT, 238.3 against 225.9 ps at FF). We have
-not traced why.
+should balance the top's ``clk`` pin in the same way, against 461.4 ps at SS
+(353.7 ps at TT, 293.7 ps at FF), because the top counts its port budgets from
+the mean arrival of its registers. The Liberty clock tree paths are not a mean
+and leave out the derates, so they are not used for balancing.
 
-The trees of the levels do not meet the allowance between them. The clock
-levels check finds 38.2 to 199.1 ps between the trees of the banks, the arbiter
-and the top against the 40 ps allowance, and the registers of ``u_bank0`` and
-``u_bank1`` arrive 134.1 and 36.2 ps after the top's at SS (``closure``).
-Port register skew at the top is 44.8 ps against 50 ps (``closure``).
+The top's views take both clock tree paths of ``clk`` from the whole latency
+at each sink, the partitions' trees included (*Riverview-TME hand-off views*,
+section Clock tree paths). At SS they run from 403.2 to 554.6 ps on a rising
+edge and from 423.1 to 586.1 ps on a falling one, and at every corner the
+mean register arrival lies between the minimum and the maximum. Before, the
+model writer gave only the arrival at the sink it picked, so a maximum picked
+at a partition's pin left out the partition's tree, and in ``closure`` the
+minimum lay above the maximum (383.5 against 335.6 ps at SS, run
+``top-views``). The partitions' views hold no sink with a tree of its own,
+and their paths are written as before.
+
+The clock levels check holds each sender and receiver pair against its
+allowance, 40 ps from a bank to the arbiter and from a partition to the top
+and 60 ps the other way, and the four banks within a 20 ps envelope
+(*Riverview-TME implementation plan*, section Budgets). In ``release-1.1`` it
+passes at FF and misses at SS, in every mode. At SS the four banks' late
+means spread over 36.2 ps and their early means over 35.0 ps, and ``u_bank2``
+to the arbiter comes to 40.4 ps against 40 ps. Every other pair is within its
+allowance, the largest being 43.4 ps from the top to ``u_bank1`` against
+60 ps. In ``func`` the partitions' late means lie from 16.5 ps before to
+19.7 ps after the top's (494.8 ps) at SS, ``u_bank1`` earliest and
+``u_bank2`` latest, and within 8.3 ps of it at FF.
+
+Port register skew at the top misses in ``capture``, with 74.2 ps at SS
+against 50 ps (70.1 ps at TT, 69.0 ps at FF), so the top's sign-off fails its
+clock check (``release-1.1``). Two of the 160 port registers of capture lie
+over the limit. The worst is ``u_bist_tdr/u_trst_sync/stage1``, the first
+stage of the ``trst_n`` synchronizer, which runs on ``clk`` through the clock
+mux in capture and arrives at 386.6 ps against the mean of 460.7 ps. In
+``func`` and ``mbist`` the skew is 31.0 ps at SS, and in ``shift`` the same
+74.2 ps is within its 250 ps limit.
 
 Resets
 ------
@@ -154,8 +181,8 @@ Pins
 
 Every signal pin lies on the die edge. The partitions' pins are 0.240 x
 0.024 um on M4 and 0.018 x 0.240 um on M3, and the top's are 0.240 x 0.024
-um on M4 and 0.024 x 0.240 um on M5. Positions are read from the LEF views,
-of the closing run ``closure``, in each level's own coordinates.
+um on M4 and 0.024 x 0.240 um on M5. Positions are read from the LEF views
+of the release run ``release-1.1``, in each level's own coordinates.
 
 .. list-table:: ``tme_top``
    :header-rows: 1
@@ -174,10 +201,10 @@ of the closing run ``closure``, in each level's own coordinates.
    * - south
      - M5
      - west to east: the scan ports of chains 0 to 29 and 60 to 89 (x = 159.18
-       to 234.06 um), those of chains 120 to 144, ``rst_n``, ``scan_en``,
-       ``test_mode``, ``clk``, the ``tap_`` group, ``tck`` and ``trst_n``
-       (236.03 to 312.06 um), then chains 30 to 59 and 90 to 119 (314.03 to
-       388.96 um)
+       to 234.06 um), those of chains 120 to 134, ``clk`` (x = 273.42 um),
+       chains 135 to 144, ``rst_n``, ``scan_en``, ``test_mode``, the ``tap_``
+       group, ``tck`` and ``trst_n`` (236.03 to 312.06 um), then chains 30 to
+       59 and 90 to 119 (314.03 to 388.96 um)
 
 The bank has every signal pin on its west edge, on M4, in one row centred
 on the edge with 0.192 um between pins. Its floorplan places the
@@ -186,12 +213,14 @@ groups in this order, north to south.
 1. the broadcast ``bc_``
 2. the candidates ``cand_`` and decisions ``dec_``
 3. the memory test ``bist_`` and scan ``scan_en``, ``scan_in``, ``scan_out``
-4. ``rst_n``
-5. ``clk``
+4. ``clk``
+5. ``rst_n``
 
-The 404 pins span 77.4 um, so ``clk`` stands about 24.8 um above the bank's
-south edge. This order shortens the feed of the two north banks by about 50
-um against the earlier one, with ``clk`` after the broadcast group.
+The 404 pins span 77.4 um, so ``clk`` stands 25.0 um above the bank's south
+edge. ``clk`` and ``rst_n`` were moved to the south end of the row in
+``fifth-pass``, 51 um further south than after the broadcast group, to
+shorten the clock feed of the two north banks from the top's ``clk`` port
+on the south edge.
 
 .. list-table:: ``tme_arbiter``
    :header-rows: 1
@@ -286,7 +315,7 @@ to the bumps is not part of these figures.
      - 2%
      - 1.56% (at ``u_bank1``)
      - 1.42%
-     - ``closure``
+     - ``release-1.1``
    * - ``tme_top``, its own cells
      - 2%
      - 1.03%
@@ -294,28 +323,32 @@ to the bumps is not part of these figures.
      - ``fourth-pass``
    * - ``tme_bank``
      - 1%
-     - 0.33%
+     - 0.31%
      - 0.43%
-     - ``closure``
+     - ``release-1.1``
    * - ``tme_arbiter``
      - 1%
      - 0.18%
-     - 0.18%
-     - ``closure``
+     - 0.17%
+     - ``release-1.1``
    * - top and worst partition
      - 3%
-     - 1.89%
-     - 1.84%
-     - ``closure`` (``make measure-ir-share``)
+     - 1.87%
+     - 1.85%
+     - ``release-1.1`` (``make measure-ir-share``)
 
 The top's own cells are a ``fourth-pass`` figure, from the grid before M7
 pairs over the bank middles and M8 rows at the edges were added (run
-``top-ir2``). Sign-off models each partition as one node
-joined to the middle of each of its M6 pins. Solved with each partition's
-current spread along its pins instead, the old grid read 1.94% (VDD) and
-2.24% (VSS, at a corner of ``u_bank2``) at its worst point, and the new one
-1.16% and 1.10%, so the node model overstates the mean drop but does not
-bound the worst point (``top-ir2``).
+``top-ir2``). ``release-1.1`` gives no separate figure for them, because
+sign-off reports only the worst point of each net, and both lie at partition
+nodes (``u_bank1`` for VDD, ``u_bank2`` for VSS). Sign-off models each
+partition as one node joined to the middle of each of its M6 pins. Solved
+with each partition's current spread along its pins instead, the old grid
+read 1.94% (VDD) and 2.24% (VSS, at a corner of ``u_bank2``) at its worst
+point, and the new one 1.16% and 1.10%, so the node model overstates the
+mean drop but does not bound the worst point (``top-ir2``). That solve is
+not part of sign-off and was not repeated, and the grid has not changed
+since ``top-ir2``.
 
 Halos and keep-outs
 -------------------
@@ -363,8 +396,9 @@ margin included, because the level's own router uses the margin. A window is
 left around each signal pin on its layer, 72 nm wider than the pin on each
 side and 96 nm beyond its inner end, so that the level above reaches the pin
 from outside the die. A partition's abstract obstructs M1 to M6. The top's
-obstructs M1 to M8, since its M8 straps cover about 23% of its core height
-(run ``top-ir``), and gives its M9 straps as the VDD and VSS pins.
+obstructs M1 to M8, since its 33 M8 straps of 2.0 um cover 25% of its
+263.79 um core height (``release-1.1``), and gives its M9 straps as the VDD
+and VSS pins.
 
 Using the abstracts
 -------------------
@@ -431,14 +465,16 @@ Port budgets.
 
 For flat timing the chip reads each level's netlist, links ``tme_top``, and
 reads the top's SPEF and each partition's SPEF on its instance path. Flat
-timing decides over the Liberty views. In the closing run (``closure``) it
-misses setup at SS by 0.3 ps in ``func`` and ``mbist`` (``req_valid`` to the
-ingress clock gates) and hold at FF by 3.2 ps in ``func`` and ``mbist`` and
-3.3 ps in ``capture`` (``res_data[35]`` and six more outputs), and passes in
-``shift``. The top's own run passes the same paths (+46.5 ps setup, +11.5 ps
-hold). Flat timing counts the port budgets from the register nearest the mean
-arrival of every level's registers (``u_bank3/gen_way[3].raw[50]``, 284.3 ps at
-FF), which ``u_bank0``'s late tree puts after the top's own mean (278.2 ps).
+timing decides over the Liberty views. In the release run (``release-1.1``)
+it passes in every mode and corner. Its worst setup slack, +3.2 ps at SS, and
+worst hold slack, +5.0 ps at FF, are the bank's own sign-off figures. On the
+paths that cross a partition pin the worst are +143.3 ps setup (``u_bank1``
+candidates at SS) and +18.5 ps hold (``u_bank3`` scan inputs at FF). The
+top's own run, with the partitions' Liberty views, gives +55.1 ps setup and
++10.0 ps hold. Flat timing counts the port budgets from the register nearest
+the mean arrival of every level's registers (``u_bank2/u_valid/gen_row[121].row[2]``
+in ``func`` at SS), while the top's own run counts them from the register
+nearest its own mean (``u_result/line[105]``).
 
 BIST port map
 -------------
@@ -484,10 +520,11 @@ one partition instance or the top.
 
 Bank i owns chains 30i to 30i+29. No chain is longer than 200 flops. The
 lengths come from the chain report of each level's stitched database (``make
-chains-tme_bank`` and the like) of the closing run ``closure``: 5,136 flops in the bank, 2,642 in the arbiter and
-1,409 in the top, 24,595 in all. The shift simulation passes at every level in
-the same run. The ``tck`` registers have a chain of their own, which shifts on
-``clk`` through the clock mux when ``test_mode`` is high. Every SDFH has only
+chains-tme_bank`` and the like) of the release run ``release-1.1``: 5,136
+flops in the bank, 2,642 in the arbiter and 1,409 in the top, 24,595 in all.
+The shift simulation passes at every level in the same run. The ``tck``
+registers have a chain of their own, which shifts on ``clk`` through the
+clock mux when ``test_mode`` is high. Every SDFH has only
 an inverted output, so a chain inverts once per flop and the data leaves
 ``scan_out`` inverted when its length is odd. ``scan_out`` is 0 whenever
 ``scan_en`` is low. The chain counts were set from the flop counts of the first

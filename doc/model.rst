@@ -63,6 +63,9 @@ after the write. Copies with one more idle cycle, in
 Findings
 --------
 
+The figures here come from the model runs of section Runs, recorded with
+commit ``6e6398f``.
+
 * One reading of the plan loses receives. The plan's pipeline table has the
   banks commit a decision in cycle 9, and Partition ports has the bank
   capture ``dec_`` in a register at edge E9. If that capture register sits
@@ -99,7 +102,7 @@ Findings
   model does not cover either. The bench covers it instead. It counts each
   bank's waiting writes from the SRAM model, misses above 8, and fills one
   buffer to 8 writes in ``+test=model_cases``, which passes
-  (``fourth-pass``).
+  (``release-1.1``).
 
 No other counterexample was found in the plan.
 
@@ -209,8 +212,10 @@ model never has. ``make pipeline-full`` runs the whole model.
 Runs
 ----
 
-The last runs used rumur 2025.02.02 with the verifiers built at ``-O2
--mcx16``.
+The runs below are those recorded with the models of commit ``6e6398f``,
+and ``model/`` has not changed since. ``make model`` is not part of
+``make signoff``, so ``release-1.1`` did not run it. They used rumur
+2025.02.02 with the verifiers built at ``-O2 -mcx16``.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +267,8 @@ comments, so they were not repeated on the final text.
 The bench plays the 17 cases of ``tests/cases/model_counterexamples.txt``,
 the two retimed copies and the directed pipeline cases in
 ``+test=model_cases``. The run passes on the RTL and on the synthesized and
-final netlists of the top, as the bench check of the ``fourth-pass``
-sign-off run recorded.
+final netlists of the top, as the ``bench`` and ``gatesim`` checks of the
+``release-1.1`` sign-off run recorded.
 
 Mutants
 -------
@@ -273,7 +278,7 @@ from the errors cut, except the list one, which starts from the list cut.
 With one thread the search is breadth first, so each trace is a shortest
 one. Traces list one operation per cycle and leave out the idle cycles that
 only carry the failing request to its decision. All 17 were caught, and the
-unmodified models pass.
+unmodified models pass (commit ``6e6398f``, not repeated since).
 
 The gates fail too. ``make messages`` with the tournament reversed stops
 with ``not the oldest matching receive`` and exit 2, and ``make mutants``

@@ -168,6 +168,22 @@ proc report_extraction {label} {
   return $clock_misses
 }
 
+# Mean arrival of clk at each register, on the parasitics read.
+proc clock_latencies {} {
+  set result {}
+  foreach {clock pins} [::clock_arrival::latencies] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $pins {
+      dict set result [string map {\\ {}} [get_full_name $pin]] [lindex [dict values $corners] 0]
+    }
+  }
+  return $result
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # ROUNDS
 # A round changes the block against its own extraction and routes the nets
 # that it changed. A level can ask for more rounds (eco_rounds), each judged
@@ -210,6 +226,120 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set pins_before [net_pins]
   global_route -start_incremental
+
+  # PARTITION BALANCE
+  # Both balances below read the extraction, so they come before any cell
+  # is added. The tree stage puts delay buffers in front of each partition's clk pin
+  # on placement estimates, in steps of about 25 ps. On the extraction the
+  # south banks came 10 to 20 ps after the top's registers at SS
+  # (release-1.1), one step too far, and the four banks 36 ps apart. The
+  # tree stage adds a step only while the top comes later, so a partition
+  # whose registers come after the top's on the extraction loses the delay
+  # buffer next to its pin.
+  set feed_root [$block findInst test_clk_feed_root]
+  if {$round == 1 && $feed_root ne "NULL"} {
+    set top_times {}
+    set pin_times {}
+    foreach {clock registers} [::clock_arrival::latencies] {
+      if {$clock ne "clk"} continue
+      dict for {pin corners} $registers {
+        set name [string map {\\ {}} [get_full_name $pin]]
+        if {[regexp {^(u_\w+)/clk$} $name -> instance]} {
+          dict set pin_times $instance [dict get $corners slow]
+        } else {
+          lappend top_times [dict get $corners slow]
+        }
+      }
+    }
+    set top_mean [expr {[mean $top_times] * 1e12}]
+    set removed {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set name [$inst getName]
+      if {![dict exists $pin_times $name]} continue
+      set master [[$inst getMaster] getName]
+      set file [file dirname $build]/$master/views/${master}_slow.insertion
+      set channel [open $file]
+      set own [string trim [read $channel]]
+      close $channel
+      set after [expr {[dict get $pin_times $name] * 1e12 + $own - $top_mean}]
+      set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+      set delay [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+      puts [format "eco: %s registers %.1f ps after the top's at the slow corner, driven by %s" $name $after $delay]
+      if {$after > 0 && [string match *partition_delay_* $delay]} {
+        lappend removed $delay
+      }
+    }
+    # The buffer's driver and loads move to a new net, as in split_net,
+    # because the incremental global route cannot extend a routed net to a
+    # new pin (GRT-0703).
+    foreach name $removed {
+      set inst [$block findInst $name]
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      set net [odb::dbNet_create $block ${name}_bypass]
+      $net setSigType CLOCK
+      foreach old [list $in_net $out_net] {
+        foreach term [$old getITerms] {
+          if {[$term getInst] eq $inst} continue
+          $term disconnect
+          $term connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $in_net
+      odb::dbNet_destroy $out_net
+    }
+    if {[llength $removed]} {
+      puts "eco: removed [join $removed {, }]"
+    }
+  }
+
+  # TEST CLOCK FEED
+  # The tree stage balances the registers behind the clock mux on placement
+  # estimates. On the extraction they came 41 ps before clk's mean with
+  # test_mode high (release-1.1, 10.8 ps estimated), and their port
+  # registers 74 ps before the mean of the port registers, over the 50 ps
+  # limit. Delay buffers go on the feed at the mux until the mux's registers
+  # are within half a balance step of clk's others on the extraction.
+  if {$round == 1 && $feed_root ne "NULL"} {
+    set feed_net [[$feed_root findITerm Y] getNet]
+    set delays [lsort -dictionary [lmap inst [$block getInsts] {
+      if {![string match *test_clk_delay_* [$inst getName]]} continue
+      $inst getName
+    }]]
+    if {[llength $delays]} {
+      set feed_net [[[$block findInst [lindex $delays end]] findITerm Y] getNet]
+    }
+    set mux_pins [lmap term [$feed_net getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set term
+    }]
+    set functional [clock_latencies]
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 1 [get_ports test_mode]
+    set feed_buffers [llength $delays]
+    while 1 {
+      set test [clock_latencies]
+      set behind [lmap name [dict keys $test] {
+        expr {[dict exists $functional $name] ? [continue] : [dict get $test $name]}
+      }]
+      set others [lmap name [dict keys $test] {
+        expr {[dict exists $functional $name] ? [dict get $test $name] : [continue]}
+      }]
+      set gap [expr {([mean $others] - [mean $behind]) * 1e12}]
+      puts [format "eco: %d registers behind the clock mux, %.1f ps before clk's mean, %d feed buffers" \
+        [llength $behind] $gap $feed_buffers]
+      if {$gap < $balance_step / 2.0 || $feed_buffers >= 20} break
+      set mux_inst [[lindex $mux_pins 0] getInst]
+      insert_buffer -load_pins [get_pins [lmap pin $mux_pins {string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]] \
+        -buffer_cell $balance_buffer -location [list [expr {[[$mux_inst getBBox] xMin] / 1e3}] [expr {[[$mux_inst getBBox] yMin] / 1e3}]] \
+        -buffer_name test_clk_delay_$feed_buffers -net_name test_clk_delay_${feed_buffers}_net
+      incr feed_buffers
+    }
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 0 [get_ports test_mode]
+  }
 
   # CLOCK LEAF NETS
   # A leaf net whose far sinks see a slow edge at the typical corner gets a

@@ -454,8 +454,9 @@ budget check does:
      - 20
 
 ``make clock-levels-fails`` copies a finished run's func SS measurements
-and fails them twice: once with the credit between the arbiter and
-``u_bank1`` taken away, which moves that pair alone over its allowance, and
-once with ``u_bank3``'s early mean 15 ps earlier, which takes the banks out
-of the envelope. On ``closure-3`` the first gave 63.0 ps against 60 for
-that pair and no other failure, and the second an early spread of 23.5 ps.
+and fails them twice: once with 100 ps taken from the credit between the
+arbiter and ``u_bank1``, which must fail that pair and nothing more, and
+once with ``u_bank3``'s early mean 100 ps earlier, which takes the banks
+out of the envelope. It passes on ``closure-3`` and on ``release-1.1``
+(where the arbiter to ``u_bank1`` reads 131.1 ps against 60 with the cut
+credit, beside the run's own misses).

@@ -324,10 +324,66 @@ otherwise. A dash means that the stage does not give the figure.
      - sign-off drc and lvs pass
      - 1,225 (and the partitions)
 
+   * - ``contract-trial``
+     - ``tme_bank``
+     - global route, outputs repaired 10 ps inside their share
+     - -1.5 (against 130 ps at the outputs)
+     - -1.5
+     - +11.8
+     - not run
+     - not run
+     - 5,181
+   * - ``contract-trial``
+     - ``tme_arbiter``
+     - global route, outputs 10 ps inside, scan inputs at -31 ps
+     - +7.6 (against 130 ps at the outputs)
+     - 0.0
+     - +15.0
+     - not run
+     - not run
+     - 4,067
+   * - ``release-1.1``
+     - ``tme_bank``
+     - whole sign-off, SIGNOFF PASS
+     - +3.2
+     - 0.0
+     - +5.0
+     - 0
+     - sign-off drc and lvs pass
+     - 5,095
+   * - ``release-1.1``
+     - ``tme_arbiter``
+     - whole sign-off, SIGNOFF PASS
+     - +17.3
+     - 0.0
+     - +11.2
+     - 0
+     - sign-off drc and lvs pass
+     - 4,037
+   * - ``release-1.1``
+     - ``tme_top``
+     - whole sign-off, SIGNOFF FAIL (clocks: capture port skew 74.2 ps)
+     - +55.1
+     - 0.0
+     - +10.0
+     - 0
+     - sign-off drc and lvs pass
+     - 1,217 (and the partitions)
+   * - ``eco-trial``
+     - ``tme_top``
+     - change stage again on ``release-1.1``, whole sign-off, SIGNOFF PASS
+     - +54.8
+     - 0.0
+     - +5.6
+     - 0
+     - sign-off drc and lvs pass
+     - 1,218 (and the partitions)
+
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
 ``eco.rst``, ``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``,
 ``test-clocks.rst``, ``slew.rst``, ``top-ir.rst``, ``clock-levels.rst``,
 ``eco-incremental.rst``, ``mutants.rst``, ``buffers.rst``,
 ``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``, ``closure-2.rst``,
-``closure-3.rst``.
+``closure-3.rst``, ``budget-contract.rst``, ``top-views.rst``,
+``release-1.1.rst``.

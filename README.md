@@ -10,70 +10,76 @@ each, one per way of every bin) and one match arbiter `tme_arbiter` (the
 16-entry any-tag list and the tournament across the banks), with a March C-
 memory BIST reached over TCK and full scan.
 
-![Top level after routing (closure-3)](runs/img/tme_top_final.png)
+![Top level after routing (release-1.1)](runs/img/tme_top_final.png)
 
 ## Status
 
-Every level signs off. One `make signoff` run from an empty build folder
-at commit `2cbf4d3` (`closure-3`, 2 h 54 min, record `runs/closure-3.rst`)
-gives SIGNOFF PASS at `tme_bank`, `tme_arbiter` and `tme_top`, and the
-figures below come from it.
+The partitions sign off; the top does not yet. One `make signoff` from an
+empty build folder at commit `a962d47`, beside the locked limits (run
+`release-1.1`, 2 h 38 min, record `runs/release-1.1.rst`), gives SIGNOFF
+PASS at `tme_bank` and `tme_arbiter` and SIGNOFF FAIL at `tme_top` on one
+check, the port register skew in capture mode. The figures below come from
+it. Release 1.1 was not made from this run.
 
-- Of the project's own checks, flat timing passes in every mode and corner,
-  as do utilization, channels, SLVT share, SRAM path slack, IR share,
-  chains and shift, March C- on the final netlists and the four-state
-  check.
-- The clock levels check (18 of 18 pairs and corners over 40 ps) and the
-  partition budget check (54 misses) fail, and are open in
-  `signoff/pending`.
+- The partition budgets now hold as a contract between the levels: port
+  delays count from each level's reference register at the edge the timer
+  takes, and the allowance is held pair by pair (`doc/plan.rst`, Budgets;
+  run `budget-contract`). Every output keeps at least 20 ps of its share in
+  flat timing, and flat timing passes in every mode and corner.
+- The clock levels check (12 of 160 misses) and the budget check (8
+  misses) fail at SS only, and the top's capture port skew is 74.2 ps
+  against 50. All three come from the top's clock tree: the south banks
+  took one 25 ps delay step too many, and the registers behind the test
+  clock mux landed 41 ps early. The change stage now corrects both on the
+  extraction; on a copy of this build (run `eco-trial`) the top then signs off
+  (capture port skew 31.1 ps), the clock levels and budget checks pass,
+  and flat timing misses hold by 8.9 ps on one port path at SS. A clean run at the fix
+  commit is still to be made.
 
-Release 1.0 (tag `v1.0`, commit `f702614`) was made from the earlier
-closing run, `closure`, and is described in `doc/release.rst`.
+Release 1.0 (commit `f702614`) was made from the earlier closing run,
+`closure`, and is described in `doc/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 operation per cycle | 1.00 | bench `+test=workload`, `closure-3` |
-| Arrival to result | at most 13 cycles | 10 in every run | bench, `closure-3` |
-| MBIST, start to done readable over TCK | at most 3,000 cycles | 2,681 (RTL); 2,640 on the final netlists, planted faults each in their own flag only | bench `+test=mbist`, `make mbist-gate`, `closure-3` |
-| Bench runs passing, RTL and netlists | every run | 16 of 16 at the top, gate level at every level | `closure-3` |
-| Line and branch coverage | 90% | 100% at every level | `closure-3` |
-| Mutants caught, all and control (at least 85% and 70%) | per level | bank and arbiter 100% and 100%, top 96.7% and 95.0% | `closure-3` |
-| Setup slack at sign-off, every mode and corner | not negative | bank +0.09 ps, arbiter +3.8 ps, top +71.9 ps | `closure-3` |
-| Hold slack at sign-off | not negative | bank +6.1 ps, arbiter +8.7 ps, top +10.3 ps | `closure-3` |
-| Clock slew (TT) | at most 60 ps | bank 54.9 ps, arbiter 50.9 ps, top 50.7 ps | `closure-3` |
-| Port register skew | 50 ps | bank 27.3 ps, arbiter 24.5 ps, top 48.4 ps (capture) | `closure-3` |
-| Utilization, bank | 56% | 57.8% | `make measure`, `closure-3` |
-| Utilization, arbiter | 62% | 63.9% | `make measure`, `closure-3` |
-| SLVT share of cells | at most 35% per level | bank 20.9%, arbiter 26.9%, top 6.7% | `make measure`, `closure-3` |
-| Channels between partitions | 10 um | 9.95 um (u_bank0 to u_bank2, u_bank1 to u_bank3) | `make measure`, `closure-3` |
-| SRAM path setup slack, func, SS | at least 30 ps | 291.1 ps worst (way 0, `ce_in`) | `make measure`, `closure-3` |
-| Scan chains | at most 200 flops, within one partition | bank 30 of 171 or 172, arbiter 16 of 165 or 166, top 145 chains of 26 to 173; shift simulation passes at every level | `closure-3` |
-| Static IR drop | 3% (2% top, 1% partition) | bank 0.43%, arbiter 0.21%, top 1.56% (VDD) and 1.42% (VSS); top and worst partition 1.82% and 1.85% | `closure-3` |
-| DRC, LVS, router violations | none | every level passes DRC and LVS; 0 router violations | `closure-3` |
-| Flat timing with extracted parasitics | no violation | passes: setup +28.0 ps at SS, hold +6.7 ps at FF (func, capture, mbist); shift +4.7 ps hold at SS | `closure-3` |
-| Clock levels (skew between levels) | 40 ps | 41.3 to 93.6 ps; partitions' registers within 17.6 ps (SS) and 13.0 ps (FF) of the top's | `closure-3` |
-| Partition budgets in flat timing | every group | 54 group, mode and corner misses | `closure-3` |
-| Sign-off | SIGNOFF PASS | tme_bank, tme_arbiter and tme_top PASS | `closure-3` |
+| Throughput | 1 operation per cycle | 1.00 | bench `+test=workload`, `release-1.1` |
+| Arrival to result | at most 13 cycles | 10 in every run | bench, `release-1.1` |
+| MBIST, start to done readable over TCK | at most 3,000 cycles | 2,681 (RTL); 2,640 on the final netlists, planted faults each in their own flag only | bench `+test=mbist`, `make mbist-gate`, `release-1.1` |
+| Bench runs passing, RTL and netlists | every run | 16 of 16 at the top, gate level at every level | `release-1.1` |
+| Line and branch coverage | 90% | 100% at every level | `release-1.1` |
+| Mutants caught, all and control (at least 85% and 70%) | per level | bank and arbiter 100% and 100%, top 96.7% and 95.0% | `release-1.1` |
+| Setup slack at sign-off, every mode and corner | not negative | bank +3.2 ps, arbiter +17.3 ps, top +55.1 ps | `release-1.1` |
+| Hold slack at sign-off | not negative | bank +5.0 ps, arbiter +11.2 ps, top +10.0 ps | `release-1.1` |
+| Clock slew (TT) | at most 60 ps | bank 54.6 ps, arbiter 53.5 ps, top 54.9 ps | `release-1.1` |
+| Port register skew | 50 ps | bank 22.3 ps, arbiter 10.8 ps, top 74.2 ps in capture (miss), 31.0 ps in func | `release-1.1` |
+| Utilization, bank | 56% | 57.7% | `make measure`, `release-1.1` |
+| Utilization, arbiter | 62% | 63.9% | `make measure`, `release-1.1` |
+| SLVT share of cells | at most 35% per level | bank 21.1%, arbiter 27.5%, top 6.9% | `make measure`, `release-1.1` |
+| Channels between partitions | 10 um | 9.95 um (u_bank0 to u_bank2, u_bank1 to u_bank3) | `make measure`, `release-1.1` |
+| SRAM path setup slack, func, SS | at least 30 ps | 241.9 ps worst (way 0, `ce_in`) | `make measure`, `release-1.1` |
+| Scan chains | at most 200 flops, within one partition | bank 30, arbiter 16, top 145 chains of 26 to 173 flops; shift simulation passes at every level | `release-1.1` |
+| Static IR drop | 3% (2% top, 1% partition) | bank 0.43%, arbiter 0.18%, top 1.56% (VDD) and 1.42% (VSS); top and worst partition 1.87% and 1.85% | `release-1.1` |
+| DRC, LVS, router violations | none | every level passes DRC and LVS; 0 router violations | `release-1.1` |
+| Flat timing with extracted parasitics | no violation | passes: setup +3.2 ps at SS, hold +5.0 ps at FF; shift +22.8 ps hold at SS with every register clocked | `release-1.1` |
+| Partition budgets in flat timing | every group, outputs 10 ps inside their share | 8 misses (south banks' scan inputs, up to 1.8 ps early); every output at least 20 ps inside its share | `release-1.1` |
+| Clock levels, pair by pair | 40 ps bank to arbiter and partition to top, 60 ps otherwise; banks within 20 ps | 12 misses at SS: banks spread 36.2 ps, `u_bank2` to the arbiter 40.4 ps; FF passes | `release-1.1` |
+| Sign-off | SIGNOFF PASS | tme_bank and tme_arbiter PASS, tme_top FAIL (clocks) | `release-1.1` |
 
 Open:
 
-- Clock levels: the tree stage now estimates the top's clock wires at
-  M7's resistance, and every partition lands within 17.6 ps of the top.
-  The check takes late against early arrival, which differs by 68 to 77 ps
-  on each tree of about 470 ps at SS, so every pair stays over 40 ps after
-  five attempts (`clock-levels`, `closure-3`).
-- Budget check: the partitions' outputs come about 30 ps later in flat
-  timing than their own runs count, because flat timing launches them on
-  the late arrival of the whole clock path and counts from the level's
-  mean. The arbiter's scan inputs and `rst_n` come up to 18.9 ps before its
-  mean clock against a minimum delay of 0. Flat timing passes on all of
-  these paths (`closure-3`).
-- The bank's output `cand_handle[55]` meets setup by 0.09 ps, and the
-  bank's stages repair setup with no margin. The top's capture port
-  register skew is 48.4 ps against 50 ps.
+- Top port register skew in capture (74.2 ps against 50), clock levels and
+  budget check, from the top's clock tree as above; rows `clock-levels`
+  and `budget-check` in `signoff/pending`. The `eco-trial` fix leaves flat
+  hold at -8.9 ps at SS in shift and capture on `trst_n` into
+  `u_bist_tdr/u_trst_sync/stage1`, whose clock the feed buffers moved 44 ps
+  later; its first round repairs hold with no margin.
+- The 25 ps delay step at the partitions' clk pins is wider than the 20 ps
+  bank envelope, so one step that the placement estimate decides can take
+  the banks out of it; the change stage catches it on the extraction, and
+  only after routing.
 - The change stage routed the whole arbiter again when the router stopped
   with `DRT-1231` on `stage7[93]/SE` in `fifth-pass` and `closure`. It did
-  not stop in `closure-2` or `closure-3`; the cause was not found.
+  not stop in `closure-2`, `closure-3` or `release-1.1`; the cause was not
+  found.
 - Mutant survivors at the top: 4 (a forwarded bit that the decoder
   corrects and whose flags the bank clears, seen at no port) and 104 (a
   list reset term that matters only in the first cycle of a reset). The
@@ -81,8 +87,8 @@ Open:
   (`mutants`).
 - Hold repair margin of 15 ps costs about 2,900 buffers in the bank and
   1,400 in the arbiter (`buffers`).
-- The top's timing views give a minimum clock tree path above the maximum
-  at TT and FF, not traced (`doc/integration.rst`).
+- The hand-off views and the `--release` runs were not made on
+  `release-1.1`, since the top does not sign off.
 
 The runs are in `runs/`. The reasons for the design's sizes and budgets are
 in `doc/plan.rst`.
