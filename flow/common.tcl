@@ -180,7 +180,15 @@ proc core_size {cell_area macro_area} {
 # Hold is repaired in functional operation, then once more with test_mode
 # high, where the tck registers run on clk and the ports and clk registers
 # reach them on one clock as in shift and capture.
+# Where the flat design's mean clock arrival comes before the level's own
+# (::flow_input_lead, ps, set by the change stage at the top), every input
+# is repaired as if it came that much earlier, since flat timing counts the
+# top's inputs from the flat mean.
 proc repair_hold {margin utilization} {
+  set lead [expr {[info exists ::flow_input_lead] ? $::flow_input_lead : 0}]
+  if {$lead > 0} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$lead}] -add_delay [all_inputs -no_clocks]
+  }
   repair_timing -hold -hold_margin $margin -max_utilization $utilization
   if {[llength [get_ports -quiet test_mode]]} {
     unset_case_analysis [get_ports test_mode]
@@ -190,7 +198,7 @@ proc repair_hold {margin utilization} {
     # the tap ports too. OpenSTA cannot take back an input delay with a
     # reference pin, so these stay, and in functional operation they only
     # add clk to tck crossings, which carry no hold check.
-    set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clocks]
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$lead}] -add_delay [all_inputs -no_clocks]
     repair_timing -hold -hold_margin $margin -max_utilization $utilization
     unset_case_analysis [get_ports test_mode]
     set_case_analysis 0 [get_ports test_mode]

@@ -341,6 +341,53 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_case_analysis 0 [get_ports test_mode]
   }
 
+  # FLAT PORT REFERENCE
+  # The top's port budgets count from the register nearest the mean clock
+  # arrival: in its own run the mean of the top's registers, in flat timing
+  # the mean of every register of the design, the partitions' too. With the
+  # banks ahead of the top, the flat reference came 16.1 ps earlier at SS
+  # (eco-trial: 412.0 against 428.1 ps early), and an input that the top held
+  # by 7.3 ps (trst_n into the registers behind the clock mux) missed flat hold
+  # by 8.9 ps. Hold repair from here on counts the inputs from that much
+  # earlier: the mean of the partitions' registers, each partition weighted
+  # by its register count and placed at its clk pin plus its own mean
+  # insertion, and of the top's, at the slow corner.
+  if {$round == 1 && $feed_root ne "NULL"} {
+    set top_sum 0.0
+    set top_count 0
+    set flat_sum 0.0
+    set flat_count 0
+    foreach {clock registers} [::clock_arrival::latencies] {
+      if {$clock ne "clk"} continue
+      dict for {pin corners} $registers {
+        set time [expr {[dict get $corners slow] * 1e12}]
+        set name [string map {\\ {}} [get_full_name $pin]]
+        if {[regexp {^(u_\w+)/clk$} $name -> instance]} {
+          set master [[[$block findInst $instance] getMaster] getName]
+          set views [file dirname $build]/$master/views
+          set values {}
+          foreach kind {insertion registers} {
+            set channel [open $views/${master}_slow.$kind]
+            lappend values [string trim [read $channel]]
+            close $channel
+          }
+          lassign $values own count
+          set flat_sum [expr {$flat_sum + $count * ($time + $own)}]
+          incr flat_count $count
+        } else {
+          set top_sum [expr {$top_sum + $time}]
+          incr top_count
+          set flat_sum [expr {$flat_sum + $time}]
+          incr flat_count
+        }
+      }
+    }
+    set lead [expr {$top_sum / $top_count - $flat_sum / $flat_count}]
+    set ::flow_input_lead [expr {max(0.0, $lead)}]
+    puts [format "eco: flat mean %.1f ps before the top's at the slow corner (%d registers, %d at the top); inputs repaired for hold from %.1f ps earlier" \
+      $lead $flat_count $top_count $::flow_input_lead]
+  }
+
   # CLOCK LEAF NETS
   # A leaf net whose far sinks see a slow edge at the typical corner gets a
   # copy of its driver, fed from the same nets, for the far half of its

@@ -178,6 +178,13 @@ set channel [open $build/views/${level}_$view.insertion w]
 puts $channel [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * 1e12}]]
 close $channel
 
+# REGISTERS
+# The number of registers behind the partition's clk pin, with which the top
+# weighs the partition's mean in the flat design's mean.
+set channel [open $build/views/${level}_$view.registers w]
+puts $channel [llength $arrivals]
+close $channel
+
 # CLOCK TREE PATH
 # The model writer picks the earliest and the latest sink of each clock with
 # a partition's own clock tree path added to its pin, but writes the arrival
