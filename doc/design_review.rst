@@ -216,11 +216,11 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
      - 40 ps is subtracted before the split. Bank and arbiter outputs are at
        830 ps output delay and the arbiter's candidate inputs at 320 ps, as
        in *Partition ports*, section Port budgets.
-     - Flat timing of ``release-1.1`` passes in every mode and corner
-       (setup +3.2 ps at SS, hold +5.0 ps at FF). The allowance is now held
-       pair by pair (C1 to C5), and the budget check finds every output
-       within its share less 10 ps. Its misses in that run are the south
-       banks' scan inputs, from their late clock (C4).
+     - Flat timing of ``release-1.1b`` passes in every mode and corner
+       (setup +3.2 ps at SS, hold +5.0 ps at FF, +7.4 ps at SS in shift
+       and capture). The allowance is now held pair by pair (C1 to C5), and
+       the budget check passes every group, mode and corner, with every
+       output within its share less 10 ps. Closed.
    * - C1. The allowance was held per level against one reference, while
        transfers run between two partitions.
      - At ``closure-3`` ``u_bank1`` sits 17.6 ps before the top and the
@@ -232,11 +232,13 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        every mode and corner, from the flat sessions' late means, with the
        receiver's uncharged spread and the common-path credit (plan,
        section Budgets).
-     - The clock levels check on ``release-1.1`` passes 148 of its 160 pair
-       and envelope checks. At SS ``u_bank2`` to the arbiter comes to
-       40.4 ps against 40 in every mode, from one extra delay step in front
-       of the south banks' clk pins. Its bad input, the arbiter's credit to
-       ``u_bank1`` cut by 100 ps, fails that pair alone. Open.
+     - The clock levels check on ``release-1.1b`` passes all 160 pair and
+       envelope checks: a bank to the arbiter comes to 16.5 ps at most
+       against 40, and the widest pair is the top to ``u_bank1`` at 43.3 of
+       60 ps. In ``release-1.1`` ``u_bank2`` to the arbiter came to 40.4 ps
+       from one extra delay step in front of the south banks' clk pins,
+       which the change stage now takes back. Its bad input, the arbiter's
+       credit to ``u_bank1`` cut by 100 ps, fails that pair alone. Closed.
    * - C2. A source latency at the partitions' clk pins would count the top
        branch's derate twice on port paths.
      - The outputs' 29.3 to 31.4 ps lateness was read as clock. Adding the
@@ -249,9 +251,10 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        runs, and the whole lateness was the budget check counting from the
        midway mean (run ``budget-contract``). The check now counts from the
        late and early means, and outputs keep 10 ps of their share.
-     - Budget check on ``release-1.1``: every output group keeps at least
-       20 ps of its share in flat timing (``u_bank1``'s candidates use 120.0
-       of 130 ps), against 7.3 ps in ``closure-3``. Closed.
+     - Budget check on ``release-1.1b`` (and ``release-1.1``, with the same
+       partitions): every output group keeps at least 20 ps of its share in
+       flat timing (``u_bank1``'s candidates use 120.0 of 130 ps), against
+       7.3 ps in ``closure-3``. Closed.
    * - C3. A source latency in a partition SDC would enter the Liberty views
        and insertion files.
      - With a source latency S every clock-to-output arc and the insertion
@@ -264,9 +267,10 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        (minimum 205.7 against maximum 324.5 ps rise at SS in
        ``closure-3``, 383.5 against 335.6 ps in ``closure``), and are now
        written from the whole latency.
-     - No partition SDC carries a source latency (``release-1.1``). The
-       top's slow view gives ``clk`` 403.2 to 554.6 ps (rise) around its
-       461.4 ps mean register arrival (run ``top-views``). Closed.
+     - No partition SDC carries a source latency (``release-1.1b``). The
+       top's slow view gives ``clk`` 403.2 to 531.9 ps (rise) around its
+       461.3 ps mean register arrival (``release-1.1b``; run ``top-views``
+       for the trace). Closed.
    * - C4. One bank SDC cannot carry four placements within 5 ps.
      - The four banks' late register arrivals span 12.2 ps at SS and
        15.3 ps at FF, and the top's pin balance moves in 25 ps buffers.
@@ -274,11 +278,12 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
      - The clock levels check holds each bank placement as its own pair
        with the arbiter and the top, and the four banks' late and early
        means within a 20 ps envelope, which the allowances include.
-     - ``release-1.1``: the four banks spread over 36.2 ps at SS (12.4 ps
-       at FF), outside the envelope, because the tree stage took the south
-       banks one 25 ps step too far. The change stage now takes that step
-       back on the extraction; a clean run with it is still to come.
-       Open.
+     - ``release-1.1b``: the four banks' late means lie within 12.3 ps at
+       SS and 14.0 ps at FF, early means within 13.7 and 10.2 ps, inside the
+       envelope. In ``release-1.1`` the tree stage had taken the south banks
+       one 25 ps step too far (36.2 ps at SS); the change stage now takes
+       such a step back on the extraction. The 25 ps step stays wider than
+       the envelope, so the correction rests on the change stage. Closed.
    * - C5. Positive minimum input delays would break the sign-off
        command's port rule.
      - Minimum delays taken from the earliest arrivals at FF would be 11.6
@@ -289,8 +294,24 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        receiver: the arbiter's scan inputs (21.0 ps before) take -31 ps and
        its reset (10.4 ps) -21 ps. Flat timing and the budget check hold
        the top's minima.
-     - ``release-1.1``: the arbiter's scan inputs and reset arrive after
-       their new minimum delays (the earliest scan input 1.1 ps before the
-       early mean at FF, against -31 ps), and the arbiter signs off with
-       +11.2 ps of hold. The south banks' scan inputs come up to 1.8 ps
-       early against 0, from their late clock (C4). Open with C4.
+     - ``release-1.1b``: the arbiter's scan inputs and reset arrive after
+       their minimum delays (the earliest scan input 5.6 ps before the
+       early mean at FF, against -31 ps; ``rst_n`` 8.5 ps after it, against
+       -21 ps), and the arbiter signs off with +11.2 ps of hold. The south
+       banks' scan inputs, 1.8 ps early in ``release-1.1``, now arrive 9.3
+       ps after their early mean at FF at the least. Closed.
+   * - C6. The top's own run and flat timing count the top's inputs from
+       different registers.
+     - Found in ``eco-trial``: flat timing picks the reference register
+       among every level's registers, 16.1 ps earlier than the top's own
+       at SS with the banks ahead of the top, so ``trst_n``, held by 7.3 ps
+       in the top's run, missed flat hold by 8.9 ps.
+     - high
+     - The change stage measures the flat design's mean from the
+       partitions' clk pins, their own mean insertion and register count,
+       and repairs every input of the top for hold from that much earlier.
+     - ``hold-trial`` and ``release-1.1b``: the stage measured 11.3 ps and
+       flat hold at SS in shift and capture passes with +7.4 ps
+       (``tap_capture``). The measured offset is a midway figure and lies
+       under the early one; the second round's 10 ps margin covers the
+       rest. Closed.

@@ -91,7 +91,7 @@ latency at each sink, partitions' trees included and derates left out
 (``report_clock_latency -include_internal_latency``). The partitions' views
 hold no sink with a tree of its own, and keep the writer's arcs.
 
-.. list-table:: ``clk`` clock tree paths of the top's views, ``release-1.1`` (ps, rise / fall)
+.. list-table:: ``clk`` clock tree paths of the top's views, ``release-1.1b`` (ps, rise / fall)
    :header-rows: 1
 
    * - Corner
@@ -100,16 +100,16 @@ hold no sink with a tree of its own, and keep the writer's arcs.
      - Mean register arrival (insertion file)
    * - SS
      - 403.2 / 423.1
-     - 554.6 / 586.1
-     - 461.4
+     - 531.9 / 559.1
+     - 461.3
    * - TT
-     - 310.4 / 324.5
-     - 425.8 / 449.0
-     - 353.7
+     - 308.9 / 322.7
+     - 409.3 / 431.8
+     - 353.5
    * - FF
-     - 258.9 / 268.2
-     - 354.4 / 372.6
-     - 293.7
+     - 253.2 / 259.9
+     - 346.1 / 366.6
+     - 293.5
 
 The chip should still balance ``clk`` against the mean register arrival
 in the insertion file, which lies inside each range.
@@ -122,7 +122,8 @@ last column shows which run read the same bytes, or, for the netlist and the
 SPEF, wrote the same netlist or extraction from the same database. The runs
 compared are the sign-off runs of the build that the hand-off was written
 from, and the manifest lists them (``second-pass`` and ``fourth-pass`` in the
-first hand-off, ``closure`` in that of release 1.0).
+first hand-off, ``closure`` in that of release 1.0, ``release-1.1b`` in that
+of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +134,7 @@ first hand-off, ``closure`` in that of release 1.0).
      - the partition's own run, ``drc`` and ``lvs`` (PASS). The top's run
        merges them and traces their pins in ``lvs``
    * - ``tme_top.gds``
-     - the top's run, ``drc`` and ``lvs`` (PASS in ``release-1.1``, whose
-       top fails ``clocks``)
+     - the top's run, ``drc`` and ``lvs`` (PASS in ``release-1.1b``)
    * - ``tme_bank.lef``, ``tme_arbiter.lef``
      - the top's run, ``macros`` (the LEF that the layout was made with, and
        pins that agree with the Liberty views and the RTL) and ``routing``
@@ -168,7 +168,7 @@ Each sign-off check has limits of its own that carry over to the views:
 
 * ``drc`` runs the platform's KLayout deck on a sample of 10 um windows,
   42 of 208 in the bank, 36 of 81 in the arbiter and 308 of 1,540 in the
-  top (``release-1.1``), and does not judge the rules that stock blocks
+  top (``release-1.1b``), and does not judge the rules that stock blocks
   break too.
 * ``lvs`` has no device extraction on ASAP7. It traces metal and vias to
   every cell pin, and at the top it does not look inside the partitions.
@@ -176,10 +176,10 @@ Each sign-off check has limits of its own that carry over to the views:
   ``test_mode`` low at the top), and leave out ``scan_out``. The scan paths
   are covered by the project's shift runs (``make shift-<level>``).
 * ``rtl`` is not a full proof in the bank (476 of 16,172 points) and the top
-  (26 of 5,909 points), which rest on random cycles (``release-1.1``).
+  (26 of 5,909 points), which rest on random cycles (``release-1.1b``).
 * Sign-off does not judge a partition's Liberty against its layout. Only
   the project's flat timing does, and it passes on the layouts of
-  ``release-1.1`` in every mode and corner (setup +3.2 ps at SS, hold
+  ``release-1.1b`` in every mode and corner (setup +3.2 ps at SS, hold
   +5.0 ps at FF).
 
 Constraints
@@ -361,6 +361,21 @@ the SDC files match none, as expected.
 Release hand-off
 ----------------
 
+For release 1.1 ``make handoff -j2`` ran at commit ``bf8ce71`` on the build
+of the release run (``release-1.1b``) in its clone, after ``make signoff``,
+beside the ``--release`` runs. The clone's working copy then held the
+files that the run and the table generators rewrite (the recorded figures,
+the generated tables and the top's picture), which no build step reads, so
+the manifest says "with uncommitted changes". The flow was up to date and
+nothing was rebuilt. It wrote 47 files (927 MB) in about 6 minutes, and
+every check passed: each of the 11 SDC files read cleanly on its netlist
+and applied the project's constraints, and every SPEF annotated every
+loaded driver (86 drivers without load in the bank, 61 in the arbiter, 17
+in the top). Every GDS, the partitions' LEF and Liberty, and every netlist
+and SPEF (23 files) match a file that a sign-off run of ``release-1.1b``
+read or wrote; the SDC, insertion files and the top's LEF and Liberty (24)
+match none, as expected.
+
 For release 1.0 ``make handoff -j4`` ran at commit ``948cd4b`` on the build of
 the closing run (``closure``) in its own clone, after ``make signoff``, so the
 flow was brought up to date first and rebuilt nothing. It wrote 47 files
@@ -379,10 +394,4 @@ Open
 * The hand-off SDC files have been read by OpenSTA only.
 * The partitions' Liberty views are checked only in the top's run and in
   the per-group comparison of flat timing, where they are up to 75.1 ps
-  optimistic in setup at SS (``u_bank1/bist_addr[5]``, ``release-1.1``).
-* In ``release-1.1`` the bank and the arbiter sign off, but the top fails
-  its ``clocks`` check on port register skew in ``capture`` (74.2 ps at SS
-  against 50 ps, at ``u_bist_tdr/u_trst_sync/stage1``), so the block is not
-  signed off. The project's clock levels check (12 misses at SS) and budget
-  check (8 misses, scan inputs of ``u_bank2`` and ``u_bank3`` early by 0.1
-  to 1.8 ps) fail as well.
+  optimistic in setup at SS (``u_bank1/bist_addr[5]``, ``release-1.1b``).

@@ -7,22 +7,19 @@ hardened arbiter ``u_arbiter``. Its ports and their behaviour are specified
 in *Riverview-TME interface*, and its floorplan, clocks and budgets in
 *Riverview-TME implementation plan*.
 
-Every level has been built to GDS. Figures name their run. Most come from
-the release run ``release-1.1``, one ``make signoff`` from an empty build
-folder at commit ``a962d47``. The block is not signed off. ``tme_bank`` and
-``tme_arbiter`` give SIGNOFF PASS, but ``tme_top`` fails its clock check on
-port register skew in ``capture`` (74.2 ps against 50 ps at SS). Flat timing
-passes in every mode and corner. The clock levels check misses at SS, where
-the four banks spread over more than their 20 ps envelope and ``u_bank2`` to
-the arbiter comes to 40.4 ps against 40 ps. The budget check finds the scan
-inputs of ``u_bank2`` and ``u_bank3`` up to 1.8 ps earlier than their minimum
-delay of 0. Clocks and Timing below give the other figures.
+Every level has been built to GDS and signed off. Figures name their run.
+Most come from the release run of 1.1, ``release-1.1b``, one ``make
+signoff`` from an empty build folder at commit ``ec61886``: ``tme_bank``,
+``tme_arbiter`` and ``tme_top`` give SIGNOFF PASS, flat timing passes in
+every mode and corner, and the clock levels and budget checks pass. Its
+partitions equal those of the earlier run ``release-1.1``. Clocks and
+Timing below give the figures.
 
 Block
 -----
 
 The partitions are placed in the top as below (final DEF of the
-``release-1.1`` sign-off run). The two banks of each column are 9.95 um
+``release-1.1b`` sign-off run). The two banks of each column are 9.95 um
 apart, and the arbiter stands 75.9 um from the port edge of every bank.
 
 .. list-table::
@@ -81,13 +78,13 @@ level builds its own clock tree from its pin.
    * - ``tme_top``
      - ``clk``
      - south, M5, x = 273.42 um
-     - 461.4 / 353.7 / 293.7
-     - 554.6 / 425.8 / 354.4
+     - 461.3 / 353.5 / 293.5
+     - 531.9 / 409.3 / 346.1
    * - ``tme_top``
      - ``tck``
      - south, M5, x = 310.81 um
      - not written
-     - 203.1 / 147.3 / 116.4
+     - 203.2 / 147.4 / 116.5
    * - ``tme_bank``
      - ``clk``
      - west, M4, y = 24.97 um, above ``rst_n`` at the south end of the row
@@ -102,19 +99,19 @@ level builds its own clock tree from its pin.
 The mean register arrival is read from ``<level>_<corner>.insertion`` in
 the views folder. It is the mean arrival of ``clk`` at the level's registers,
 without derates. The clock tree paths are the rise values of the Liberty
-views. Both come from the views of the release run, ``release-1.1``.
+views. Both come from the views of the release run, ``release-1.1b``.
 
 The top balances each partition's ``clk`` pin against the partition's mean
 arrival, so that the partition's registers arrive with the top's. The chip
-should balance the top's ``clk`` pin in the same way, against 461.4 ps at SS
-(353.7 ps at TT, 293.7 ps at FF), because the top counts its port budgets from
+should balance the top's ``clk`` pin in the same way, against 461.3 ps at SS
+(353.5 ps at TT, 293.5 ps at FF), because the top counts its port budgets from
 the mean arrival of its registers. The Liberty clock tree paths are not a mean
 and leave out the derates, so they are not used for balancing.
 
 The top's views take both clock tree paths of ``clk`` from the whole latency
 at each sink, the partitions' trees included (*Riverview-TME hand-off views*,
-section Clock tree paths). At SS they run from 403.2 to 554.6 ps on a rising
-edge and from 423.1 to 586.1 ps on a falling one, and at every corner the
+section Clock tree paths). At SS they run from 403.2 to 531.9 ps on a rising
+edge and from 423.1 to 559.1 ps on a falling one (``release-1.1b``), and at every corner the
 mean register arrival lies between the minimum and the maximum. Before, the
 model writer gave only the arrival at the sink it picked, so a maximum picked
 at a partition's pin left out the partition's tree, and in ``closure`` the
@@ -125,23 +122,26 @@ and their paths are written as before.
 The clock levels check holds each sender and receiver pair against its
 allowance, 40 ps from a bank to the arbiter and from a partition to the top
 and 60 ps the other way, and the four banks within a 20 ps envelope
-(*Riverview-TME implementation plan*, section Budgets). In ``release-1.1`` it
-passes at FF and misses at SS, in every mode. At SS the four banks' late
-means spread over 36.2 ps and their early means over 35.0 ps, and ``u_bank2``
-to the arbiter comes to 40.4 ps against 40 ps. Every other pair is within its
-allowance, the largest being 43.4 ps from the top to ``u_bank1`` against
-60 ps. In ``func`` the partitions' late means lie from 16.5 ps before to
-19.7 ps after the top's (494.8 ps) at SS, ``u_bank1`` earliest and
-``u_bank2`` latest, and within 8.3 ps of it at FF.
+(*Riverview-TME implementation plan*, section Budgets). In ``release-1.1b`` it
+passes in every mode at SS and FF. At SS the four banks' late means lie
+within 12.3 ps and their early means within 13.7 ps (14.0 and 10.2 ps at
+FF), the widest pair is the top to ``u_bank1`` at 43.3 ps against 60 ps,
+and a bank to the arbiter comes to 16.5 ps at most against 40 ps. In
+``func`` the partitions' late means lie from 16.3 ps before to 2.5 ps after
+the top's (494.6 ps) at SS, ``u_bank1`` earliest and ``u_arbiter`` latest.
+In ``release-1.1`` the south banks had taken one delay step too many, and
+the check missed at SS (banks over 36.2 ps, ``u_bank2`` to the arbiter
+40.4 ps); the change stage now takes such a step back on the extraction.
 
-Port register skew at the top misses in ``capture``, with 74.2 ps at SS
-against 50 ps (70.1 ps at TT, 69.0 ps at FF), so the top's sign-off fails its
-clock check (``release-1.1``). Two of the 160 port registers of capture lie
-over the limit. The worst is ``u_bist_tdr/u_trst_sync/stage1``, the first
-stage of the ``trst_n`` synchronizer, which runs on ``clk`` through the clock
-mux in capture and arrives at 386.6 ps against the mean of 460.7 ps. In
-``func`` and ``mbist`` the skew is 31.0 ps at SS, and in ``shift`` the same
-74.2 ps is within its 250 ps limit.
+Port register skew at the top is 31.1 ps at SS in ``capture`` against
+50 ps, and 42.1 ps at FF, where ``u_bist_tdr/u_trst_sync/stage1``, the
+first stage of the ``trst_n`` synchronizer, which runs on ``clk`` through
+the clock mux in capture, arrives at 251.0 ps against the mean of 293.1 ps
+(``release-1.1b``). In ``func`` and ``mbist`` the skew is 31.0 ps at SS,
+and in ``shift`` 42.1 ps against its 250 ps limit. In ``release-1.1`` the
+registers behind the mux came 74.2 ps early at SS and failed the check;
+the change stage now puts delay buffers on the test clock feed (10 of them
+here) until those registers are within half a balance step of clk's mean.
 
 Resets
 ------
@@ -182,7 +182,7 @@ Pins
 Every signal pin lies on the die edge. The partitions' pins are 0.240 x
 0.024 um on M4 and 0.018 x 0.240 um on M3, and the top's are 0.240 x 0.024
 um on M4 and 0.024 x 0.240 um on M5. Positions are read from the LEF views
-of the release run ``release-1.1``, in each level's own coordinates.
+of the release run ``release-1.1b``, in each level's own coordinates.
 
 .. list-table:: ``tme_top``
    :header-rows: 1
@@ -315,7 +315,7 @@ to the bumps is not part of these figures.
      - 2%
      - 1.56% (at ``u_bank1``)
      - 1.42%
-     - ``release-1.1``
+     - ``release-1.1b``
    * - ``tme_top``, its own cells
      - 2%
      - 1.03%
@@ -325,21 +325,21 @@ to the bumps is not part of these figures.
      - 1%
      - 0.31%
      - 0.43%
-     - ``release-1.1``
+     - ``release-1.1b``
    * - ``tme_arbiter``
      - 1%
      - 0.18%
      - 0.17%
-     - ``release-1.1``
+     - ``release-1.1b``
    * - top and worst partition
      - 3%
      - 1.87%
      - 1.85%
-     - ``release-1.1`` (``make measure-ir-share``)
+     - ``release-1.1b`` (``make measure-ir-share``)
 
 The top's own cells are a ``fourth-pass`` figure, from the grid before M7
 pairs over the bank middles and M8 rows at the edges were added (run
-``top-ir2``). ``release-1.1`` gives no separate figure for them, because
+``top-ir2``). ``release-1.1b`` gives no separate figure for them, because
 sign-off reports only the worst point of each net, and both lie at partition
 nodes (``u_bank1`` for VDD, ``u_bank2`` for VSS). Sign-off models each
 partition as one node joined to the middle of each of its M6 pins. Solved
@@ -397,7 +397,7 @@ left around each signal pin on its layer, 72 nm wider than the pin on each
 side and 96 nm beyond its inner end, so that the level above reaches the pin
 from outside the die. A partition's abstract obstructs M1 to M6. The top's
 obstructs M1 to M8, since its 33 M8 straps of 2.0 um cover 25% of its
-263.79 um core height (``release-1.1``), and gives its M9 straps as the VDD
+263.79 um core height (``release-1.1b``), and gives its M9 straps as the VDD
 and VSS pins.
 
 Using the abstracts
@@ -465,16 +465,21 @@ Port budgets.
 
 For flat timing the chip reads each level's netlist, links ``tme_top``, and
 reads the top's SPEF and each partition's SPEF on its instance path. Flat
-timing decides over the Liberty views. In the release run (``release-1.1``)
+timing decides over the Liberty views. In the release run (``release-1.1b``)
 it passes in every mode and corner. Its worst setup slack, +3.2 ps at SS, and
-worst hold slack, +5.0 ps at FF, are the bank's own sign-off figures. On the
-paths that cross a partition pin the worst are +143.3 ps setup (``u_bank1``
-candidates at SS) and +18.5 ps hold (``u_bank3`` scan inputs at FF). The
-top's own run, with the partitions' Liberty views, gives +55.1 ps setup and
-+10.0 ps hold. Flat timing counts the port budgets from the register nearest
-the mean arrival of every level's registers (``u_bank2/u_valid/gen_row[121].row[2]``
-in ``func`` at SS), while the top's own run counts them from the register
-nearest its own mean (``u_result/line[105]``).
+worst hold slack, +5.0 ps at FF, are the bank's own sign-off figures; in
+shift and capture at SS the worst hold is +7.4 ps, on the top's input
+``tap_capture``. On the paths that cross a partition pin the worst are
++143.3 ps setup (``u_bank1`` candidates at SS) and +23.2 ps hold
+(``u_bank0`` BIST fail flags at FF). The top's own run, with the
+partitions' Liberty views, gives +55.0 ps setup and +10.0 ps hold. Flat
+timing counts the port budgets from the register nearest the mean arrival
+of every level's registers (``u_bank1/u_wbuf/gen_slot[2].way[3]`` in
+``func`` at SS), while the top's own run counts them from the register
+nearest its own mean (``u_result/line[101]``). With the banks ahead of the
+top, the flat reference comes earlier, so the top's inputs need more hold
+there than in the top's own run: the change stage repairs them from the
+flat mean, 11.3 ps before the top's at SS in this run.
 
 BIST port map
 -------------
@@ -520,7 +525,7 @@ one partition instance or the top.
 
 Bank i owns chains 30i to 30i+29. No chain is longer than 200 flops. The
 lengths come from the chain report of each level's stitched database (``make
-chains-tme_bank`` and the like) of the release run ``release-1.1``: 5,136
+chains-tme_bank`` and the like) of the release run ``release-1.1b``: 5,136
 flops in the bank, 2,642 in the arbiter and 1,409 in the top, 24,595 in all.
 The shift simulation passes at every level in the same run. The ``tck``
 registers have a chain of their own, which shifts on ``clk`` through the

@@ -102,7 +102,7 @@ commit ``6e6398f``.
   model does not cover either. The bench covers it instead. It counts each
   bank's waiting writes from the SRAM model, misses above 8, and fills one
   buffer to 8 writes in ``+test=model_cases``, which passes
-  (``release-1.1``).
+  (``release-1.1b``).
 
 No other counterexample was found in the plan.
 
@@ -214,7 +214,7 @@ Runs
 
 The runs below are those recorded with the models of commit ``6e6398f``,
 and ``model/`` has not changed since. ``make model`` is not part of
-``make signoff``, so ``release-1.1`` did not run it. They used rumur
+``make signoff``, so ``release-1.1b`` did not run it. They used rumur
 2025.02.02 with the verifiers built at ``-O2 -mcx16``.
 
 .. list-table::
@@ -268,7 +268,7 @@ The bench plays the 17 cases of ``tests/cases/model_counterexamples.txt``,
 the two retimed copies and the directed pipeline cases in
 ``+test=model_cases``. The run passes on the RTL and on the synthesized and
 final netlists of the top, as the ``bench`` and ``gatesim`` checks of the
-``release-1.1`` sign-off run recorded.
+``release-1.1b`` sign-off run recorded.
 
 Mutants
 -------

@@ -295,7 +295,7 @@ An assertion in each bank's write buffer fails on a push into a full
 buffer, in every testbench run. The bench also counts each bank's waiting
 writes from its SRAM model and misses above 8. Its case of eight allocates
 in bank 0 followed by arrivals only fills the buffer to 8 writes, and the
-run passes (``+test=model_cases``, ``release-1.1``). The pipeline model
+run passes (``+test=model_cases``, ``release-1.1b``). The pipeline model
 never reaches the bound, as *Matching protocol models*, section Findings,
 explains. The proof rests on one post per free read slot and on the decision
 reaching the buffer at E(j+10). A change to either must redo it.
@@ -310,7 +310,7 @@ replay, with flush and drop in its alphabet, at two banks of three ways, one
 bin and a two-entry list. Both models pass, and every mutant of their rules
 fails. Their findings, their runs and what they leave out are in *Matching
 protocol models*. The bench plays every counterexample as a case in
-``+test=model_cases``, which passes (``release-1.1``).
+``+test=model_cases``, which passes (``release-1.1b``).
 
 Memory errors
 -------------
@@ -326,7 +326,7 @@ stored bits (491 ones in the matrix over 8 rows), a tree six XOR2 levels
 deep. Matching the syndrome against the 125 columns takes two or three more
 levels, and the correction one XOR, so the decoder is about ten levels in
 all. It is timed with the rest of the bank, whose sign-off passes with
-+3.2 ps of setup slack in every mode and corner (``release-1.1``).
++3.2 ps of setup slack in every mode and corner (``release-1.1b``).
 
 The flags are qualified in the same cycle. A way raises its corrected or
 uncorrectable flag only if its valid bit was set at the read and its word
@@ -403,7 +403,7 @@ the read takes to reach the flags.
    total, against 3,000                                           2,654
    =============================================================  ======
 
-The testbench measures 2,681 cycles in ``+test=mbist`` (``release-1.1``),
+The testbench measures 2,681 cycles in ``+test=mbist`` (``release-1.1b``),
 27 more than this sum. The difference has not been traced step by step, and
 the test still keeps 319 cycles of margin.
 
@@ -483,7 +483,7 @@ gate.
 Each partition builds its own clock tree from its ``clk`` pin, and its
 Liberty view carries the resulting insertion delay. The top builds its tree
 from the ``clk`` port at the middle of the south edge, with its registers
-at the latest partition's (470.8 ps at SS in ``release-1.1``). Each partition's
+at the latest partition's (470.8 ps at SS in ``release-1.1b``). Each partition's
 ``clk`` pin has a branch of its own from a root buffer at the pin, repeated
 by a ``BUFx16f`` every 60 um so that its delay scales over the corners as
 the top's cells do, and delay buffers in front of the pin bring the
@@ -494,28 +494,36 @@ around the partitions, and the top's registers are balanced to the latest
 partition where it comes after 440 ps. The tree stage estimates the top's
 clock wires at M7's resistance, which on ``closure-2``'s routed top lay
 within 12 ps of the extraction (run ``clock-levels``). The partitions' late
-mean arrivals in flat timing land within 19.7 ps of the top's at SS
-(``release-1.1``). On trees of about 460 ps the derates part late from
+mean arrivals in flat timing land within 16.3 ps of the top's at SS
+(``release-1.1b``). On trees of about 460 ps the derates part late from
 early arrival by 67 to 76 ps, and the trees share only the ``clk`` port and
 the root buffer. The port budgets carry this as described in section
 Budgets: each partition's own run sees the spread of its own tree, the
 receiving level's uncharged spread goes into the allowance, and the clock
 levels check holds every pair of levels against it (runs ``clock-levels``
-and ``budget-contract``). In ``release-1.1`` that check fails at SS in
-every mode. The transfer from ``u_bank2`` to ``u_arbiter`` comes to 40.4 ps
-against its 40 ps allowance, and the late and early means of the four banks
-spread over 36.2 and 35.0 ps against the 20 ps envelope. Every pair and the
-envelope pass at FF.
+and ``budget-contract``). In ``release-1.1b`` that check passes in every
+mode at SS and FF: the four banks' late means lie within 12.3 ps at SS,
+a bank to the arbiter comes to 16.5 ps at most against 40 ps, and the
+widest pair is the top to ``u_bank1`` at 43.3 of 60 ps. The tree stage
+sets the delay buffers in front of the partition pins on placement
+estimates, in 25 ps steps, and in ``release-1.1`` it gave the south banks
+one step too many (banks over 36.2 ps at SS). The change stage therefore
+reads each partition's registers against the top's on the extraction, and
+a partition that comes after the top loses the delay buffer next to its
+pin (``u_bank2`` and ``u_bank3`` in ``release-1.1b``).
 
 In test mode the tck registers run on ``clk`` through the clock mux. Its
 ``clk`` input is fed from the port net by a buffer of its own, not from the
 tree, and delay buffers on that feed bring the registers behind the mux to
 the mean arrival of ``clk``'s other registers with ``test_mode`` high, since
-the test modes count every port budget from that mean. In ``release-1.1``
-this misses in ``capture``. Two of the 160 port registers exceed the 50 ps
-port register skew limit. The worst is ``u_bist_tdr/u_trst_sync/stage1``,
-early with a skew of 74.2 ps at SS (70.1 ps at TT, 69.0 ps at FF), so the
-top's ``clocks`` check fails and the top is not signed off.
+the test modes count every port budget from that mean. On placement
+estimates the tree stage left those registers 41 ps early on the
+extraction in ``release-1.1``, where ``u_bist_tdr/u_trst_sync/stage1``
+missed the 50 ps port register skew limit with 74.2 ps at SS. The change
+stage now adds feed buffers on the extraction until the registers behind
+the mux lie within half a step of clk's mean (10 buffers in
+``release-1.1b``), and the port register skew in ``capture`` is 31.1 ps at
+SS and 42.1 ps at FF.
 
 The tree is built in three steps.
 
@@ -548,7 +556,7 @@ Only control state is reset: valid bits, the valid flag of every pipeline
 stage and record, write-buffer and list valid bits, the stamp counter, hash
 seed, event counters, MBIST state, done, and the fail register (to ones).
 Data registers carry no reset. A four-state simulation shows that no control
-output is unknown after reset (``XCHECK PASS`` in ``release-1.1``).
+output is unknown after reset (``XCHECK PASS`` in ``release-1.1b``).
 
 ``rst_n`` enters a two-flop synchronizer in the top. The synchronized reset
 clears the top and, through one register per partition placed near that
@@ -597,7 +605,7 @@ so the counts were set again as the smallest number of chains that keeps 15%
 headroom under 200 flops. The flop counts come from the generic synthesis of
 each level's RTL. The chain reports of the built levels give 171 or 172
 flops a chain in the bank, 165 or 166 in the arbiter and 26 to 173 at the
-top, where chain 142 holds only the 26 ``tck`` registers (``release-1.1``).
+top, where chain 142 holds only the 26 ``tck`` registers (``release-1.1b``).
 
 The chains shift at 200 MHz on ``clk``. The SRAMs are not on any chain, and
 ATPG treats their read data as unknown in capture. The path from the SRAM
@@ -669,7 +677,7 @@ from a report, a review or a failing test.
 Top
 ~~~
 
-.. table:: Placement as built (lower-left corner in um, ``release-1.1``)
+.. table:: Placement as built (lower-left corner in um, ``release-1.1b``)
 
    =============  ==========  ==================  ===========  ===============
    Instance       Position    Corner              Orientation  Port edge faces
@@ -686,9 +694,9 @@ The plan had the corners at (5, 132), (363, 132), (5, 5), (363, 5) and
 measured outlines above.
 
 * The two banks of each column are separated by a plain channel of 10 um,
-  9.95 um as placed (``release-1.1``).
+  9.95 um as placed (``release-1.1b``).
 * The arbiter sits at the die centre, 75.9 um from each bank's port edge as
-  placed (``release-1.1``), against 76.5 um in the plan.
+  placed (``release-1.1b``), against 76.5 um in the plan.
 * The ingress (input register, decode, hash, encoder and broadcast register)
   and the result stage share the placement region north of the arbiter,
   next to the arbiter's broadcast pins and the ``res_`` pins above the middle
@@ -715,10 +723,10 @@ every bank. As placed, the pins of the views lie 75.9 um across and about
 42 um (north banks) to 54 um (south banks) along. The broadcast reaches the
 two near banks over about 140 um and the two far banks over about 205 um,
 routed around the arbiter. The lengths along and those of the broadcast
-were measured on ``fourth-pass``, and ``release-1.1`` places every
+were measured on ``fourth-pass``, and ``release-1.1b`` places every
 partition at the same corner. In flat timing the candidate crossing keeps
-+143.3 ps of setup slack at SS and the broadcast +391.5 ps
-(``release-1.1``).
++143.3 ps of setup slack at SS (``release-1.1b``) and the broadcast
++391.5 ps (``release-1.1``; not read again in ``release-1.1b``).
 
 Bank
 ~~~~
@@ -777,14 +785,14 @@ Power grid
 * Static IR drop is at most 3% per rail. The drops of the levels add, so the
   top takes 2% and each partition 1%. The bank drops 0.43% and the arbiter
   0.18%, and the top 1.56% on VDD at the ``u_bank1`` node and 1.42% on VSS
-  (``release-1.1``), so every level keeps within its share.
+  (``release-1.1b``), so every level keeps within its share.
 * Each SRAM is charged 4 mW at full access. Its Liberty gives 1.345 pJ on
   each clock edge and 0.13 mW of leakage, about 2.8 mW at 1 GHz, and the
   bank's sign-off limits add 1.2 mW per macro. That share holds only with the
   clock running every cycle, which is one reason SRAM clocks are never gated.
 * The power of the logic comes from the activity of ``+test=workload`` at
   TT. Sign-off gives 27.0 mW for the bank, 4.3 mW for the arbiter and
-  122.3 mW for the whole top (``release-1.1``).
+  122.3 mW for the whole top (``release-1.1b``).
 
 Budgets
 -------
@@ -885,7 +893,7 @@ inside the arbiter, so they are ready before the candidates arrive.
 
 The path closed in one cycle. After placement it missed by 38.3 ps, and
 synthesis settings and four RTL changes closed it at +2.2 ps after global
-routing (run ``arbiter-closure``). In ``release-1.1`` the arbiter signs off
+routing (run ``arbiter-closure``). In ``release-1.1b`` the arbiter signs off
 with +17.3 ps, and the candidate crossing keeps +143.3 ps of setup slack in
 flat timing at SS. The fallback was therefore not used. It would add an input
 register in the arbiter, so the decision would reach the banks one cycle
@@ -916,47 +924,47 @@ Targets
      - 1 request per cycle
      - 1, no stall
      - 1.00 (``+test=workload``)
-     - ``release-1.1``
+     - ``release-1.1b``
    * - arrival to result
      - 13 cycles
      - 10
      - 10 in every testbench run
-     - ``release-1.1``
+     - ``release-1.1b``
    * - write buffer
      - 8 entries
      - at most 8 writes
      - 8 writes reached, never more (``+test=model_cases``)
-     - ``release-1.1``
+     - ``release-1.1b``
    * - MBIST start to done
      - 3,000 cycles
      - 2,654
      - 2,681 (``+test=mbist``)
-     - ``release-1.1``
+     - ``release-1.1b``
    * - utilization
      - bank 56%, arbiter 62%, within 2 points
      - 54% and 61.5% at the estimates
      - 57.7% and 63.9% (``make measure``)
-     - ``release-1.1``
+     - ``release-1.1b``
    * - SRAM path slack at SS
      - 30 ps
      -
      - 241.9 ps worst (``make measure``)
-     - ``release-1.1``
+     - ``release-1.1b``
    * - static IR drop
      - 3%, as top 2% and partitions 1%
      -
      - bank 0.43%, arbiter 0.18%, top 1.56%
-     - ``release-1.1``
+     - ``release-1.1b``
    * - chain length
      - 200 flops
      - under 174
      - 173 at most
-     - ``release-1.1``
+     - ``release-1.1b``
    * - SLVT share
      - 35% per level
      -
      - bank 21.1%, arbiter 27.5%, top 6.9%
-     - ``release-1.1``
+     - ``release-1.1b``
 
 Known risks
 -----------
@@ -966,26 +974,26 @@ Known risks
 * The broadcast register drives about 140 bits into five partitions, the far
   banks over about 205 um, within 610 ps. It has one copy per partition, and
   the broadcast crossing keeps +391.5 ps of setup slack at SS in flat timing
-  (``release-1.1``).
+  (``release-1.1``; not read again in ``release-1.1b``).
 * The bank loads the decision straight into 256 x ``WAYS`` valid bits and the
   write buffer within its 320 ps. The bin decode can be prepared from the
   in-flight record, but the fanout of ``dec_`` is large. A decision register
   in the bank would widen the window. The bank closed without one, with
-  +3.2 ps of setup slack at sign-off (``release-1.1``).
+  +3.2 ps of setup slack at sign-off (``release-1.1b``).
 * The bank's read path runs from the SRAM through its collar and the
   buffer-forwarding mux to the raw register, then through the decoder and a
   64-bit compare. Cycles 5 and 6 can be rebalanced inside the bank. At 56%
   the collars and scan logic compete for the same area near the SRAM pins.
   The bank closed at 57.7% with at least 241.9 ps of setup slack on its
-  SRAM paths (``release-1.1``).
+  SRAM paths (``release-1.1b``).
 * The bank's 5,136 flops use 98% of what 30 chains hold with 15% headroom.
   Flops added in closure would call for a 31st chain and a wider
   ``scan_in`` and ``scan_out``. Closure added none, and the chains hold 171
-  or 172 flops (``release-1.1``).
+  or 172 flops (``release-1.1b``).
 * Every SRAM figure rests on a typical-only model with a flat derate.
 * The MBIST budget keeps 319 cycles of margin as measured in
-  ``release-1.1``, and 60 of its cycles assume that ``tck`` runs at 50 MHz.
+  ``release-1.1b``, and 60 of its cycles assume that ``tck`` runs at 50 MHz.
 * The allowances between levels rest on the uncharged spread measured on
   ``closure-3``. A partition rebuilt with a deeper tree moves these terms,
   and only the clock levels check on the assembled top shows it. That check
-  fails at SS in ``release-1.1`` (section Clocks).
+  passes in ``release-1.1b`` (section Clocks).

@@ -1,5 +1,181 @@
+Riverview-TME releases
+======================
+
+Riverview-TME release 1.1
+-------------------------
+
+Release 1.1 is the first signed-off build of Riverview-TME: the top
+``tme_top`` with four placed copies of the bin bank ``tme_bank`` and one
+match arbiter ``tme_arbiter``, each routed to GDS in ASAP7 at 1.0 GHz, with
+the March C- memory test over TCK and full scan. Every level gives SIGNOFF
+PASS, and the partition budgets hold as a contract between the levels:
+flat timing, the budget check and the clock levels check pass in every
+mode at SS and FF.
+
+Build
+~~~~~
+
+The figures of this release come from one ``make signoff`` from an empty
+build folder in a fresh clone of commit ``ec61886``, placed beside the
+locked limits so that the lock check ran (run ``release-1.1b``, 2 h 52 min,
+recorded in ``runs/``). The release commit differs from ``ec61886``
+only in files that no build step reads: the open list (emptied), the
+documents, the generated tables of *Riverview-TME scan chains* and
+*Partition ports*, the run records, ``runs/signoff.csv`` and the layout
+pictures. On that build, at commit ``bf8ce71`` (``ec61886`` with the open
+list emptied), ``make handoff`` and ``signoff run --release`` ran once for
+each level.
+
+Contents
+~~~~~~~~
+
+As in release 1.0: the RTL of every level with the testbench, the
+reference model and the two Murphi models; the flow from synthesis to GDS
+(``flow/``), the SDC of each level and mode (``constraints/``) and the
+sign-off configurations (``signoff/``); ``make handoff`` for each level's
+GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF at each
+corner and the SDC of each mode, checked (*Riverview-TME hand-off views*);
+and the documents. Nothing under ``build/`` is committed.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* Partition budgets as a contract (run ``budget-contract``): the budget and
+  clock levels checks count from the late and early mean register arrivals
+  that the timer takes for a reference register, with each receiver's
+  uncharged spread and the common-path credit, pair by pair against
+  allowances of 40 ps (bank to arbiter, partition to top) and 60 ps (arbiter
+  to bank, top to partition), with the four banks inside a 20 ps envelope
+  (*Riverview-TME implementation plan*, Budgets).
+* Partitions repair their outputs 10 ps inside their share, against
+  output loads taken from the top's extracted wiring (25 fF at the bank,
+  15 and 25 fF at the arbiter); the arbiter's scan inputs and reset take
+  minimum delays of -31 and -21 ps.
+* The arbiter's output registers sit toward their pins, and the change
+  stage reads its SDC after its first extraction, which closed the
+  arbiter's -0.4 ps output of 1.0.
+* The top's clock: partition clock branches routed around the partitions
+  from a centred clk port, clock wires estimated at M7's resistance, delay
+  for gated registers in front of their gate, and the top's registers
+  balanced to the latest partition. The change stage then, on the
+  extraction, takes back a delay step in front of a partition whose
+  registers come after the top's, balances the test clock feed at the mux,
+  and repairs the top's inputs for hold from the flat design's mean.
+* Flat and clock level sessions read the sequential libraries without the
+  clock gate's condition, as sign-off does, so shift mode clocks every
+  register.
+* The top's views write clk's clock tree paths from the whole latency
+  (run ``top-views``); before, the minimum stood above the maximum.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tme_bank``
+     - ``tme_arbiter``
+     - ``tme_top``
+   * - Sign-off in ``release-1.1b``
+     - SIGNOFF PASS (28 checks)
+     - SIGNOFF PASS (27)
+     - SIGNOFF PASS (29)
+   * - Setup, hold
+     - +3.2 ps, +5.0 ps
+     - +17.3 ps, +11.2 ps
+     - +55.0 ps, +10.0 ps
+   * - Port register skew (limit 50 ps)
+     - 22.3 ps
+     - 10.8 ps
+     - 42.1 ps (capture at FF)
+   * - Placed cells, utilization
+     - 34,784, 57.7%
+     - 33,700, 63.9%
+     - 7,691, 60.1%
+   * - Static IR drop
+     - 0.43%
+     - 0.18%
+     - 1.56%
+   * - Power on the workload (TT)
+     - 27.0 mW
+     - 4.3 mW
+     - 122.3 mW
+
+Flat timing over the three levels passes in every mode and corner (setup
++3.2 ps at SS, hold +5.0 ps at FF, +7.4 ps hold at SS in shift and
+capture). The budget check passes every group, mode and corner, and every
+output keeps at least 20 ps of its share (``u_bank1``'s candidates at 120.0
+of 130 ps). The clock levels check passes all 160 pair, envelope, mode and
+corner checks: the four banks' late means lie within 12.3 ps at SS and 14.0
+ps at FF, and the widest pair is the top to ``u_bank1`` at 43.3 of 60 ps.
+The top meets its throughput (1 operation per cycle) and latency (10
+cycles) in every bench run, and the March C- reports every SRAM over TCK
+2,640 cycles after start on the final netlists, against 3,000.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran once on each level of the release build, at
+commit ``bf8ce71`` (``ec61886`` with the open list emptied), each into a
+folder of its own and beside the locked limits, so the lock check ran. The
+clone's working copy held the figures that ``--record`` had written to
+``runs/signoff.csv``, which the ``record`` check compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outcome
+     - Time
+   * - ``tme_bank``
+     - SIGNOFF PASS, 29 checks (``lock`` and ``record`` included)
+     - 09:11 to 09:53, ``-j 2``
+   * - ``tme_arbiter``
+     - SIGNOFF PASS, 28 checks (``lock`` and ``record`` included)
+     - 09:11 to 09:38, ``-j 2``
+   * - ``tme_top``
+     - SIGNOFF PASS, 30 checks (``lock``, ``levels`` and ``record``
+       included)
+     - 09:11 to 10:08, ``-j 9``
+
+The checks that had nothing to judge are the same as in the sign-off runs:
+``frozen``, ``antenna`` (the kit has no antenna rules), ``rebuilt`` and
+``faults`` at every level, ``levels`` at the partitions and ``macros`` at
+the arbiter.
+
+Known misses
+~~~~~~~~~~~~
+
+None at sign-off or in the own checks, and the open list is empty.
+
+Weaknesses
+~~~~~~~~~~
+
+* The 25 ps delay step at the partitions' clk pins is wider than the 20 ps
+  bank envelope. The tree stage decides the steps on placement estimates
+  (by 0.5 ps in ``release-1.1``), and only the change stage corrects them,
+  on the extraction after routing.
+* The flat reference offset that the change stage measures (11.3 ps, from
+  midway arrivals at SS) is smaller than the offset of the reference
+  registers' early arrivals (16.1 ps in ``eco-trial``); the second change
+  round's 10 ps hold margin covers the gap, and flat hold keeps 7.4 ps at
+  SS.
+* The change stage's test clock feed loop repeats the tree stage's loop.
+* The arbiter's change stage stopped in detailed routing with
+  ``DRT-1231`` in ``fifth-pass`` and ``closure`` and routed the whole block
+  again; it has not stopped since, and the cause was not found.
+* Mutants 4 and 104 at the top are seen at no port, and the bank's 15, 28
+  and 111 only by the bank's own bench.
+* The hold repair margin of 15 ps costs about 2,900 buffers in the bank and
+  1,400 in the arbiter.
+* The SRAM is the kit's ``fakeram_256x128``, with a typical view only and
+  no layout, so SRAM timing, power and IR are estimates.
+* The kit has no LVS deck: sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device.
+
 Riverview-TME release 1.0
-=========================
+-------------------------
 
 Release 1.0 is the first complete build of Riverview-TME: the top
 ``tme_top`` with four placed copies of the bin bank ``tme_bank`` and one match
@@ -9,7 +185,7 @@ signs off; the arbiter misses one output by 0.4 ps, and flat timing, the
 partition budgets and the skew between the levels' clock trees are not met.
 
 Build
------
+~~~~~
 
 The figures of this release come from one ``make signoff`` from an empty
 build folder in a fresh clone of commit ``1b3f4b3`` (run ``closure``, 3 h
@@ -22,7 +198,7 @@ commit, ``make handoff`` and ``signoff run --release`` ran once for each
 level.
 
 Contents
---------
+~~~~~~~~
 
 * RTL of every level, frozen at ``a426dc2``, with the testbench, the
   reference model and the two Murphi models.
@@ -38,7 +214,7 @@ Contents
   design review table.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +251,7 @@ chain holds at most 173 flops within one instance, and the shift
 simulation passes at every level.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` ran on each level of the closing build at commit
 ``00e14af``, each into a folder of its own. Its configuration of the three
@@ -104,7 +280,7 @@ The top's run took 92 minutes at ``-j 8``, beside the partitions' at
 ``-j 3``.
 
 Known misses
-------------
+~~~~~~~~~~~~
 
 * ``tme_arbiter`` setup: -0.4 ps at SS on the output ``res_handle[6]`` in
   func and capture. The change stage judged its outputs against a port
@@ -127,7 +303,7 @@ Known misses
   partitions' SDCs.
 
 Weaknesses
-----------
+~~~~~~~~~~
 
 * The arbiter's change stage stops in detailed routing with ``DRT-1231``
   on ``stage7[93]/SE``, a kept pin on no changed net, and then routes the

@@ -279,11 +279,11 @@ eighteenth.
      - the table above
    * - RTL bench
      - 2,681
-     - ``+test=mbist`` in the ``release-1.1`` sign-off run
+     - ``+test=mbist`` in the ``release-1.1b`` sign-off run
        (``mbist_cycles``)
    * - gate level, final netlists
      - 2,640
-     - ``make mbist-gate`` on the final netlists of ``release-1.1``, zero
+     - ``make mbist-gate`` on the final netlists of ``release-1.1b``, zero
        delay
 
 The bench probes done with a capture and one shift every three ``tck``
@@ -322,7 +322,7 @@ places core resets 0 to 20 ``clk`` cycles after the update and test resets
 from 3 ``tck`` cycles before it to 3 after, and both kinds from 90 ``clk``
 cycles before to 30 after the point at which a reference run read done. The
 same bench clears and sets run during a test in ``+test=mbist``. Both pass
-in the ``release-1.1`` sign-off run, on the RTL and on the synthesized and
+in the ``release-1.1b`` sign-off run, on the RTL and on the synthesized and
 final netlists. A reset in the middle of the march is
 checked by reading only.
 
@@ -375,7 +375,7 @@ every flop and opens every clock gate through its test enable.
      - ``shift``
      - ``capture``
    * - registers of the top, the banks and the arbiter, 24,569 flops
-       (``release-1.1``)
+       (``release-1.1b``)
      - ``clk``
      - ``clk``
      - ``clk``
@@ -404,7 +404,7 @@ fast pulse.
 
 The chains, with their ports, instances, lengths, end flops, inversion and
 clocks, are listed in *Riverview-TME scan chains*, which is generated from
-the final databases. The longest holds 173 flops (``release-1.1``), so a
+the final databases. The longest holds 173 flops (``release-1.1b``), so a
 load or an unload takes 173 shift cycles, 865 ns at 200 MHz.
 
 * Each ``scan_out`` bit is the AND of ``scan_en`` and the last flop of its
@@ -420,7 +420,7 @@ load or an unload takes 173 shift cycles, 865 ns at 200 MHz.
   ``trst_n`` and ``rst_n`` for their minimum lengths before functional use
   or a memory test.
 
-.. list-table:: Scan checks on the final databases and netlists of ``release-1.1``
+.. list-table:: Scan checks on the final databases and netlists of ``release-1.1b``
    :header-rows: 1
 
    * - Check
@@ -445,7 +445,7 @@ load or an unload takes 173 shift cycles, 865 ns at 200 MHz.
      - ``tme_top``
      - 145 chains, 356 cycles, pass, partitions as models of their chains
 
-Every level in these databases was built by the same ``release-1.1`` run.
+Every level in these databases was built by the same ``release-1.1b`` run.
 
 Open
 ----
@@ -461,10 +461,6 @@ Open
 * A reset in the middle of the march is checked by reading the RTL only.
 * The settling of ``scan_en`` and ``test_mode`` is not timed in any mode,
   and launch on shift is not supported by the constraints.
-* In ``release-1.1`` two port registers of the top miss the port register
-  skew limit in ``capture``, the worst being the first stage of the
-  ``trst_n`` synchronizer behind ``u_tck_mux``, so the top is not signed off
-  (*Riverview-TME implementation plan*, section Clocks).
 * ``tap_tdo`` is timed to the next rising edge of ``tck``. A TDO stage in
   the chip that retimes on the falling edge, as IEEE 1149.1 has it, samples
   ``tap_tdo`` 10 ns after the edge that changes it, and no mode times that

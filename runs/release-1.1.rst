@@ -225,4 +225,5 @@ moves would cover it, but this was not tried.
 
 Not done: the release hand-off and the ``--release`` runs, since the top
 does not sign off, and a clean ``make signoff`` at the commit with the
-fixes.
+fixes. The clean run with these fixes and one more for the flat hold
+miss is ``release-1.1b``, which made the release.

@@ -378,6 +378,42 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - sign-off drc and lvs pass
      - 1,218 (and the partitions)
+   * - ``hold-trial``
+     - ``tme_top``
+     - change stage of ``ec61886`` on ``release-1.1``'s routed top, timing checks only (``--only timing``), flat timing passes
+     - +55.0
+     - 0.0
+     - +10.0
+     - 0
+     - not run
+     - 1,218 (and the partitions)
+   * - ``release-1.1b``
+     - ``tme_bank``
+     - whole sign-off, SIGNOFF PASS
+     - +3.2
+     - 0.0
+     - +5.0
+     - 0
+     - sign-off drc and lvs pass
+     - 5,095
+   * - ``release-1.1b``
+     - ``tme_arbiter``
+     - whole sign-off, SIGNOFF PASS
+     - +17.3
+     - 0.0
+     - +11.2
+     - 0
+     - sign-off drc and lvs pass
+     - 4,037
+   * - ``release-1.1b``
+     - ``tme_top``
+     - whole sign-off, SIGNOFF PASS
+     - +55.0
+     - 0.0
+     - +10.0
+     - 0
+     - sign-off drc and lvs pass
+     - 1,218 (and the partitions)
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
@@ -386,4 +422,4 @@ Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``eco-incremental.rst``, ``mutants.rst``, ``buffers.rst``,
 ``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``, ``closure-2.rst``,
 ``closure-3.rst``, ``budget-contract.rst``, ``top-views.rst``,
-``release-1.1.rst``.
+``release-1.1.rst``, ``release-1.1b.rst``.

@@ -32,16 +32,16 @@ tme_bank,wire_length_um,269216
 tme_top,bench_latency_cycles,10
 tme_top,bench_mbist_cycles,2681
 tme_top,bench_ops_per_cycle,1
-tme_top,cell_area_um2,1217.05
+tme_top,cell_area_um2,1217.93
 tme_top,core_area_um2,141934
 tme_top,die_area_um2,150212
 tme_top,excepted_endpoints,917
 tme_top,exceptions,16
-tme_top,hold_slack_ns,0.010029
+tme_top,hold_slack_ns,0.009986
 tme_top,max_delays_ns,1
 tme_top,period_ns,1
-tme_top,power_mw,122.272
-tme_top,setup_slack_ns,0.055051
+tme_top,power_mw,122.273
+tme_top,setup_slack_ns,0.055001
 tme_top,synth_cells,3989
 tme_top,timed_endpoints,18092
-tme_top,wire_length_um,333729
+tme_top,wire_length_um,334128
