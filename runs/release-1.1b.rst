@@ -233,6 +233,12 @@ the closest input to its minimum delay is the arbiter's ``bc_now[28]``,
 4.8 ps after it at FF, and the south banks' scan inputs come 9.3 ps after
 theirs at the least (1.8 ps before it in ``release-1.1``).
 
+After the run, ``make budget-check-fails`` and ``make clock-levels-fails``
+ran on this build: each check fails on its bad input as it must (the
+candidate budget cut to 150 ps fails the arbiter's candidates in func and
+mbist; the credit cut by 100 ps fails that pair alone; the bank early mean
+moved by 100 ps reads ``early means spread over 108.5 ps, envelope 20.0 ps``).
+
 Top port register skew: 31.1 ps at SS in ``capture`` (74.2 in
 ``release-1.1``) and 42.1 ps at FF, where ``u_bist_tdr/u_trst_sync/stage1``
 arrives at 251.0 ps against the mean of 293.1 ps; ``func`` 31.0 ps.
