@@ -69,6 +69,11 @@ proc macro_lefs {} {
 # register must be sized up to drive its pin in time.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
 
+# Hold repair may use the kit's delay cells, which the list above bars with
+# the other weak cells. One of them holds a path that needs several
+# buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Once the tree is built, the port budgets follow its mean arrival, so the
 # SDC is read with propagated clocks. The budgets count from the register
 # nearest the mean arrival, and that register is picked when the SDC is
@@ -184,12 +189,15 @@ proc core_size {cell_area macro_area} {
 # (::flow_input_lead, ps, set by the change stage at the top), every input
 # is repaired as if it came that much earlier, since flat timing counts the
 # top's inputs from the flat mean.
-proc repair_hold {margin utilization} {
+proc repair_hold {margin utilization {port_margin ""}} {
+  if {$port_margin eq ""} {
+    set port_margin $margin
+  }
   set lead [expr {[info exists ::flow_input_lead] ? $::flow_input_lead : 0}]
   if {$lead > 0} {
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$lead}] -add_delay [all_inputs -no_clocks]
   }
-  repair_timing -hold -hold_margin $margin -max_utilization $utilization
+  repair_hold_passes $margin $port_margin $utilization
   if {[llength [get_ports -quiet test_mode]]} {
     unset_case_analysis [get_ports test_mode]
     set_case_analysis 1 [get_ports test_mode]
@@ -199,8 +207,58 @@ proc repair_hold {margin utilization} {
     # reference pin, so these stay, and in functional operation they only
     # add clk to tck crossings, which carry no hold check.
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$lead}] -add_delay [all_inputs -no_clocks]
-    repair_timing -hold -hold_margin $margin -max_utilization $utilization
+    repair_hold_passes $margin $port_margin $utilization
     unset_case_analysis [get_ports test_mode]
     set_case_analysis 0 [get_ports test_mode]
+  }
+}
+
+# Paths that cross a level's edge (its ports, and at the top the
+# partitions' pins) keep port_margin, because flat timing reads them
+# differently from the level's own run. Paths between the level's own
+# registers and SRAMs take margin. The crossing paths are repaired first,
+# those that start outside and then those that end outside, since an
+# exception from and to the own cells together took 20 GB in the bank.
+proc repair_hold_passes {margin port_margin utilization} {
+  set delay_cells [get_lib_cells $::hold_delay_cells]
+  unset_dont_use $delay_cells
+  if {$port_margin > $margin} {
+    set own [get_cells [lmap inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      expr {[$master isSequential] || [string match fakeram* [$master getName]] ? [string map {\\ {}} [$inst getName]] : [continue]}
+    }]]
+    foreach side {-from -to} {
+      set_false_path -hold $side $own
+      repair_timing -hold -hold_margin $port_margin -max_utilization $utilization
+      unset_path_exceptions -hold $side $own
+    }
+  }
+  repair_timing -hold -hold_margin $margin -max_utilization $utilization
+  set_dont_use $delay_cells
+}
+
+# EXTRACTION
+# The routed block is extracted from a copy of the database in a session of
+# its own, because extract_parasitics rewrites every wire that it measures
+# and drops the router's patches. The kept wires must stay exactly as the
+# router left them, or the next detailed route finds them full of shorts.
+# The stage's name heads the files that the extraction writes.
+proc extract {{stage 5_3_eco}} {
+  set copy $::build/${stage}_extract.odb
+  set script $::build/${stage}_extract.tcl
+  set log $::build/${stage}_extract.log
+  set spef $::build/$stage.spef
+  set out [open $script w]
+  puts $out "read_db $copy"
+  puts $out "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules"
+  puts $out "write_spef $spef"
+  close $out
+  write_db $copy
+  if {[catch {exec [info nameofexecutable] -threads [ord::thread_count] -no_init -no_splash -exit $script >& $log}]} {
+    error "$stage: extraction failed, see $log"
+  }
+  file delete $copy
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
   }
 }

@@ -272,6 +272,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}[expr {[info exists clock_gate_cluster_size] ? [list -macro_clustering_size $clock_gate_cluster_size \
+    -macro_clustering_max_diameter $clock_gate_cluster_diameter] : {}}] \
   -repair_clock_nets
 
 if {[llength $partition_pins]} {
@@ -358,18 +360,7 @@ if {[llength $mux_pins]} {
 # or below balance_target where a level sets one.
 set_propagated_clock [all_clocks]
 set delay_buffers 0
-
-# A partition's own insertion, at one corner, from its views.
-proc partition_insertion {master corner} {
-  set file [file dirname $::build]/$master/views/${master}_$corner.insertion
-  set channel [open $file]
-  set value [string trim [read $channel]]
-  close $channel
-  if {![string is double -strict $value]} {
-    error "cts: no insertion in $file"
-  }
-  return $value
-}
+source $root/flow/clock_balance.tcl
 
 # The clock gate that drives a net, directly or through its gate buffer, or
 # NULL.
@@ -395,6 +386,19 @@ proc clock_gate_of {net} {
   return NULL
 }
 
+# Balanced registers by clock net, as {arrival name pin}
+proc register_groups {arrivals} {
+  set groups {}
+  foreach inst [$::block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} "[$inst getName]/CLK"]
+    if {![dict exists $arrivals $name]} continue
+    dict lappend groups [[$clock_pin getNet] getName] [list [dict get $arrivals $name] $name $clock_pin]
+  }
+  return $groups
+}
+
 # Where a partition's registers come after balance_target at the slow
 # corner, on their branch and their own insertion, the top's registers are
 # balanced to the latest partition instead. The branches can only be
@@ -416,42 +420,139 @@ if {[info exists balance_target] && [llength $partition_pins]} {
   set balance_target [expr {max($balance_target, $latest)}]
 }
 
-# Two passes, the first short of the target, because the last buffer of a
-# chain drives the whole leaf and adds more than one step.
-foreach share {0.6 1.0} {
-  estimate_parasitics -placement
-  set latencies {}
-  foreach {clock pins} [::clock_arrival::latencies] {
-    if {$clock ni $balanced_clocks} continue
-    dict for {pin corners} $pins {
-      dict set latencies [string map {\\ {}} [get_full_name $pin]] [lindex [dict values $corners] 0]
+# REGISTER TREE DELAY
+# A level with register_delay_buffer delays its registers once, on a chain
+# between the clk port net and the tree built for them, rather than on each
+# leaf net (759 balance buffers at the top in release-1.1b). The chain stops
+# at the target mean, or earlier where the latest leaf net would come more
+# than register_delay_late after the target. The trims below raise the rest.
+set tree_roots {}
+if {[info exists register_delay_buffer] && [info exists balance_target]} {
+  set tree_pins [lmap term [$clock_port_net getITerms] {
+    if {![$term isInputSignal] || [[$term getInst] getName] in {partition_clk_root test_clk_feed_root}} continue
+    set term
+  }]
+  set tree_roots [lmap term $tree_pins {$term getInst}]
+  set loads [get_pins [lmap term $tree_pins {string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"}]]
+  lassign [[lindex $tree_pins 0] getAvgXY] found x y
+  set chain 0
+  set cell_delay 0.0
+  while 1 {
+    set times {}
+    set latest 0.0
+    dict for {net_name registers} [register_groups [register_arrivals $balanced_clocks placement]] {
+      set values [lmap register $registers {lindex $register 0}]
+      lappend times {*}$values
+      set latest [expr {max($latest, [mean $values] * 1e12)}]
     }
+    set mean_time [expr {[mean $times] * 1e12}]
+    if {$chain > 0} {
+      set cell_delay [expr {$mean_time - $previous}]
+    }
+    set previous $mean_time
+    set short [expr {min($balance_target - $mean_time, $balance_target + $register_delay_late - $latest)}]
+    puts [format "cts: registers' mean %.1f ps, latest leaf net %.1f ps, %d delay cells ahead of the tree" \
+      $mean_time $latest $chain]
+    if {$short < $cell_delay / 2.0 || $chain >= 20} break
+    insert_buffer -load_pins $loads -buffer_cell $register_delay_buffer \
+      -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+      -buffer_name register_delay_$chain -net_name register_delay_${chain}_net
+    incr chain
   }
-  set sorted [lsort -real [dict values $latencies]]
+}
+
+# Tree nodes from a net's driver up to the register tree's root
+proc tree_path {net} {
+  set path {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+    lappend path $inst
+    if {$inst in $::tree_roots} break
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Two passes, the first short of the target, because the last buffer of a
+# chain drives the whole leaf and adds more than one step. Under a register
+# delay chain, a tree node takes the buffers that every leaf net below it
+# needs, in front of its input, so that the trims stay few.
+foreach share {0.6 1.0} {
+  set arrivals [register_arrivals $balanced_clocks placement]
+  set by_net [register_groups $arrivals]
+  set sorted [lsort -real [dict values $arrivals]]
   set median [lindex $sorted [expr {[llength $sorted] / 2}]]
   if {[info exists balance_target]} {
     set median [expr {$balance_target * 1e-12}]
   }
-  set by_net {}
-  foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-    set name [string map {\\ {}} "[$inst getName]/CLK"]
-    if {![dict exists $latencies $name]} continue
-    dict lappend by_net [[$clock_pin getNet] getName] [list [dict get $latencies $name] $name $clock_pin]
+  set counts {}
+  set anchors {}
+  dict for {net_name registers} $by_net {
+    set values [lmap register $registers {lindex $register 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set counts $net_name [expr {max(0, int(($median - $mean) / ($balance_step * 1e-12) * $share + 0.5 * ($share == 1.0)))}]
+    set gate NULL
+    if {[info exists balance_before_gates] && $balance_before_gates} {
+      set gate [clock_gate_of [$block findNet $net_name]]
+    }
+    dict set anchors $net_name $gate
   }
+
+  # Shared trims
+  set shared {}
+  set paths {}
+  if {[llength $tree_roots]} {
+    dict for {net_name count} $counts {
+      set gate [dict get $anchors $net_name]
+      set path [tree_path [expr {$gate ne "NULL" ? [[$gate findITerm CLK] getNet] : [$block findNet $net_name]}]]
+      dict set paths $net_name $path
+      foreach inst $path {
+        set key [$inst getName]
+        dict set shared $key [expr {[dict exists $shared $key] ? min([dict get $shared $key], $count) : $count}]
+      }
+    }
+    set nodes {}
+    dict for {net_name path} $paths {
+      for {set index 0} {$index < [llength $path]} {incr index} {
+        set inst [lindex $path $index]
+        set above [expr {$index + 1 < [llength $path] ? [dict get $shared [[lindex $path $index+1] getName]] : 0}]
+        dict set nodes [$inst getName] [list $inst [expr {[dict get $shared [$inst getName]] - $above}]]
+      }
+      if {[llength $path]} {
+        dict set counts $net_name [expr {[dict get $counts $net_name] - [dict get $shared [[lindex $path 0] getName]]}]
+      }
+    }
+    dict for {name node} $nodes {
+      lassign $node inst count
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      lassign [$input getAvgXY] found x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name "balance_${delay_buffers}"
+        insert_buffer -load_pins [get_pins [string map {\\ {}} [$inst getName]]/[[$input getMTerm] getName]] \
+          -buffer_cell $balance_buffer -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+          -buffer_name $name -net_name ${name}_net
+        incr delay_buffers
+      }
+    }
+  }
+
   # Only the registers of a net move behind its delay buffers, never the
   # clock buffers that share it. Where a level asks for it, registers behind
   # a gate copy take their delay in front of the gate, so that the gate moves
   # with them and its enable keeps the cycle.
   dict for {net_name registers} $by_net {
-    set values [lmap register $registers {lindex $register 0}]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set count [expr {int(($median - $mean) / ($balance_step * 1e-12) * $share + 0.5 * ($share == 1.0))}]
-    set gate NULL
-    if {[info exists balance_before_gates] && $balance_before_gates} {
-      set gate [clock_gate_of [$block findNet $net_name]]
-    }
+    set count [dict get $counts $net_name]
+    set gate [dict get $anchors $net_name]
     if {$gate ne "NULL"} {
       set pins [get_pins [string map {\\ {}} [$gate getName]]/CLK]
       lassign [[$gate findITerm CLK] getAvgXY] found x y
@@ -471,51 +572,8 @@ puts [format "cts: median latency %.1f ps, %d delay buffers" [expr {$median * 1e
 detailed_placement -max_displacement $max_displacement
 
 # TEST MODE BALANCE
-# With test_mode high, the registers behind the mux should meet clk's other
-# registers at their mean arrival, since both share the port budgets. Delay
-# buffers go on the feed at the mux, one at a time, until the mean of the
-# mux's registers is within half a step of the others'.
-proc mean_latencies {} {
-  estimate_parasitics -placement
-  set result {}
-  foreach {clock pins} [::clock_arrival::latencies] {
-    if {$clock ne "clk"} continue
-    dict for {pin corners} $pins {
-      dict set result [string map {\\ {}} [get_full_name $pin]] [lindex [dict values $corners] 0]
-    }
-  }
-  return $result
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 if {[llength $mux_pins]} {
-  set functional [mean_latencies]
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 1 [get_ports test_mode]
-  set feed_buffers 0
-  while 1 {
-    set test [mean_latencies]
-    set behind [lmap name [dict keys $test] {
-      expr {[dict exists $functional $name] ? [continue] : [dict get $test $name]}
-    }]
-    set others [lmap name [dict keys $test] {
-      expr {[dict exists $functional $name] ? [dict get $test $name] : [continue]}
-    }]
-    set gap [expr {([mean $others] - [mean $behind]) * 1e12}]
-    puts [format "cts: %d registers behind the clock mux, %.1f ps before clk's mean, %d feed buffers" \
-      [llength $behind] $gap $feed_buffers]
-    if {$gap < $balance_step / 2.0 || $feed_buffers >= 20} break
-    set mux_inst [[lindex $mux_pins 0] getInst]
-    insert_buffer -load_pins [get_pins [lmap pin $mux_pins {string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]] \
-      -buffer_cell $balance_buffer -location [list [expr {[[$mux_inst getBBox] xMin] / 1e3}] [expr {[[$mux_inst getBBox] yMin] / 1e3}]] \
-      -buffer_name test_clk_delay_$feed_buffers -net_name test_clk_delay_${feed_buffers}_net
-    incr feed_buffers
-  }
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 0 [get_ports test_mode]
+  balance_test_feed cts $mux_pins placement 0
   detailed_placement -max_displacement $max_displacement
 }
 
@@ -523,7 +581,8 @@ if {[llength $mux_pins]} {
 # A partition's registers should meet the top's at both corners. Its own
 # insertion comes with its views, and delay buffers go in front of its clk
 # pin while the top's registers still arrive more than half a step later at
-# both corners.
+# both corners. The step is finer than the 20 ps envelope of the four banks,
+# so that this stage holds the envelope on its estimates.
 proc corner_arrivals {} {
   estimate_parasitics -placement
   set top {slow {} fast {}}
@@ -560,10 +619,11 @@ foreach pin $partition_pins {
     }]
     puts [format "cts: %s registers %.1f ps before the top's at the slow corner, %.1f ps at the fast one" \
       $name [dict get $gaps slow] [dict get $gaps fast]]
-    if {[dict get $gaps slow] < $balance_step / 2.0 || [dict get $gaps fast] < $balance_step * $fast_share / 2.0
+    if {[dict get $gaps slow] < $partition_delay_step / 2.0
+        || [dict get $gaps fast] < $partition_delay_step * $fast_share / 2.0
         || $partition_buffers >= 100} break
     lassign [$pin getAvgXY] found x y
-    insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $balance_buffer \
+    insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $partition_delay_buffer \
       -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
       -buffer_name partition_delay_$partition_buffers -net_name partition_delay_${partition_buffers}_net
     incr partition_buffers
@@ -579,6 +639,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# SCAN ORDER
+source $root/flow/scan_order.tcl
+
 # TIMING REPAIR
 # Scan enable is released here so that the shift paths (QN to SI) get hold
 # buffers too. Its own paths to the SE pins, the scan inputs and the chain
@@ -591,7 +654,7 @@ detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -max_utilization [expr {100 * $place_density + 10}]
-repair_hold $hold_margin [expr {100 * $place_density + 15}]
+repair_hold $hold_margin [expr {100 * $place_density + 15}] $port_hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,30 +10,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 
-# The wires are extracted from a copy of the database in a session of its
-# own, because extract_parasitics rewrites every wire that it measures and
-# drops the router's patches. The kept wires must stay exactly as the router
-# left them, or the next detailed route finds them full of shorts.
-proc extract {} {
-  set copy $::build/5_3_eco_extract.odb
-  set script $::build/5_3_eco_extract.tcl
-  set log $::build/5_3_eco_extract.log
-  set spef $::build/5_3_eco.spef
-  set out [open $script w]
-  puts $out "read_db $copy"
-  puts $out "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules"
-  puts $out "write_spef $spef"
-  close $out
-  write_db $copy
-  if {[catch {exec [info nameofexecutable] -threads [ord::thread_count] -no_init -no_splash -exit $script >& $log}]} {
-    error "eco: extraction failed, see $log"
-  }
-  file delete $copy
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Every net's pins, to find the nets that the changes reached.
 proc net_pins {} {
   set pins {}
@@ -168,22 +144,6 @@ proc report_extraction {label} {
   return $clock_misses
 }
 
-# Mean arrival of clk at each register, on the parasitics read.
-proc clock_latencies {} {
-  set result {}
-  foreach {clock pins} [::clock_arrival::latencies] {
-    if {$clock ne "clk"} continue
-    dict for {pin corners} $pins {
-      dict set result [string map {\\ {}} [get_full_name $pin]] [lindex [dict values $corners] 0]
-    }
-  }
-  return $result
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 # ROUNDS
 # A round changes the block against its own extraction and routes the nets
 # that it changed. A level can ask for more rounds (eco_rounds), each judged
@@ -229,15 +189,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # PARTITION BALANCE
   # Both balances below read the extraction, so they come before any cell
-  # is added. The tree stage puts delay buffers in front of each partition's clk pin
-  # on placement estimates, in steps of about 25 ps. On the extraction the
-  # south banks came 10 to 20 ps after the top's registers at SS
-  # (release-1.1), one step too far, and the four banks 36 ps apart. The
-  # tree stage adds a step only while the top comes later, so a partition
-  # whose registers come after the top's on the extraction loses the delay
-  # buffer next to its pin.
+  # is added. The tree stage steps each partition's clk pin on placement
+  # estimates. By the extraction of release-1.1b the partitions had moved
+  # against the top's registers from 17.6 ps earlier (u_bank0) to 5.0 ps
+  # later (u_bank2) at SS. Each partition is brought here to within half a
+  # step of the top's registers: a late one loses delay buffers next to its
+  # pin, and an early one gains steps of partition_delay_step.
   set feed_root [$block findInst test_clk_feed_root]
   if {$round == 1 && $feed_root ne "NULL"} {
+    source $root/flow/clock_balance.tcl
     set top_times {}
     set pin_times {}
     foreach {clock registers} [::clock_arrival::latencies] {
@@ -245,7 +205,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       dict for {pin corners} $registers {
         set name [string map {\\ {}} [get_full_name $pin]]
         if {[regexp {^(u_\w+)/clk$} $name -> instance]} {
-          dict set pin_times $instance [dict get $corners slow]
+          dict set pin_times $instance [expr {[dict get $corners slow] * 1e12}]
         } else {
           lappend top_times [dict get $corners slow]
         }
@@ -253,23 +213,35 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     set top_mean [expr {[mean $top_times] * 1e12}]
     set removed {}
+    set added {}
     foreach inst [$block getInsts] {
       if {![[$inst getMaster] isBlock]} continue
       set name [$inst getName]
       if {![dict exists $pin_times $name]} continue
-      set master [[$inst getMaster] getName]
-      set file [file dirname $build]/$master/views/${master}_slow.insertion
-      set channel [open $file]
-      set own [string trim [read $channel]]
-      close $channel
-      set after [expr {[dict get $pin_times $name] * 1e12 + $own - $top_mean}]
-      set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-      set delay [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
-      puts [format "eco: %s registers %.1f ps after the top's at the slow corner, driven by %s" $name $after $delay]
-      if {$after > 0 && [string match *partition_delay_* $delay]} {
-        lappend removed $delay
+      set after [expr {[dict get $pin_times $name] + [partition_insertion [[$inst getMaster] getName] slow] - $top_mean}]
+
+      # The delay buffers next to the pin, nearest first. The one furthest
+      # from the pin stays, because the first buffer at a pin makes the
+      # partition earlier, not later: it relieves the branch's last repeater
+      # of the pin's 13 to 20 fF.
+      set delays {}
+      set net [[$inst findITerm clk] getNet]
+      while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *partition_delay_* [[$driver getInst] getName]]} break
+        lappend delays [[$driver getInst] getName]
+        set net [[[$driver getInst] findITerm A] getNet]
       }
+      set steps [expr {int(round(-$after / $partition_delay_step))}]
+      set count [expr {$steps < 0 ? min(-$steps, max(0, [llength $delays] - 1)) : 0}]
+      lappend removed {*}[lrange $delays 0 $count-1]
+      if {$steps > 0} {
+        lappend added [list $inst $steps]
+      }
+      puts [format "eco: %s registers %.1f ps after the top's at the slow corner, %d delay buffers at its pin, %d taken out, %d added" \
+        $name $after [llength $delays] $count [expr {max(0, $steps)}]]
     }
+
     # The buffer's driver and loads move to a new net, as in split_net,
     # because the incremental global route cannot extend a routed net to a
     # new pin (GRT-0703).
@@ -293,6 +265,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[llength $removed]} {
       puts "eco: removed [join $removed {, }]"
     }
+
+    # A step goes in front of the buffer that drives the pin, so that the
+    # pin keeps its driver and each step adds about the same.
+    set master [[ord::get_db] findMaster $partition_delay_buffer]
+    set steps 0
+    foreach entry $added {
+      lassign $entry inst count
+      for {set index 0} {$index < $count} {incr index} {
+        set input [[[[[$inst findITerm clk] getNet] getFirstOutput] getInst] findITerm A]
+        set net [$input getNet]
+        split_net $net [list $input] $master partition_delay_eco$steps partition_delay_eco${steps}_net CLOCK [list A $net]
+        incr steps
+      }
+    }
+    if {$steps} {
+      puts "eco: $steps partition delay buffers added"
+    }
   }
 
   # TEST CLOCK FEED
@@ -300,8 +289,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # estimates. On the extraction they came 41 ps before clk's mean with
   # test_mode high (release-1.1, 10.8 ps estimated), and their port
   # registers 74 ps before the mean of the port registers, over the 50 ps
-  # limit. Delay buffers go on the feed at the mux until the mux's registers
-  # are within half a balance step of clk's others on the extraction.
+  # limit. The tree stage's loop runs again here on the extraction, from
+  # the last feed buffer.
   if {$round == 1 && $feed_root ne "NULL"} {
     set feed_net [[$feed_root findITerm Y] getNet]
     set delays [lsort -dictionary [lmap inst [$block getInsts] {
@@ -315,30 +304,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       if {[$term getIoType] ne "INPUT"} continue
       set term
     }]
-    set functional [clock_latencies]
-    unset_case_analysis [get_ports test_mode]
-    set_case_analysis 1 [get_ports test_mode]
-    set feed_buffers [llength $delays]
-    while 1 {
-      set test [clock_latencies]
-      set behind [lmap name [dict keys $test] {
-        expr {[dict exists $functional $name] ? [continue] : [dict get $test $name]}
-      }]
-      set others [lmap name [dict keys $test] {
-        expr {[dict exists $functional $name] ? [dict get $test $name] : [continue]}
-      }]
-      set gap [expr {([mean $others] - [mean $behind]) * 1e12}]
-      puts [format "eco: %d registers behind the clock mux, %.1f ps before clk's mean, %d feed buffers" \
-        [llength $behind] $gap $feed_buffers]
-      if {$gap < $balance_step / 2.0 || $feed_buffers >= 20} break
-      set mux_inst [[lindex $mux_pins 0] getInst]
-      insert_buffer -load_pins [get_pins [lmap pin $mux_pins {string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]] \
-        -buffer_cell $balance_buffer -location [list [expr {[[$mux_inst getBBox] xMin] / 1e3}] [expr {[[$mux_inst getBBox] yMin] / 1e3}]] \
-        -buffer_name test_clk_delay_$feed_buffers -net_name test_clk_delay_${feed_buffers}_net
-      incr feed_buffers
-    }
-    unset_case_analysis [get_ports test_mode]
-    set_case_analysis 0 [get_ports test_mode]
+    balance_test_feed eco $mux_pins extraction [llength $delays]
   }
 
   # FLAT PORT REFERENCE

@@ -87,7 +87,8 @@ $(eval $(call synth_rules,tme_top,TOP))
 
 # PHYSICAL STAGES
 # Each stage reads the database of the one before and writes its own.
-STAGE_SCRIPTS = $(TME_ROOT)/flow/common.tcl $(TME_ROOT)/flow/report.tcl \
+STAGE_SCRIPTS = $(TME_ROOT)/flow/common.tcl $(TME_ROOT)/flow/report.tcl $(TME_ROOT)/flow/clock_balance.tcl \
+  $(TME_ROOT)/flow/scan_order.tcl \
   $(TME_ROOT)/flow/$(1)/settings.tcl $(TME_ROOT)/constraints/derates.sdc \
   $(wildcard $(TME_ROOT)/constraints/$(1)/*.sdc)
 

@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -max_utilization [expr {100 * $place_density + 15}]
-repair_hold $hold_margin [expr {100 * $place_density + 15}]
+repair_hold $hold_margin [expr {100 * $place_density + 15}] $port_hold_margin
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -allow_congestion \

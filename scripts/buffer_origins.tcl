@@ -78,10 +78,10 @@ set rules {
   3_1_global    {^(place|wire|max_length|fanout|load_slew)\d+$}          placement
   3_2_place     {^(wire|max_length|fanout|load_slew)\d+$}                placement
   3_2_place     {^(rebuffer|split|clone)\d+$}                            setup
-  4_1_cts       {^(clkbuf_|clkload\d|delaybuf_|gate_buffer_\d|balance_\d|partition_clk_|partition_delay_\d|test_clk_feed_root$|test_clk_delay_\d)} clock
+  4_1_cts       {^(clkbuf_|clkload\d|delaybuf_|gate_buffer_\d|balance_\d|partition_clk_|partition_delay_\d|register_delay_\d|test_clk_feed_root$|test_clk_delay_\d)} clock
   4_1_cts       {^(wire|max_length)\d+$}                                 clock
   4_1_cts       {^(rebuffer|split|clone)\d+$}                            setup
-  4_1_cts       {^hold\d+$}                                              hold
+  4_1_cts       {^hold\d+$|^scan_delay_\d+$}                              hold
   5_1_grt       {^(wire|max_length|fanout|load_slew|rebuffer|split|clone|hold)\d+$} route
   5_3_eco       {^eco_slew\d+$|_eco\d+$|^(wire|max_length|fanout|load_slew|rebuffer|split|clone|hold)\d+$} eco
 }
@@ -212,7 +212,7 @@ foreach inst [$block getInsts] {
   dict incr counts $origin
   dict incr prefixes "$origin $first $prefix"
   dict incr masters "$origin $master_name"
-  if {[string match hold* $prefix]} {
+  if {[regexp {^(hold|scan_delay_)} $prefix]} {
     dict incr hold_ends [join [ends [pin_net $inst OUTPUT]] +]
     set from [start $inst]
     dict incr hold_starts [expr {[string match "input port*" $from] ? [regsub {\[\d+\]$} $from {}] : $from}]

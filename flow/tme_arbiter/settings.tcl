@@ -34,7 +34,8 @@ set clock_tree_nets {clk}
 set balanced_clocks {clk}
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 15             ;# ps, one balance buffer on a short leaf net
-set hold_margin 15              ;# ps, for the few ps that flat timing loses at the top
+set hold_margin 5               ;# ps on paths between the level's own registers and SRAMs
+set port_hold_margin 15         ;# ps on port paths, for the few ps that flat timing loses at the top
 
 # ROUTING STAGES
 set routing_adjustment 0.3      ;# share of each layer's tracks held back from global routing

@@ -27,6 +27,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40   ;# um
+set clock_gate_cluster_size 10   ;# clock gates and SRAMs on one leaf buffer
+set clock_gate_cluster_diameter 30 ;# um
 set gate_fanout 12             ;# registers on one clock gate copy
 set gate_cell ICGx3_ASAP7_75t_R
 set gate_buffer BUFx6f_ASAP7_75t_L
@@ -34,7 +36,8 @@ set clock_tree_nets {clk}
 set balanced_clocks {clk}
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 15             ;# ps, one balance buffer on a short leaf net
-set hold_margin 15              ;# ps, for the few ps that flat timing loses at the top
+set hold_margin 5               ;# ps on paths between the level's own registers and SRAMs
+set port_hold_margin 15         ;# ps on port paths, for the few ps that flat timing loses at the top
 
 # ROUTING STAGES
 set routing_adjustment 0.3      ;# share of each layer's tracks held back from global routing

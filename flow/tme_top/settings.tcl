@@ -45,7 +45,14 @@ set balance_target 440         ;# ps at the slow corner, or the latest partition
 set balance_before_gates 1      ;# delay for gated registers in front of their gate
 set balance_buffer BUFx8_ASAP7_75t_L
 set balance_step 25             ;# ps, one balance buffer on a short leaf net
-set hold_margin 15              ;# ps, for the few ps that flat timing loses at the top
+# SLVT chain cells slow down from FF to SS as the partitions' trees do (FF
+# over SS 0.63 in the Liberty tables, LVT 0.57).
+set register_delay_buffer BUFx16f_ASAP7_75t_SL
+set register_delay_late 40      ;# ps that the latest leaf net may come after balance_target once the chain is in
+set partition_delay_buffer BUFx12f_ASAP7_75t_SL
+set partition_delay_step 13.5   ;# ps at SS, one delay buffer in front of a partition's clk pin
+set hold_margin 5               ;# ps on paths between the level's own registers
+set port_hold_margin 15         ;# ps on port and partition pin paths, for the few ps that flat timing loses at the top
 
 # ROUTING STAGES
 set routing_adjustment 0.3      ;# share of each layer's tracks held back from global routing
