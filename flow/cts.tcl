@@ -261,6 +261,8 @@ foreach pin $mux_pins {
 }
 
 # TREE
+# The tree builder's dummy loads drew 0.18 mW in the bank (trial-1.2), and
+# without them its leaf arrivals spread no wider, so none are used.
 # Only the root nets get a tree. Each gate copy drives its few registers
 # directly, so it is clocked with them and its enable keeps the cycle. The
 # SRAMs share the gates' branch of the tree, which clocks them one gate delay
@@ -274,6 +276,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}[expr {[info exists clock_gate_cluster_size] ? [list -macro_clustering_size $clock_gate_cluster_size \
     -macro_clustering_max_diameter $clock_gate_cluster_diameter] : {}}] \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 if {[llength $partition_pins]} {
@@ -644,11 +647,13 @@ source $root/flow/scan_order.tcl
 
 # TIMING REPAIR
 # Scan enable is released here so that the shift paths (QN to SI) get hold
-# buffers too. Its own paths to the SE pins, the scan inputs and the chain
-# ends to scan_out are shift-mode paths at 5 ns, so they are kept out of the
-# setup repair.
+# buffers too. Its own paths to the SE pins and the chain ends to scan_out
+# are shift-mode paths at 5 ns, so they are kept out of the setup repair.
+# The scan inputs stay in it: sign-off times them into SI at 1 ns in func,
+# and the arbiter's, repaired for hold with no setup check, missed by 85 ps
+# in trial-1.2.
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports {scan_en scan_in*}]
+set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -to [get_ports scan_out*]
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement

@@ -442,7 +442,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # held within its limit, after which the router stopped (DRT-1231 on a
   # kept flop's SE pin). The extracted slews are repaired above.
   unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  set_false_path -setup -from [get_ports scan_en]
   set_false_path -setup -to [get_ports scan_out*]
   repair_timing -setup -setup_margin 0 -repair_tns 100 \
     -max_utilization [expr {100 * $place_density + 15}]

@@ -61,21 +61,45 @@ MACRO_GDS_tme_top      := $(FLOW_BUILD)/tme_bank/6_final.gds $(FLOW_BUILD)/tme_a
 # Slang hands the partitions' local parameters to their black-box instances
 # in the top, and OpenROAD's netlist reader refuses them, so they are
 # dropped from the netlist.
+#
+# ORFS maps the whole design with one ABC script. A level whose config.mk
+# lists modules in TME_DELAY_MODULES is synthesized a second time with
+# ABC_AREA=1, and flow/merge_netlists.py takes those modules from that run.
+# Both runs are the flow's own synthesis and differ only in ABC, which maps
+# each kept module on its own, so a module of one run fits the other's
+# ports. The merge still checks the ports and the module sets. Two runs were
+# chosen over an own Yosys script, which would copy ORFS's synthesis steps
+# and have to follow their changes.
 define synth_rules
-$(FLOW_BUILD)/$(1)/synth.sig: $$(TME_$(2)_RTL) $(TME_ROOT)/flow/$(1)/config.mk FORCE
+$(FLOW_BUILD)/$(1)/synth.sig: $$(TME_$(2)_RTL) $(TME_ROOT)/flow/$(1)/config.mk $(TME_ROOT)/flow/merge_netlists.py FORCE
 	@mkdir -p $$(@D)
 	@(cat $$(filter-out FORCE,$$^); echo "$$(TME_DONT_USE) $$(TME_$(2)_RTL)") | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/synth.sig
 	@echo "$(1): synthesis"
+	@$$(call ORFS,$(1)) print-TME_DELAY_MODULES print-LIB_FILES print-YOSYS_EXE > $(FLOW_BUILD)/$(1)/synth_settings.txt
 	@$$(call ORFS,$(1)) clean_synth > $(FLOW_BUILD)/$(1)/1_synth.log 2>&1
 	@/usr/bin/time -f "$(1) 1_synth: %e s, %M kB" -a -o $(FLOW_BUILD)/$(1)/times.txt \
 	  $$(call ORFS,$(1)) $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v >> $(FLOW_BUILD)/$(1)/1_synth.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$(1)/1_synth.log; exit 1)
+	@cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/1_2_yosys.v
+	@cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/1_synth_stat.txt
+	@if grep -q '^TME_DELAY_MODULES: *[^ ]' $(FLOW_BUILD)/$(1)/synth_settings.txt; then \
+	  echo "$(1): synthesis with ABC_AREA=1 and merge"; \
+	  $$(call ORFS,$(1)) WORK_HOME=$(FLOW_BUILD)/$(1)/orfs_delay ABC_AREA=1 clean_synth > $(FLOW_BUILD)/$(1)/1_synth_delay.log 2>&1; \
+	  /usr/bin/time -f "$(1) 1_synth_delay: %e s, %M kB" -a -o $(FLOW_BUILD)/$(1)/times.txt \
+	    $$(call ORFS,$(1)) WORK_HOME=$(FLOW_BUILD)/$(1)/orfs_delay ABC_AREA=1 \
+	    $(FLOW_BUILD)/$(1)/orfs_delay/results/asap7/$(1)/base/1_2_yosys.v >> $(FLOW_BUILD)/$(1)/1_synth_delay.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/1_synth_delay.log; exit 1; }; \
+	  python3 $(TME_ROOT)/flow/merge_netlists.py --settings $(FLOW_BUILD)/$(1)/synth_settings.txt \
+	    $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
+	    $(FLOW_BUILD)/$(1)/orfs_delay/results/asap7/$(1)/base/1_2_yosys.v \
+	    $(FLOW_BUILD)/$(1)/1_2_yosys.v $(FLOW_BUILD)/$(1)/1_synth_stat.txt > $(FLOW_BUILD)/$(1)/1_synth_merge.txt \
+	    || { cat $(FLOW_BUILD)/$(1)/1_synth_merge.txt; exit 1; }; \
+	fi
 	perl -0pe 's/\b(tme_bank|tme_arbiter) #\(.*?\)\s*(u_\w+)/$$$$1 $$$$2/gs' \
-	  $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $$@
-	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/1_synth_stat.txt
+	  $(FLOW_BUILD)/$(1)/1_2_yosys.v > $$@
 
 .PHONY: synth-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v

@@ -18,7 +18,7 @@ report_worst_slack -min
 # their hold repair. A level may leave this repair out (grt_repair 0).
 if {![info exists grt_repair] || $grt_repair} {
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports {scan_en scan_in*}]
+set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -to [get_ports scan_out*]
 repair_design -slew_margin $slew_margin
 global_route -start_incremental

@@ -41,3 +41,4 @@ set port_hold_margin 15         ;# ps on port paths, for the few ps that flat ti
 
 # ROUTING STAGES
 set routing_adjustment 0.3      ;# share of each layer's tracks held back from global routing
+set eco_rounds 2                ;# the second repairs hold after the first's clock driver copies are routed
