@@ -425,44 +425,17 @@ if {[info exists balance_target] && [llength $partition_pins]} {
 
 # REGISTER TREE DELAY
 # A level with register_delay_buffer delays its registers once, on a chain
-# between the clk port net and the tree built for them, rather than on each
-# leaf net (759 balance buffers at the top in release-1.1b). The chain stops
-# at the target mean, or earlier where the latest leaf net would come more
-# than register_delay_late after the target. The trims below raise the rest.
+# between the clk port net and each tree built for them (the gates' and the
+# free registers'), rather than on each leaf net (759 balance buffers at the
+# top in release-1.1b). A chain stops at the target mean of its tree's
+# registers, or earlier where its late leaf nets would come more than
+# register_delay_late after the target. The late leaf nets are those past
+# the register_delay_share of the tree's leaf nets in arrival, so that a few
+# outliers do not hold the chain. In trial-1.2 one chain for both trees
+# stopped at one cell on two u_mbist leaf nets of the free registers' tree,
+# which comes 100 ps after the gates', and left 114 trims. The trims below
+# raise the rest.
 set tree_roots {}
-if {[info exists register_delay_buffer] && [info exists balance_target]} {
-  set tree_pins [lmap term [$clock_port_net getITerms] {
-    if {![$term isInputSignal] || [[$term getInst] getName] in {partition_clk_root test_clk_feed_root}} continue
-    set term
-  }]
-  set tree_roots [lmap term $tree_pins {$term getInst}]
-  set loads [get_pins [lmap term $tree_pins {string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"}]]
-  lassign [[lindex $tree_pins 0] getAvgXY] found x y
-  set chain 0
-  set cell_delay 0.0
-  while 1 {
-    set times {}
-    set latest 0.0
-    dict for {net_name registers} [register_groups [register_arrivals $balanced_clocks placement]] {
-      set values [lmap register $registers {lindex $register 0}]
-      lappend times {*}$values
-      set latest [expr {max($latest, [mean $values] * 1e12)}]
-    }
-    set mean_time [expr {[mean $times] * 1e12}]
-    if {$chain > 0} {
-      set cell_delay [expr {$mean_time - $previous}]
-    }
-    set previous $mean_time
-    set short [expr {min($balance_target - $mean_time, $balance_target + $register_delay_late - $latest)}]
-    puts [format "cts: registers' mean %.1f ps, latest leaf net %.1f ps, %d delay cells ahead of the tree" \
-      $mean_time $latest $chain]
-    if {$short < $cell_delay / 2.0 || $chain >= 20} break
-    insert_buffer -load_pins $loads -buffer_cell $register_delay_buffer \
-      -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
-      -buffer_name register_delay_$chain -net_name register_delay_${chain}_net
-    incr chain
-  }
-}
 
 # Tree nodes from a net's driver up to the register tree's root
 proc tree_path {net} {
@@ -484,6 +457,55 @@ proc tree_path {net} {
     set net [$input getNet]
   }
   return $path
+}
+
+if {[info exists register_delay_buffer] && [info exists balance_target]} {
+  # The trees fork below the repeaters that the clock net repair put on
+  # the port net.
+  set fork $clock_port_net
+  while 1 {
+    set tree_pins [lmap term [$fork getITerms] {
+      if {![$term isInputSignal] || [[$term getInst] getName] in {partition_clk_root test_clk_feed_root}} continue
+      set term
+    }]
+    set single [lindex $tree_pins 0]
+    if {[llength $tree_pins] != 1 || ![regexp {^BUF} [[[$single getInst] getMaster] getName]]} break
+    set fork [[[$single getInst] findITerm Y] getNet]
+  }
+  set tree_roots [lmap term $tree_pins {$term getInst}]
+  foreach pin $tree_pins {
+    set tree_root [$pin getInst]
+    set load [get_pins [string map {\\ {}} "[$tree_root getName]/[[$pin getMTerm] getName]"]]
+    lassign [$pin getAvgXY] found x y
+    set chain 0
+    set cell_delay 0.0
+    while 1 {
+      set times {}
+      set leaf_means {}
+      dict for {net_name registers} [register_groups [register_arrivals $balanced_clocks placement]] {
+        if {[lindex [tree_path [$block findNet $net_name]] end] ne $tree_root} continue
+        set values [lmap register $registers {lindex $register 0}]
+        lappend times {*}$values
+        lappend leaf_means [expr {[mean $values] * 1e12}]
+      }
+      if {![llength $times]} break
+      set leaf_means [lsort -real $leaf_means]
+      set latest [lindex $leaf_means [expr {int($register_delay_share * ([llength $leaf_means] - 1))}]]
+      set mean_time [expr {[mean $times] * 1e12}]
+      if {$chain > 0} {
+        set cell_delay [expr {$mean_time - $previous}]
+      }
+      set previous $mean_time
+      set short [expr {min($balance_target - $mean_time, $balance_target + $register_delay_late - $latest)}]
+      puts [format "cts: %d registers under %s, mean %.1f ps, late leaf nets from %.1f ps, %d delay cells ahead" \
+        [llength $times] [$tree_root getName] $mean_time $latest $chain]
+      if {$short < $cell_delay / 2.0 || $chain >= 20} break
+      insert_buffer -load_pins $load -buffer_cell $register_delay_buffer \
+        -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+        -buffer_name register_delay_ -net_name register_delay_net_
+      incr chain
+    }
+  }
 }
 
 # Two passes, the first short of the target, because the last buffer of a

@@ -49,6 +49,7 @@ set balance_step 25             ;# ps, one balance buffer on a short leaf net
 # over SS 0.63 in the Liberty tables, LVT 0.57).
 set register_delay_buffer BUFx16f_ASAP7_75t_SL
 set register_delay_late 40      ;# ps that the latest leaf net may come after balance_target once the chain is in
+set register_delay_share 0.95   ;# of the leaf nets, in arrival, that the chain keeps within register_delay_late
 set partition_delay_buffer BUFx12f_ASAP7_75t_SL
 set partition_delay_step 13.5   ;# ps at SS, one delay buffer in front of a partition's clk pin
 set hold_margin 5               ;# ps on paths between the level's own registers
