@@ -1,7 +1,7 @@
 source $::env(TME_ROOT)/flow/common.tcl
 
 read_kit slow
-read_db $build/5_4_fill.odb
+read_db $build/5_5_fill.odb
 
 # HAND-OFF
 # The netlist leaves out the cells without logic, so that it serves

@@ -153,8 +153,9 @@ $(call stage_rule,$(1),4_1_cts,$(TME_ROOT)/flow/cts.tcl,$(FLOW_BUILD)/$(1)/3_3_s
 $(call stage_rule,$(1),5_1_grt,$(TME_ROOT)/flow/global_route.tcl,$(FLOW_BUILD)/$(1)/4_1_cts.odb)
 $(call stage_rule,$(1),5_2_route,$(TME_ROOT)/flow/detail_route.tcl,$(FLOW_BUILD)/$(1)/5_1_grt.odb)
 $(call stage_rule,$(1),5_3_eco,$(TME_ROOT)/flow/eco.tcl,$(FLOW_BUILD)/$(1)/5_2_route.odb)
-$(call stage_rule,$(1),5_4_fill,$(TME_ROOT)/flow/fill.tcl,$(FLOW_BUILD)/$(1)/5_3_eco.odb)
-$(call stage_rule,$(1),6_final,$(TME_ROOT)/flow/final.tcl,$(FLOW_BUILD)/$(1)/5_4_fill.odb)
+$(call stage_rule,$(1),5_4_leakage,$(TME_ROOT)/flow/leakage.tcl,$(FLOW_BUILD)/$(1)/5_3_eco.odb)
+$(call stage_rule,$(1),5_5_fill,$(TME_ROOT)/flow/fill.tcl,$(FLOW_BUILD)/$(1)/5_4_leakage.odb)
+$(call stage_rule,$(1),6_final,$(TME_ROOT)/flow/final.tcl,$(FLOW_BUILD)/$(1)/5_5_fill.odb)
 
 $(FLOW_BUILD)/$(1)/%.png: $(FLOW_BUILD)/$(1)/%.odb $(TME_ROOT)/flow/image.tcl
 	cd $(TME_ROOT) && QT_QPA_PLATFORM=offscreen TME_LEVEL=$(1) TME_BUILD=$(FLOW_BUILD)/$(1) TME_STAGE=$$* \

@@ -17,7 +17,7 @@ proc finish {} {
 # A cell's origin is the first stage database that holds its name. Every
 # stage before the checked one must be read, or the count is not made.
 set stages {2_1_floorplan 2_2_scan 2_3_pdn 3_1_global 3_2_place 3_3_stitch 4_1_cts
-  5_1_grt 5_2_route 5_3_eco 5_4_fill 6_final}
+  5_1_grt 5_2_route 5_3_eco 5_4_leakage 5_5_fill 6_final}
 set stage [file rootname [file tail $checked]]
 set position [lsearch -exact $stages $stage]
 if {$position < 0} {

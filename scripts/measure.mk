@@ -98,3 +98,21 @@ measure-fails-ir-share:
 	cd $(TME_ROOT) && ! TME_IR_TOP=$(MEASURE_BAD)/missing.json tclsh scripts/measure/ir_share.tcl > $(MEASURE_BAD)/ir_share_missing.log
 	grep -q "^FAIL ir_share tme_top: no report" $(MEASURE_BAD)/ir_share_missing.log
 	@echo "ir_share passes the set within its shares and rejects a top over its share, a check that could not run, an unreadable item and a missing report"
+
+# HOLD GAP
+# Hold slack at a stage against sign-off's, endpoint by endpoint, for the
+# flow's hold margins. HOLD_GAP_STAGE picks the stage and HOLD_GAP_DB another
+# database in its place.
+HOLD_GAP_STAGE ?= 5_1_grt
+
+define hold_gap_level
+.PHONY: hold-gap-$(1)
+hold-gap-$(1):
+	@mkdir -p $(MEASURE_BUILD)
+	cd $(TME_ROOT) && set -o pipefail && TME_ROOT=$(TME_ROOT) TME_LEVEL=$(1) TME_BUILD=$(FLOW_BUILD)/$(1) \
+	  TME_STAGE_DB=$(or $(HOLD_GAP_DB),$(FLOW_BUILD)/$(1)/$(HOLD_GAP_STAGE).odb) \
+	  TME_HOLD_GAP_DIR=$(MEASURE_BUILD)/hold_gap/$(1)_$(HOLD_GAP_STAGE) \
+	  $(OPENROAD) -threads 2 -exit $(TME_ROOT)/scripts/hold_gap.tcl 2>&1 | tee $(MEASURE_BUILD)/hold-gap-$(1).log
+endef
+
+$(foreach level,tme_bank tme_arbiter tme_top,$(eval $(call hold_gap_level,$(level))))
