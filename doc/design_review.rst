@@ -4,8 +4,9 @@ Design review
 The findings below were found in the implementation plan of Riverview-TME
 before design work, by checking it against the requirements alone. The S
 findings were found in the plan as changed for the R findings, and the C
-findings in its clock contract between the levels for release 1.1. Each finding
-was shown with a failing case, and the plan was changed for each one except
+findings in its clock contract between the levels for release 1.1. The P
+findings were found in the plan's area and power recovery for release 1.2.
+Each finding was shown with a failing case, and the plan was changed for each one except
 R7, where the reason is given. Slots are numbered as in *Riverview-TME
 implementation plan*, section Pipeline.
 
@@ -315,3 +316,69 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        (``tap_capture``). The measured offset is a midway figure and lies
        under the early one; the second round's 10 ps margin covers the
        rest. Closed.
+   * - P1. Tapping the top's registers early breaks the partition to top
+       allowance.
+     - A draft tapped the top's registers where the feed reaches the
+       partitions, for a 380 ps goal. The feed ends at the partitions' pins
+       (212.5 to 312.9 ps) and their trees add 164 to 227 ps, so the top
+       would come 65 ps before ``u_bank1``, against the 40 ps allowance, and
+       the ``bc_`` minimum delays would go negative.
+     - high
+     - The top's registers keep the partitions' mean. Their delay goes on
+       one chain ahead of each tree that the tree builder makes for them,
+       instead of balance buffers on 770 leaf nets, and the north branches
+       stay. The clock goal is the flat late mean at SS in func, no later
+       than 494.6 ps.
+     - Clock levels check and flat timing on the release run, not yet made.
+       ``trial-1.2``: one chain, 113 balance buffers at the top, flat late
+       mean 502.9 ps, banks 20.3 ps apart against the 20 ps envelope. On the
+       same placement ``7f2401c`` (a chain per tree) leaves 52 at the tree
+       stage. Open.
+   * - P2. Hold margins set from each level's own gap expose flat hold.
+     - With a margin near zero, the top's run stops near 11.3 ps and flat
+       hold on ``tap_capture`` falls to about -3.3 ps, as in ``eco-trial``
+       (own +7.3 ps, flat -8.9 ps on ``trst_n``).
+     - high
+     - Margins change only on paths between a level's own registers and
+       SRAMs (5 ps). Paths that cross a level's edge keep 15 ps, the change
+       stage keeps its 10 ps at the top, and the flat loss at the
+       partitions' inputs goes into their minimum input delays.
+     - Flat hold at SS in shift and capture and at FF, and the budget
+       check's minimum columns, on the release run, not yet made.
+       ``trial-1.2``: flat hold +7.0 ps at SS; at FF only the bank's own
+       -4.7 ps miss; ``u_bank3``'s scan input 2.6 ps before its minimum
+       delay at FF, which its minimum input delay must take. Open.
+   * - P3. One delay cell sized at SS cannot hold a cross-leaf link at FF.
+     - The kit's largest delay cell gives 67.1 ps at SS and 33.8 ps at FF,
+       while clock cells scale by 0.63. The bank's worst link needed 66.7
+       ps before repair, about 45 ps at FF. Delay cells added at stitching
+       also fell outside the buffer count's stage prefixes.
+     - medium
+     - Chains visit their leaf nets from the latest arrival to the earliest,
+       so a link between leaves is rarely launched early. Where one still
+       misses, its delay cell is grown one size at a time on the slack of
+       both loaded corners, and a second is allowed. The cells are named
+       ``scan_delay_`` and counted as hold cells.
+     - Hold at FF in shift at every level and the buffer count, on the
+       release run, not yet made. ``trial-1.2``: 79 delay cells in the bank
+       and 33 in the arbiter, no link left short; the bank's one shift hold
+       miss (-4.7 ps) came from a clock driver copy after repair. Open.
+   * - P4. The power goal took 45 mW of SRAM where the figure holds 64 mW.
+     - The bank's limits add 1.2 mW to each SRAM's 2.8 mW, so 122.3 mW is
+       4 x 27.0 + 4.3 + 10.0 mW with 64 mW of SRAM and only 58.3 mW of
+       logic. A 110 mW goal asked for a 21% cut of the logic.
+     - medium
+     - The goal is per level on the logic (the level's power less 4 mW per
+       SRAM), at least 10% lower, from each level's own breakdown on the
+       same bench, mode and corner (``scripts/power_groups.py``).
+     - Sign-off power of every level on the release run, not yet made.
+       ``trial-1.2``: bank 10.98 to 9.99 mW (9.2% lower), arbiter 4.33 to
+       4.21 mW (2.8%), top 10.03 to 7.07 mW (29.5%). Open.
+   * - P5. The cell baseline matched no sum of the records.
+     - 4 x 34,784 + 33,700 + 7,691 = 180,527, not 176,175.
+     - medium
+     - The baseline is 180,527, and about 4,700 cells must come from the
+       arbiter's growth and the top's balance buffers.
+     - Placed cells per level on the release run, not yet made.
+       ``trial-1.2``: bank 29,852, arbiter 31,868, top 6,163, 157,439 in
+       all. Open.

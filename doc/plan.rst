@@ -506,11 +506,16 @@ mode at SS and FF: the four banks' late means lie within 12.3 ps at SS,
 a bank to the arbiter comes to 16.5 ps at most against 40 ps, and the
 widest pair is the top to ``u_bank1`` at 43.3 of 60 ps. The tree stage
 sets the delay buffers in front of the partition pins on placement
-estimates, in 25 ps steps, and in ``release-1.1`` it gave the south banks
-one step too many (banks over 36.2 ps at SS). The change stage therefore
-reads each partition's registers against the top's on the extraction, and
-a partition that comes after the top loses the delay buffer next to its
-pin (``u_bank2`` and ``u_bank3`` in ``release-1.1b``).
+estimates. In release 1.1 they were 25 ps steps, wider than the 20 ps
+envelope of the banks, and in ``release-1.1`` the tree stage gave the south
+banks one step too many (banks over 36.2 ps at SS). The steps are now one
+``BUFx12f`` in SLVT, 13.5 ps at SS and about 9 ps at FF, so the tree stage
+itself can hold the envelope. The change stage still reads each partition's
+registers against the top's on the extraction and trims: a partition that
+comes after the top loses as many delay buffers next to its pin as whole
+steps it is late, and one that comes before gains steps in front of them
+(``partition_delay_eco``). The buffer furthest from the pin stays, because
+the first buffer at a pin makes the partition about 7 ps earlier, not later.
 
 In test mode the tck registers run on ``clk`` through the clock mux. Its
 ``clk`` input is fed from the port net by a buffer of its own, not from the
@@ -539,9 +544,21 @@ The tree is built in three steps.
   170 ps before the registers, which takes that much from every enable path
   and made the write-data gate of the bank miss by 190 ps (run
   ``clock-tree``).
+* The tree builder clusters the gate copies and SRAMs of a bank ten at a
+  time within 30 um. Its default of four within 168 um built the bank's gate
+  branch five buffers deep with 207 buffers, which drew 2.5 of the bank's
+  11.0 mW in ``release-1.1b``, and ten within 30 um builds it four deep with
+  89 at the tree stage.
 * Clock nets whose registers arrive early against the level's median latency
-  get delay buffers at their driver, one for every 15 ps in the partitions
-  and every 25 ps at the top.
+  get delay buffers at their driver, one for every 15 ps in the partitions.
+* The top delays its registers once, by a chain of ``BUFx16f`` in SLVT
+  ahead of each of the two trees that the tree builder makes for them (the
+  gate copies' and the free registers'), up to the target mean of the
+  tree's registers or until 5% of its leaf nets would come more than 40 ps
+  after the target. Its leaf nets are then trimmed in 25 ps steps, and a
+  tree node takes the steps that every leaf below it needs. In
+  ``release-1.1b`` the top put 770 ``BUFx8`` on its leaf nets instead, which
+  drew 3.6 of its 10.0 mW.
 
 SRAM clock pins stay on the root net. The tree builder clusters them with the
 gate copies, so they are clocked about one gate delay before the registers.
@@ -582,9 +599,30 @@ Scan
 
 Every flop is an ASAP7 SDFH scan flop. Scan is inserted after synthesis by
 our own OpenDB script, which replaces each flop with its SDFH equivalent,
-because the kit's scan replacement fails on ASAP7. Chains are stitched after
-placement in placement order, never leave one partition instance or the top,
-and hold at most 200 flops each, with lengths as even as the count allows.
+because the kit's scan replacement fails on ASAP7. Chains never leave one
+partition instance or the top and hold at most 200 flops each, with lengths
+as even as the count allows. They are first stitched after placement in
+placement order, which gives each chain its ports and domain, and are
+rebuilt on the clock tree at the tree stage, before any timing repair:
+
+* A chain link has no logic, so its hold margin is the clock skew between
+  its two flops. In ``release-1.1b`` most links joined flops on different
+  leaf nets and 3,102 of the bank's hold buffers fed only scan inputs.
+* The flops of a domain are cut into as many regions as it has chains, by
+  halving along the wider side, with whole leaf nets kept together, so at
+  most one leaf net is split per cut.
+* In each chain the leaf nets follow one another from the latest clock
+  arrival to the earliest, so that a link between two leaves is never
+  launched earlier than it is captured. Inside a leaf net the flops follow
+  their nearest neighbours.
+* The first and last flops are port registers, so each chain starts and ends
+  on the leaf nearest its ports among those within 10 ps of the domain's
+  mean arrival at both corners.
+* A link between two leaves that still misses the hold margin takes the
+  kit's delay cells (``HB1xp67`` to ``HB4xp67``), grown one size at a time
+  on the slack of both corners and at most two in a row, because the
+  largest loses half its delay from SS to FF while the tree loses a third.
+  These are named ``scan_delay_`` and count as hold cells.
 
 .. table:: Chains
 
@@ -611,6 +649,35 @@ The chains shift at 200 MHz on ``clk``. The SRAMs are not on any chain, and
 ATPG treats their read data as unknown in capture. The path from the SRAM
 through the collar to the raw register is covered by the MBIST, which reads
 through it.
+
+Hold repair
+-----------
+
+Hold is repaired at the tree stage, at global route and in the change stage,
+each time in functional operation with ``scan_en`` free and again with
+``test_mode`` high. The 8 ps hold uncertainty of the constraints stays in
+every run, and the flow adds a margin on top of it:
+
+* Paths that cross a level's edge (its ports, and at the top the partitions'
+  pins) keep 15 ps, because flat timing reads them differently from the
+  level's own run. They are repaired first, in two passes with the level's
+  own registers and SRAMs excluded as start points and then as end points.
+* Paths between a level's own registers and SRAMs, chain links among them,
+  take 5 ps. On these paths global route's estimate of hold lay at most
+  3.3 ps (arbiter) and 4.2 ps (bank) above sign-off's for the endpoints that
+  repair had left near the margin, and the change stage repairs what is left
+  on the extraction (*Trial of the area and power recovery*, section Hold
+  margins).
+* The change stage repairs on the extraction with no margin, in two rounds
+  at every level so that the second sees the first's routing (the top keeps
+  10 ps in its second round).
+
+Repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67`` in RVT),
+which the flow's list of weak cells bars elsewhere. The SRAM inputs need up
+to 90 ps at FF for their 50 ps hold with the typical view's derate, and on
+``release-1.1b``'s stitched bank the hold cells at global route fell from
+2,117 with buffers alone to 745 with the delay cells (*Trial of the area and
+power recovery*, section Tree stage trials).
 
 Floorplan
 ---------

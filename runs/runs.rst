@@ -414,6 +414,33 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - sign-off drc and lvs pass
      - 1,218 (and the partitions)
+   * - ``trial-1.2``
+     - ``tme_bank``
+     - whole sign-off, SIGNOFF FAIL on hold
+     - +5.7
+     - 0.0
+     - -4.7
+     - 0
+     - sign-off drc and lvs pass
+     - 4,733
+   * - ``trial-1.2``
+     - ``tme_arbiter``
+     - whole sign-off, SIGNOFF FAIL on setup of the scan inputs
+     - -85.3
+     - -588.7
+     - +3.9
+     - 0
+     - sign-off drc and lvs pass
+     - 3,909
+   * - ``trial-1.2``
+     - ``tme_top``
+     - whole sign-off, SIGNOFF FAIL on port register skew in capture at FF and on the partitions' results
+     - +118.2
+     - 0.0
+     - +6.1
+     - 0
+     - sign-off drc and lvs pass
+     - 1,054 (and the partitions)
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
@@ -422,4 +449,5 @@ Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``eco-incremental.rst``, ``mutants.rst``, ``buffers.rst``,
 ``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``, ``closure-2.rst``,
 ``closure-3.rst``, ``budget-contract.rst``, ``top-views.rst``,
-``release-1.1.rst``, ``release-1.1b.rst``.
+``release-1.1.rst``, ``release-1.1b.rst``, ``recovery-trace.rst``,
+``trial-1.2.rst``.

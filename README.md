@@ -14,6 +14,28 @@ memory BIST reached over TCK and full scan.
 
 ## Status
 
+Release 1.2, the recovery of area and power at unchanged function, targets
+and sign-off, is under way on `main` and has not been signed off. The flow
+after commit `aedb397` rebuilds the scan chains on the clock tree, keeps the
+15 ps hold margin only on paths that cross a level's edge (5 ps inside a
+level, with the kit's delay cells allowed), delays the top's registers once
+ahead of its trees instead of on 770 leaf nets, adds a leakage stage after
+the change stage (`5_4_leakage`), and maps the arbiter with the default ABC
+script outside its candidate paths. One trial run (`trial-1.2`, at
+`ea6e201`, record *Trial of the area and power recovery*) measured the
+first of these changes: hold cells 455, 213 and 113 at the bank, arbiter
+and top (5,263, 2,051 and 1,117 in `release-1.1b`), 157,439 placed cells
+with the bank counted four times (180,527), and logic power 9.99, 4.21 and
+7.07 mW (10.98, 4.33 and 10.03). No level signed off in that run: the bank
+missed hold by 4.7 ps after a clock driver copy in the change stage, the
+arbiter missed setup by 85.3 ps on its scan inputs (both fixed in
+`16d5417`, not yet run), and the top missed the port register skew in
+capture at FF (55.6 ps against 50, the test clock feed). Flat timing,
+the clock levels check (banks 20.3 ps apart against 20) and the budget
+check (a bank scan input 2.6 ps early) miss there too. The trace that the
+recovery starts from is in *Recovery starting point on release-1.1b*. Open
+for 1.2: every goal of the recovery and the release run itself.
+
 Release 1.1 is signed off. One `make signoff` from an empty build folder
 in a fresh clone of commit `ec61886`, beside the locked limits (run
 `release-1.1b`, 2 h 52 min, record in `runs/`), gives SIGNOFF
