@@ -313,11 +313,16 @@ if {[llength $partition_pins]} {
     lassign [access_point $pin $partition_access] end_x end_y
     set legs [branch_path [list $root_x $root_y] [list $end_x $end_y] $blocks $partition_clearance]
     set length [path_length $legs]
+    # The last repeater stands at the branch's end, beside the pin: in
+    # trial-1.2 the north banks' last legs ran 66 um to their pins and had
+    # 103 and 122 ps edges at TT on the extraction, and the change stage's
+    # copy of their drivers then put both banks 15 to 20 ps earlier than
+    # its own balance had counted.
     set count [expr {max(1, int(ceil($length / ($partition_branch_step * 1e3))))}]
     puts [format "cts: %s clock branch %.1f um over %d legs, %d repeaters" $name [expr {$length / 1e3}] \
-      [expr {[llength $legs] - 1}] $count]
+      [expr {[llength $legs] - 1}] [expr {$count + 1}]]
     set input $partition_net
-    for {set index 0} {$index < $count} {incr index} {
+    for {set index 0} {$index <= $count} {incr index} {
       lassign [point_along $legs [expr {$index * $length / $count}]] x y
       set repeater [odb::dbInst_create $block $branch_master partition_clk_${name}_$index]
       set output [odb::dbNet_create $block partition_clk_${name}_${index}_net]

@@ -212,6 +212,45 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
     set top_mean [expr {[mean $top_times] * 1e12}]
+
+    # TOP REGISTER DELAY
+    # Where every partition comes more than half a chain cell before the
+    # top's registers, the top's register delay chains lose cells instead of
+    # every partition gaining steps, so that the design's clock stays as
+    # early as its latest partition allows. In trial-1.2 the extraction put
+    # every partition 10.2 to 17.0 ps before the top's registers, and a step
+    # at each of the five moved the flat late mean at the top to 502.9 ps.
+    # Each chain keeps its first cell, and every chain loses as many, so
+    # that the top's trees keep their balance.
+    set afters {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] || ![dict exists $pin_times [$inst getName]]} continue
+      dict set afters [$inst getName] [expr {[dict get $pin_times [$inst getName]] \
+        + [partition_insertion [[$inst getMaster] getName] slow] - $top_mean}]
+    }
+    set chains [register_delay_chains]
+    if {[llength $chains] && [dict size $afters]} {
+      set latest [tcl::mathfunc::max {*}[dict values $afters]]
+      set delays {}
+      foreach chain $chains {
+        set first [lindex $chain 0]
+        set last [lindex $chain end]
+        lappend delays [expr {([pin_arrival [$last getName]/Y] - [pin_arrival [$first getName]/A]) / [llength $chain]}]
+      }
+      set cell_delay [mean $delays]
+      set shortest [tcl::mathfunc::min {*}[lmap chain $chains {llength $chain}]]
+      set cut [expr {$latest < -$cell_delay / 2.0 ? min(int(round(-$latest / $cell_delay)), $shortest - 1) : 0}]
+      puts [format "eco: latest partition %.1f ps after the top's registers, %d register delay chains of %s cells, %.1f ps a cell at the slow corner, %d cells taken out of each" \
+        $latest [llength $chains] [join [lmap chain $chains {llength $chain}] /] $cell_delay $cut]
+      foreach chain $chains {
+        foreach inst [lrange $chain end-[expr {$cut - 1}] end] {
+          if {$cut == 0} break
+          bypass_buffer $inst
+        }
+      }
+      set top_mean [expr {$top_mean - $cut * $cell_delay}]
+    }
+
     set removed {}
     set added {}
     foreach inst [$block getInsts] {
@@ -242,25 +281,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         $name $after [llength $delays] $count [expr {max(0, $steps)}]]
     }
 
-    # The buffer's driver and loads move to a new net, as in split_net,
-    # because the incremental global route cannot extend a routed net to a
-    # new pin (GRT-0703).
     foreach name $removed {
-      set inst [$block findInst $name]
-      set in_net [[$inst findITerm A] getNet]
-      set out_net [[$inst findITerm Y] getNet]
-      set net [odb::dbNet_create $block ${name}_bypass]
-      $net setSigType CLOCK
-      foreach old [list $in_net $out_net] {
-        foreach term [$old getITerms] {
-          if {[$term getInst] eq $inst} continue
-          $term disconnect
-          $term connect $net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $in_net
-      odb::dbNet_destroy $out_net
+      bypass_buffer [$block findInst $name]
     }
     if {[llength $removed]} {
       puts "eco: removed [join $removed {, }]"

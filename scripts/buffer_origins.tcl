@@ -78,13 +78,13 @@ set rules {
   3_1_global    {^(place|wire|max_length|fanout|load_slew)\d+$}          placement
   3_2_place     {^(wire|max_length|fanout|load_slew)\d+$}                placement
   3_2_place     {^(rebuffer|split|clone)\d+$}                            setup
-  4_1_cts       {^(clkbuf_|clkload\d|delaybuf_|gate_buffer_\d|balance_\d|partition_clk_|partition_delay_\d|register_delay_\d|test_clk_feed_root$|test_clk_delay_\d)} clock
+  4_1_cts       {^(clkbuf_|clkload\d|delaybuf_|gate_buffer_\d|balance_\d|partition_clk_|partition_delay_\d|register_delay_\d|test_clk_feed_root$|test_clk_delay_\d|test_clk_trim_\d)} clock
   4_1_cts       {^(wire|max_length)\d+$}                                 clock
   4_1_cts       {^(rebuffer|split|clone)\d+$}                            setup
   4_1_cts       {^hold\d+$|^scan_delay_\d+$}                              hold
   5_1_grt       {^(wire|max_length|fanout|load_slew|rebuffer|split|clone|hold)\d+$} route
   5_3_eco       {^eco_slew\d+$|_eco\d+$|^(wire|max_length|fanout|load_slew|rebuffer|split|clone|hold)\d+$} eco
-  5_3_eco       {^test_clk_delay_\d}                                    clock
+  5_3_eco       {^test_clk_(delay|trim)_\d}                             clock
 }
 set origin_names {
   synthesis {synthesis}

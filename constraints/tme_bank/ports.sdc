@@ -24,5 +24,10 @@ set output_margin [expr {[info exists ::flow_output_margin] ? $::flow_output_mar
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max $input_budget  [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0              [all_inputs -no_clocks]
+
+# The top's scan inputs reach u_bank3 up to 2.6 ps before the bank's early
+# mean clock arrival at FF in flat timing (trial-1.2), so their minimum
+# delay is that figure less 10 ps of margin, as the arbiter's are.
+set_input_delay  {*}$outside -min -13            [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {$output_budget + $output_margin}] [all_outputs]
 set_output_delay {*}$outside -min 0              [all_outputs]

@@ -1,7 +1,7 @@
 # FLOORPLAN
 set utilization 0.56
 set aspect 1.2                  ;# core width over height
-set growth 0.10                 ;# repair, clock tree and hold buffers still to come
+set growth 0.09                 ;# repair, clock tree and hold buffers still to come (9.6% in trial-1.2 with taps)
 set core_margin 1.08
 set port_edge west
 set sram_channel 12.0           ;# between the pin faces of a pair
