@@ -278,8 +278,9 @@ its own share, so 830 ps leaves 1000 - 30 - 830 = 140 ps inside the sender,
 of which 10 ps must be left in flat timing. The partitions' flow therefore
 repairs outputs against 130 ps (``output_margin``). In shift, clk has a
 period of 5000 ps and every partition port gets half of it. The minimum
-delays are 0, except the arbiter's scan inputs (-31 ps) and reset (-21 ps),
-which the top drives before the arbiter's early mean clock arrival. Inputs
+delays are 0, except the arbiter's scan inputs (-31 ps) and reset (-21 ps)
+and the banks' scan inputs (-13 ps), which the top drives before the
+receiver's early mean clock arrival. Inputs
 are driven by a ``BUFx2_ASAP7_75t_R``, and outputs carry the largest load
 that the top's routed wiring put on their group in ``closure``, rounded up
 (15 or 25 fF). The

@@ -486,7 +486,8 @@ from the ``clk`` port at the middle of the south edge, with its registers
 at the latest partition's (470.8 ps at SS in ``release-1.1b``). Each partition's
 ``clk`` pin has a branch of its own from a root buffer at the pin, repeated
 by a ``BUFx16f`` every 60 um so that its delay scales over the corners as
-the top's cells do, and delay buffers in front of the pin bring the
+the top's cells do, with its last repeater at the branch's end beside the
+pin, and delay buffers in front of the pin bring the
 partition's registers (pin arrival plus the mean insertion that its views
 carry) to the top's at both corners. Port registers are kept near the mean
 arrival of their tree. Each branch follows a path of at most three legs
@@ -516,6 +517,16 @@ comes after the top loses as many delay buffers next to its pin as whole
 steps it is late, and one that comes before gains steps in front of them
 (``partition_delay_eco``). The buffer furthest from the pin stays, because
 the first buffer at a pin makes the partition about 7 ps earlier, not later.
+Where every partition comes more than half a chain cell before the top's
+registers, the top's register delay chains lose cells first, as many from
+each chain, and the partitions are then stepped against the earlier mean.
+In ``trial-1.2`` every partition came 10.2 to 17.0 ps before the top on the
+extraction, and a step at each of the five left the top's flat late mean
+at 502.9 ps. In the same run the north banks' branches ended 66 um from
+their pins with 103 and 122 ps edges at TT, and the change stage's copy of
+their last repeaters put both banks 15 to 20 ps earlier than its balance
+had counted (banks 20.3 ps apart); the repeater at the branch's end removes
+that leg.
 
 In test mode the tck registers run on ``clk`` through the clock mux. Its
 ``clk`` input is fed from the port net by a buffer of its own, not from the
@@ -524,11 +535,18 @@ the mean arrival of ``clk``'s other registers with ``test_mode`` high, since
 the test modes count every port budget from that mean. On placement
 estimates the tree stage left those registers 41 ps early on the
 extraction in ``release-1.1``, where ``u_bist_tdr/u_trst_sync/stage1``
-missed the 50 ps port register skew limit with 74.2 ps at SS. The change
-stage now adds feed buffers on the extraction until the registers behind
-the mux lie within half a step of clk's mean (10 buffers in
-``release-1.1b``), and the port register skew in ``capture`` is 31.1 ps at
-SS and 42.1 ps at FF.
+missed the 50 ps port register skew limit with 74.2 ps at SS. The
+registers behind the mux spread over about 50 ps at SS and 30 ps at FF
+among themselves, and in ``trial-1.2`` a feed balanced on their mean at SS
+left the earliest 55.6 ps early at FF in capture. Both the tree stage and
+the change stage (the latter on the extraction) therefore balance the feed
+on the range of those registers against clk's mean at SS and FF together:
+a feed buffer goes on, or the last one comes off, while that makes the
+worse end at the worse corner smaller, and then a leaf net that holds the
+earliest of them takes a ``BUFx8`` in front of its registers while that
+helps (``test_clk_trim_``). On ``trial-1.2``'s extraction this left them
+1.9 to 31.5 ps after clk's mean at SS and 30.0 to 12.2 ps before it at FF,
+where the earliest had come 55.7 ps before it at FF.
 
 The tree is built in three steps.
 
@@ -929,8 +947,10 @@ earlier plan. Every output share keeps 10 ps in flat timing, so the
 partitions' flow repairs outputs against their share less 10 ps, while
 sign-off, the views and the hand-off read the share itself. Minimum input
 delays are 0 except where the top's signal comes before the receiver's
-early mean: the arbiter's scan inputs (21.0 ps before it) take -31 ps and
-its reset (10.4 ps) takes -21 ps. The budget check and the clock levels
+early mean: the arbiter's scan inputs (21.0 ps before it) take -31 ps, its
+reset (10.4 ps) takes -21 ps, and the banks' scan inputs (2.6 ps before it
+at ``u_bank3`` in ``trial-1.2``) take -13 ps, each the measured lead plus
+10 ps of margin. The budget check and the clock levels
 check measure these terms on every run.
 
 .. table:: External ports

@@ -466,8 +466,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -setup -to [get_ports scan_out*]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 \
-    -max_utilization [expr {100 * $place_density + 15}]
+  # The resizer builds a buffered net from the incremental global route,
+  # and in the release 1.2 candidate run it stopped the arbiter's first round
+  # on a net whose routes reached 1 of its 20 pins (RSZ-0074). Setup repair
+  # is then run again without new buffers, by sizing and pin swaps only.
+  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 \
+      -max_utilization [expr {100 * $place_density + 15}]} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: setup repair stopped ($message), run again without buffering"
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+      -max_utilization [expr {100 * $place_density + 15}]
+  }
   repair_hold [expr {$round == 1 ? 0 : $eco_hold_margin}] [expr {100 * $place_density + 15}]
 
   # LEGALIZATION
