@@ -144,6 +144,73 @@ proc report_extraction {label} {
   return $clock_misses
 }
 
+# SPEED UP BY THRESHOLD VOLTAGE
+# Each combinational cell on a path that misses setup takes the next faster
+# flavour of the same cell (RVT to LVT to SLVT), worst path first, until no
+# path misses or no cell is left to swap. Returns the number of swaps.
+proc speed_up_paths {} {
+  set swaps 0
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set ends [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $ends]} break
+    set before $swaps
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        set output [lindex [lmap term [$inst getITerms] {
+          expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]}
+        }] 0]
+        if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base flavour]} continue
+        set faster [[ord::get_db] findMaster $base[dict get {R L L SL} $flavour]]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr swaps
+      }
+    }
+    puts [format "eco: %d paths under 0 ps of setup, %d cells swapped to a faster threshold voltage" [llength $ends] [expr {$swaps - $before}]]
+    if {$swaps == $before} break
+  }
+  report_worst_slack -max
+  return $swaps
+}
+
+# HOLD MENDS
+# repair_timing -hold can leave endpoints that it does not change: on the
+# arbiter's chain links in the first release 1.2 candidate run it left four
+# at -5.2 ps with no buffer inserted (RSZ-0066). Each endpoint still under
+# the margin takes one of the kit's delay cells in front of its pin, sized
+# from the miss, where its setup slack is at least four times the miss and
+# 30 ps more. Returns the number of cells.
+proc mend_hold {margin} {
+  set mends 0
+  set misses {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    lappend misses [get_full_name [$end pin]] [expr {$margin - [sta::time_sta_ui [$end slack]]}]
+  }
+  foreach {name need} $misses {
+    set setup_slack ""
+    foreach end [sta::find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1] {
+      set setup_slack [sta::time_sta_ui [$end slack]]
+    }
+    if {$setup_slack ne "" && $setup_slack < 4 * $need + 30} {
+      puts [format "eco: %s misses hold by %.1f ps, too little setup to mend" $name $need]
+      continue
+    }
+    set cell [lindex $::hold_delay_cells [expr {min(3, int($need / 8.0))}]]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $cell -buffer_name hold_mend$::hold_mends \
+      -net_name hold_mend_net$::hold_mends
+    incr ::hold_mends
+    incr mends
+  }
+  puts "eco: $mends hold misses mended with delay cells"
+  return $mends
+}
+set hold_mends 0
+
 # ROUNDS
 # A round changes the block against its own extraction and routes the nets
 # that it changed. A level can ask for more rounds (eco_rounds), each judged
@@ -466,20 +533,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -setup -to [get_ports scan_out*]
-  # The resizer builds a buffered net from the incremental global route,
-  # and in the release 1.2 candidate run it stopped the arbiter's first round
-  # on a net whose routes reached 1 of its 20 pins (RSZ-0074). Setup repair
-  # is then run again without new buffers, by sizing and pin swaps only.
-  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 \
-      -max_utilization [expr {100 * $place_density + 15}]} message]} {
-    if {![string match *RSZ-0074* $message]} {
+  # The resizer builds a net that it changes from the global routes, and in
+  # the first release 1.2 candidate run it stopped the arbiter's first round
+  # on a net whose routes reached 1 of its 20 pins (RSZ-0074,
+  # u_list/net4101), with and without buffering, with the net, its driver
+  # and its loads kept out, and after a new global route. Where it stops so,
+  # the combinational cells on each failing path take the next faster
+  # threshold voltage instead, which keeps every footprint and wire.
+  set repair_log $build/5_3_eco_repair.log
+  set ::eco_utilization [expr {100 * $place_density + 15}]
+  proc eco_setup_repair {} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::eco_utilization
+  }
+  if {[catch {tee -file $repair_log eco_setup_repair} message]} {
+    set channel [open $repair_log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {RSZ-0074\] .* net '([^']+)'} $text -> net_name]} {
       error $message
     }
-    puts "eco: setup repair stopped ($message), run again without buffering"
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
-      -max_utilization [expr {100 * $place_density + 15}]
+    puts "eco: setup repair stopped on $net_name (RSZ-0074), failing paths sped up by threshold voltage"
+    speed_up_paths
   }
   repair_hold [expr {$round == 1 ? 0 : $eco_hold_margin}] [expr {100 * $place_density + 15}]
+  mend_hold [expr {$round == 1 ? 0 : $eco_hold_margin}]
 
   # LEGALIZATION
   # Only new and changed cells may move. The buffers that repair adds join

@@ -83,6 +83,7 @@ set rules {
   4_1_cts       {^(rebuffer|split|clone)\d+$}                            setup
   4_1_cts       {^hold\d+$|^scan_delay_\d+$}                              hold
   5_1_grt       {^(wire|max_length|fanout|load_slew|rebuffer|split|clone|hold)\d+$} route
+  5_3_eco       {^hold_mend\d+$}                                      hold
   5_3_eco       {^eco_slew\d+$|_eco\d+$|^(wire|max_length|fanout|load_slew|rebuffer|split|clone|hold)\d+$} eco
   5_3_eco       {^test_clk_(delay|trim)_\d}                             clock
 }
