@@ -329,11 +329,14 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        instead of balance buffers on 770 leaf nets, and the north branches
        stay. The clock goal is the flat late mean at SS in func, no later
        than 494.6 ps.
-     - Clock levels check and flat timing on the release run, not yet made.
-       ``trial-1.2``: one chain, 113 balance buffers at the top, flat late
-       mean 502.9 ps, banks 20.3 ps apart against the 20 ps envelope. On the
-       same placement ``7f2401c`` (a chain per tree) leaves 52 at the tree
-       stage. Open.
+     - Clock levels check and flat timing. ``trial-1.2``: one chain, 113
+       balance buffers at the top, flat late mean 502.9 ps, banks 20.3 ps
+       apart against the 20 ps envelope. ``release-1.2``: a chain per tree
+       (6 and 9 cells), 39 balance buffers, the clock levels check passes
+       every pair (banks within 13.1 ps, top to ``u_bank3`` 36.5 of 60 ps)
+       and flat timing passes; the flat late mean is 510.6 ps, 16.0 ps
+       later than the goal, after a repeater was added at each partition
+       branch's end. Open for the mean.
    * - P2. Hold margins set from each level's own gap expose flat hold.
      - With a margin near zero, the top's run stops near 11.3 ps and flat
        hold on ``tap_capture`` falls to about -3.3 ps, as in ``eco-trial``
@@ -344,10 +347,13 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        stage keeps its 10 ps at the top, and the flat loss at the
        partitions' inputs goes into their minimum input delays.
      - Flat hold at SS in shift and capture and at FF, and the budget
-       check's minimum columns, on the release run, not yet made.
-       ``trial-1.2``: flat hold +7.0 ps at SS; at FF only the bank's own
-       -4.7 ps miss; ``u_bank3``'s scan input 2.6 ps before its minimum
-       delay at FF, which its minimum input delay must take. Open.
+       check's minimum columns. ``trial-1.2``: flat hold +7.0 ps at SS; at
+       FF only the bank's own -4.7 ps miss; ``u_bank3``'s scan input 2.6
+       ps before its minimum delay at FF. The banks' scan inputs now take
+       -13 ps. ``release-1.2``: flat hold +2.1 ps at FF and +10.8
+       ps at SS in shift and capture; the budget check passes every
+       minimum column, ``u_bank3``'s scan inputs 4.6 ps after its early
+       mean at FF. Closed.
    * - P3. One delay cell sized at SS cannot hold a cross-leaf link at FF.
      - The kit's largest delay cell gives 67.1 ps at SS and 33.8 ps at FF,
        while clock cells scale by 0.63. The bank's worst link needed 66.7
@@ -359,10 +365,13 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        misses, its delay cell is grown one size at a time on the slack of
        both loaded corners, and a second is allowed. The cells are named
        ``scan_delay_`` and counted as hold cells.
-     - Hold at FF in shift at every level and the buffer count, on the
-       release run, not yet made. ``trial-1.2``: 79 delay cells in the bank
-       and 33 in the arbiter, no link left short; the bank's one shift hold
-       miss (-4.7 ps) came from a clock driver copy after repair. Open.
+     - Hold at FF in shift at every level and the buffer count.
+       ``trial-1.2``: 79 delay cells in the bank and 33 in the arbiter, no
+       link left short; the bank's one shift hold miss (-4.7 ps) came from
+       a clock driver copy after repair. ``release-1.2``: 72 delay cells in
+       the bank, 22 in the arbiter and 22 at the top; hold at sign-off
+       +2.1, +2.4 and +10.3 ps at every mode and corner, shift at FF
+       included. Closed.
    * - P4. The power goal took 45 mW of SRAM where the figure holds 64 mW.
      - The bank's limits add 1.2 mW to each SRAM's 2.8 mW, so 122.3 mW is
        4 x 27.0 + 4.3 + 10.0 mW with 64 mW of SRAM and only 58.3 mW of
@@ -371,14 +380,15 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
      - The goal is per level on the logic (the level's power less 4 mW per
        SRAM), at least 10% lower, from each level's own breakdown on the
        same bench, mode and corner (``scripts/power_groups.py``).
-     - Sign-off power of every level on the release run, not yet made.
-       ``trial-1.2``: bank 10.98 to 9.99 mW (9.2% lower), arbiter 4.33 to
-       4.21 mW (2.8%), top 10.03 to 7.07 mW (29.5%). Open.
+     - Sign-off power of every level. ``trial-1.2``: bank 10.98 to 9.99 mW
+       (9.2% lower), arbiter 4.33 to 4.21 mW (2.8%), top 10.03 to 7.07 mW
+       (29.5%). ``release-1.2``: bank 9.41 mW (14.2% lower), arbiter 4.03
+       mW (7.0%), top 6.68 mW (33.4%). The arbiter's goal is open.
    * - P5. The cell baseline matched no sum of the records.
      - 4 x 34,784 + 33,700 + 7,691 = 180,527, not 176,175.
      - medium
      - The baseline is 180,527, and about 4,700 cells must come from the
        arbiter's growth and the top's balance buffers.
-     - Placed cells per level on the release run, not yet made.
-       ``trial-1.2``: bank 29,852, arbiter 31,868, top 6,163, 157,439 in
-       all. Open.
+     - Placed cells per level. ``trial-1.2``: bank 29,852, arbiter
+       31,868, top 6,163, 157,439 in all. ``release-1.2``: bank 29,919,
+       arbiter 26,986, top 6,152, 152,814 in all. Closed.

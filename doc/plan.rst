@@ -753,6 +753,29 @@ The bank's core is 7% larger than the plan's because the scan netlist
 measured 4,394 um2 of cells against 3,300, and the arbiter's because its
 synthesis maps for delay (run ``arbiter-closure``).
 
+Outlines for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan sizes every core from its synthesized cell area, the growth
+still to come and the utilization target, at the fixed aspects (banks
+1.2:1, the arbiter square), and the top from two stacked banks at 2:1 with
+channels under 10 um, so the recovered area gives the new outlines without
+any other change. The growth was 10% at both partitions. The bank's cells
+grew 9.6% from synthesis to the end in ``trial-1.2``, so the bank now takes
+9%; the arbiter keeps 10%, and with its new synthesis its cells grew 8.2%.
+
+===============  ================  ================  =================
+Level            Die (um)          Core (um)         Utilization
+===============  ================  ================  =================
+``tme_bank``     151.79 x 126.63   149.63 x 124.47   56.1%
+``tme_arbiter``  79.27 x 79.11     77.11 x 76.95     61.2%
+``tme_top``      547.02 x 273.52   536.98 x 263.25   by outline
+===============  ================  ================  =================
+
+Run ``release-1.2``; utilization as measured on the routed database by
+``make measure``. The arbiter's 61.2% misses its 62% because its growth
+was taken from the delay-mapped netlist.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -941,6 +964,43 @@ allowances below take the worst skew measured, add the room left in the
      - 19.1
      - 40
      - the top's share
+
+The same terms on ``release-1.2``, with the new trees (the bank's gates
+clustered, the top's registers behind one chain per tree, a repeater at
+each branch's end), are U of 28.8 to 42.1 ps at SS (19.1 to 28.5 at FF) and
+C of 14.6 ps between partitions (6.6 at FF), and the four banks lie within
+13.1 ps, which leaves 6.9 ps of the envelope. The allowances still hold
+every pair with room, so they and the shares stay as they are:
+
+.. list-table:: Allowances against the terms of ``release-1.2`` (ps)
+   :header-rows: 1
+
+   * - Sender to receiver
+     - Worst skew, ``release-1.2``
+     - With the bank envelope
+     - Allowance
+   * - a bank to the arbiter (``cand``)
+     - 27.8
+     - 34.7
+     - 40
+   * - the arbiter to a bank (``dec``)
+     - 27.0
+     - 33.9
+     - 60
+   * - the top to a partition
+     - 36.5
+     - 43.4
+     - 60
+   * - a partition to the top
+     - 11.4
+     - 11.4
+     - 40
+
+The bank to arbiter pair rose from 15.3 to 27.8 ps because the banks now
+come as late as the arbiter at SS (``u_bank0`` 0.3 ps after it), and it
+keeps 5.3 ps of its 40 ps with the envelope added. The arbiter to bank
+and top to partition pairs could give up about 20 ps and 15 ps, which
+would go to the receivers' shares; that change is not made in 1.2.
 
 Only the candidates are short of time, and they keep the 40 ps of the
 earlier plan. Every output share keeps 10 ps in flat timing, so the

@@ -1,6 +1,110 @@
 Riverview-TME releases
 ======================
 
+Riverview-TME release 1.2 (not released)
+----------------------------------------
+
+Release 1.2 recovers area and power at unchanged function, targets and
+sign-off. It has not been released: there is no release commit and no tag
+``v1.2``.
+
+Build
+~~~~~
+
+One ``make signoff`` ran from an empty build folder in a fresh clone of
+commit ``94b87f0``, beside the locked limits (run ``release-1.2``, 3 h 5
+min, *Release run of 1.2*). Every level gives SIGNOFF PASS and every own
+check passes, but four goals of the recovery are missed after fewer than
+three attempts each, so the release waits for further attempts.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The function, the targets, the constraints' budgets and the sign-off
+configurations are those of 1.1. The RTL, the locked bench and the
+reference model are unchanged. What changed is the flow:
+
+* Scan order follows the clock tree (``flow/scan_order.tcl``, tree stage):
+  each chain takes whole leaf nets, visits them from the latest clock
+  arrival to the earliest and ends near the mean, and a link between two
+  leaves that still misses hold at FF takes the kit's delay cells
+  (``scan_delay_``), grown on the slack at both corners, a second allowed.
+* Hold margins: 15 ps on paths that cross a level's edge, 5 ps on paths
+  between a level's own registers and SRAMs, measured against the
+  sign-off hold on a trial database (``scripts/hold_gap.tcl``); hold repair
+  may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``. The change
+  stage runs two rounds at every level. The banks' scan inputs take a
+  minimum delay of -13 ps.
+* The bank's tree builder clusters gate copies and SRAMs ten within 30 um,
+  and no tree takes dummy loads.
+* The top delays its registers on one chain ahead of each of its trees
+  instead of balance buffers on its leaf nets, steps the partitions' clk
+  pins by 13.5 ps, ends each partition branch with a repeater beside the
+  pin, and at the change stage takes chain cells out when every partition
+  comes early. The tree stage and the change stage share one test clock
+  feed balance (``flow/clock_balance.tcl``), now at SS and FF together,
+  on the range of the mux's registers, with leaf trims.
+* The arbiter is mapped with the default ABC script, and its candidate-path
+  modules are merged in from the delay-mapped run
+  (``flow/merge_netlists.py``).
+* A leakage stage (``5_4_leakage``) after the change stage swaps SLVT and
+  then LVT cells that timing does not need to the next higher threshold,
+  on its own extraction, down to each level's release-1.1b setup slack plus
+  1 ps; fill is now ``5_5_fill``.
+* The top's partition branches end with a repeater beside each pin, and
+  the change stage, where setup repair stops on RSZ-0074, swaps threshold
+  voltages on the failing paths, and mends hold endpoints that repair
+  leaves with one of the kit's delay cells.
+* The bank's outline follows its synthesized area with 9% growth (10%
+  before), for 56%. The banks' scan inputs take a minimum input delay of
+  -13 ps.
+
+Results of ``release-1.2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tme_bank``
+     - ``tme_arbiter``
+     - ``tme_top``
+   * - Sign-off
+     - SIGNOFF PASS (28 checks)
+     - SIGNOFF PASS (27)
+     - SIGNOFF PASS (29)
+   * - Setup, hold
+     - +4.3 ps, +2.1 ps
+     - +7.7 ps, +2.4 ps
+     - +63.2 ps, +10.3 ps
+   * - Placed cells, utilization
+     - 29,919, 56.1%
+     - 26,986, 61.2%
+     - 6,152
+   * - Hold cells (release-1.1b)
+     - 445 (5,702)
+     - 242 (2,021)
+     - 213 (1,449)
+   * - Logic power at TT (release-1.1b)
+     - 9.41 mW (10.98)
+     - 4.03 mW (4.33)
+     - 6.68 mW (10.03)
+   * - Power on the workload (TT)
+     - 25.4 mW
+     - 4.0 mW
+     - 112.4 mW
+
+Flat timing passes in every mode and corner (setup +4.3 ps at SS, hold
++2.1 ps at FF), the budget check and the clock levels check pass (banks
+within 13.1 ps at SS). Known misses: the arbiter's setup is 9.6 ps under
+its release-1.1b figure, its logic power is 7.0% lower where the goal
+asks for 10%, its utilization is 61.2% against 62%, and the top's flat
+late mean of clk is 510.6 ps against 494.6 ps; each stands in
+``signoff/pending`` with its cause.
+
+``make handoff`` and ``signoff run --release`` were started on this build
+at commit ``94b87f0``; their outcome is in *Release run of 1.2*.
+
 Riverview-TME release 1.1
 -------------------------
 

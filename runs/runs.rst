@@ -442,6 +442,43 @@ otherwise. A dash means that the stage does not give the figure.
      - sign-off drc and lvs pass
      - 1,054 (and the partitions)
 
+   * - ``release-1.2a``
+     - ``tme_arbiter``
+     - change stage, stopped on RSZ-0074 in setup repair
+     - -8.0 (extraction)
+     - -8.0
+     - -5.2
+     - 0
+     - not run
+     - 3,329 (synthesis)
+   * - ``release-1.2``
+     - ``tme_bank``
+     - whole sign-off, SIGNOFF PASS
+     - +4.3
+     - 0.0
+     - +2.1
+     - 0
+     - sign-off drc and lvs pass
+     - 4,745
+   * - ``release-1.2``
+     - ``tme_arbiter``
+     - whole sign-off, SIGNOFF PASS
+     - +7.7
+     - 0.0
+     - +2.4
+     - 0
+     - sign-off drc and lvs pass
+     - 3,603
+   * - ``release-1.2``
+     - ``tme_top``
+     - whole sign-off, SIGNOFF PASS; own checks pass
+     - +63.2
+     - 0.0
+     - +10.3
+     - 0
+     - sign-off drc and lvs pass
+     - 1,057 (and the partitions)
+
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
 ``eco.rst``, ``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``,
@@ -450,4 +487,4 @@ Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``, ``closure-2.rst``,
 ``closure-3.rst``, ``budget-contract.rst``, ``top-views.rst``,
 ``release-1.1.rst``, ``release-1.1b.rst``, ``recovery-trace.rst``,
-``trial-1.2.rst``.
+``trial-1.2.rst``, ``release-1.2.rst``.

@@ -2,46 +2,46 @@ name,figure,value
 tme_arbiter,bench_latency_cycles,10
 tme_arbiter,bench_mbist_cycles,2681
 tme_arbiter,bench_ops_per_cycle,1
-tme_arbiter,cell_area_um2,4037.19
-tme_arbiter,core_area_um2,6361.33
-tme_arbiter,die_area_um2,6710.55
+tme_arbiter,cell_area_um2,3603.04
+tme_arbiter,core_area_um2,5933.77
+tme_arbiter,die_area_um2,6271.21
 tme_arbiter,excepted_endpoints,0
 tme_arbiter,exceptions,3
-tme_arbiter,hold_slack_ns,0.011166
+tme_arbiter,hold_slack_ns,0.002358
 tme_arbiter,period_ns,1
-tme_arbiter,power_mw,4.33165
-tme_arbiter,setup_slack_ns,0.017294
-tme_arbiter,synth_cells,29205
+tme_arbiter,power_mw,4.02848
+tme_arbiter,setup_slack_ns,0.007658
+tme_arbiter,synth_cells,25047
 tme_arbiter,timed_endpoints,16453
-tme_arbiter,wire_length_um,170188
+tme_arbiter,wire_length_um,162481
 tme_bank,bench_latency_cycles,10
 tme_bank,bench_mbist_cycles,2681
 tme_bank,bench_ops_per_cycle,1
-tme_bank,cell_area_um2,5095.4
-tme_bank,core_area_um2,18705.8
-tme_bank,die_area_um2,19303.8
+tme_bank,cell_area_um2,4745.1
+tme_bank,core_area_um2,18624.9
+tme_bank,die_area_um2,19221.7
 tme_bank,excepted_endpoints,0
 tme_bank,exceptions,4
-tme_bank,hold_slack_ns,0.004961
+tme_bank,hold_slack_ns,0.002135
 tme_bank,period_ns,1
-tme_bank,power_mw,26.9766
-tme_bank,setup_slack_ns,0.003178
+tme_bank,power_mw,25.4148
+tme_bank,setup_slack_ns,0.004294
 tme_bank,synth_cells,28970
-tme_bank,timed_endpoints,46890
-tme_bank,wire_length_um,269216
+tme_bank,timed_endpoints,46894
+tme_bank,wire_length_um,274135
 tme_top,bench_latency_cycles,10
 tme_top,bench_mbist_cycles,2681
 tme_top,bench_ops_per_cycle,1
-tme_top,cell_area_um2,1217.93
-tme_top,core_area_um2,141934
-tme_top,die_area_um2,150212
+tme_top,cell_area_um2,1057.02
+tme_top,core_area_um2,141359
+tme_top,die_area_um2,149621
 tme_top,excepted_endpoints,917
 tme_top,exceptions,16
-tme_top,hold_slack_ns,0.009986
+tme_top,hold_slack_ns,0.010338
 tme_top,max_delays_ns,1
 tme_top,period_ns,1
-tme_top,power_mw,122.273
-tme_top,setup_slack_ns,0.055001
+tme_top,power_mw,112.372
+tme_top,setup_slack_ns,0.063247
 tme_top,synth_cells,3989
 tme_top,timed_endpoints,18092
-tme_top,wire_length_um,334128
+tme_top,wire_length_um,302512

@@ -15,26 +15,63 @@ memory BIST reached over TCK and full scan.
 ## Status
 
 Release 1.2, the recovery of area and power at unchanged function, targets
-and sign-off, is under way on `main` and has not been signed off. The flow
-after commit `aedb397` rebuilds the scan chains on the clock tree, keeps the
-15 ps hold margin only on paths that cross a level's edge (5 ps inside a
-level, with the kit's delay cells allowed), delays the top's registers once
-ahead of its trees instead of on 770 leaf nets, adds a leakage stage after
-the change stage (`5_4_leakage`), and maps the arbiter with the default ABC
-script outside its candidate paths. One trial run (`trial-1.2`, at
-`ea6e201`, record *Trial of the area and power recovery*) measured the
-first of these changes: hold cells 455, 213 and 113 at the bank, arbiter
-and top (5,263, 2,051 and 1,117 in `release-1.1b`), 157,439 placed cells
-with the bank counted four times (180,527), and logic power 9.99, 4.21 and
-7.07 mW (10.98, 4.33 and 10.03). No level signed off in that run: the bank
-missed hold by 4.7 ps after a clock driver copy in the change stage, the
-arbiter missed setup by 85.3 ps on its scan inputs (both fixed in
-`16d5417`, not yet run), and the top missed the port register skew in
-capture at FF (55.6 ps against 50, the test clock feed). Flat timing,
-the clock levels check (banks 20.3 ps apart against 20) and the budget
-check (a bank scan input 2.6 ps early) miss there too. The trace that the
-recovery starts from is in *Recovery starting point on release-1.1b*. Open
-for 1.2: every goal of the recovery and the release run itself.
+and sign-off, is not released yet. One `make signoff` from an empty build
+folder in a fresh clone of commit `94b87f0`, beside the locked limits (run
+`release-1.2`, record *Release run of 1.2*, 18:15 to 21:20), gives SIGNOFF
+PASS at `tme_bank` (28 checks), `tme_arbiter` (27) and `tme_top` (29), the
+lock check included, and every own check passes: flat timing (+4.3 ps
+setup at SS, +2.1 ps hold at FF), the budget check and the clock levels
+check (banks within 13.1 ps). Four goals of the recovery are missed (table
+below), each after fewer than the three attempts that the release asks
+for, so no release commit is made from this run and `v1.2` is not tagged;
+they stand in `signoff/pending` with their figures and causes.
+
+| Goal of 1.2 | release-1.1b | Goal | `release-1.2` | Met |
+|---|---|---|---|---|
+| Cells on hold paths (hold repair and the stitcher's delay cells), bank / arbiter / top | 5,702 / 2,021 / 1,449 | at most 40% (2,280 / 808 / 579) | 445 / 242 / 213 | yes |
+| Placed standard cells, the bank counted four times | 180,527 | at most 160,000 | 152,814 (4 x 29,919 + 26,986 + 6,152) | yes |
+| Logic power at TT under the workload (level power less 4 mW per SRAM, the top less its partitions), bank / arbiter / top | 11.0 / 4.3 / 10.0 mW | at least 10% lower (9.90 / 3.87 / 9.00) | 9.41 / 4.03 / 6.68 mW | bank and top; arbiter 7.0% lower |
+| The top's balance buffers | 610 | at most 61 | 39 | yes |
+| Flat late mean of clk at the top's registers, func, SS | 494.6 ps | no later | 510.6 ps | no, 16.0 ps later |
+| Utilization, bank / arbiter | 57.7% / 63.9% | 56% / 62% on new outlines | 56.1% / 61.2% | bank; arbiter 0.8 points under |
+| Setup at sign-off, bank / arbiter | +3.2 / +17.3 ps | no lower | +4.3 / +7.7 ps | bank; arbiter 9.6 ps lower |
+
+Every other target of release 1.1 holds in `release-1.2`: MBIST 2,681
+cycles, SRAM paths 270.6 ps, SLVT at most 10.1%, IR share 1.74%, chains at
+most 172 flops in one instance, channels 9.98 um, port register skew 36.6
+ps at the top (capture at FF), total power 112.4 mW at the top (122.3 in
+`release-1.1b`).
+
+Open for 1.2, with cause and next attempt:
+
+- The arbiter's setup, +7.7 ps (goal +17.3 ps), and its logic power, 4.03
+  mW (goal 3.87 mW), after one attempt each beyond `trial-1.2` (4.21 mW):
+  the default ABC script outside the candidate paths gave 4,832 fewer
+  cells but left a path at -8.0 ps after routing, which the change stage
+  closed only to +6.4 ps. Its clock tree buffers draw 1.09 mW.
+- The arbiter's utilization, 61.2% (goal 62%): its growth setting (10%)
+  came from the delay-mapped netlist, which grew 9.5%; the new one grew
+  8.2%.
+- The top's flat late mean, 510.6 ps (goal 494.6 ps), after two attempts
+  (`trial-1.2`, 502.9 ps): the repeater now added at each partition
+  branch's end moved the partitions, and the top with them, 20 to 39 ps
+  later than in `release-1.1b`.
+- The release steps: `make handoff`, `signoff run --release`, the release
+  commit and tag `v1.2`, after the attempts above.
+
+Weaknesses found in the 1.2 work:
+
+- Setup repair in the change stage can stop on RSZ-0074, a net whose
+  global routes do not reach all its pins (the arbiter's
+  `u_list/net4101`); the stage then only swaps threshold voltages on the
+  failing paths, which closed -8.0 ps there.
+- `repair_timing -hold` leaves some endpoints unrepaired (RSZ-0066); the
+  change stage mends them with a delay cell at the pin (4 in the arbiter, 5
+  in the bank).
+- The bank's change stage stopped on `DRT-1231` and routed the whole block
+  again; the router then counted 92 violations near the west edge, which
+  the sign-off routing and DRC checks do not find. The cause was not traced.
+
 
 Release 1.1 is signed off. One `make signoff` from an empty build folder
 in a fresh clone of commit `ec61886`, beside the locked limits (run
@@ -94,10 +131,12 @@ written down where it was found:
 - The 25 ps delay step at the partitions' clk pins is wider than the 20 ps
   bank envelope, so one step that the placement estimate decides can take
   the banks out of it; the change stage corrects it on the extraction, and
-  only after routing (`release-1.1`, `release-1.1b`).
+  only after routing (`release-1.1`, `release-1.1b`). The flow after
+  release 1.1 steps by 13.5 ps.
 - The change stage's test clock feed loop repeats the tree stage's loop
   (the `duplicates` tool flags it); they were left apart so that the
-  release run's flow files stay as built.
+  release run's flow files stay as built. The flow after release 1.1 has
+  one shared procedure (`flow/clock_balance.tcl`).
 - The flat reference offset that the change stage measures (11.3 ps, from
   midway arrivals at SS) is smaller than the offset of the reference
   registers' early arrivals (16.1 ps on `eco-trial`); the second round's
