@@ -102,8 +102,9 @@ asks for 10%, its utilization is 61.2% against 62%, and the top's flat
 late mean of clk is 510.6 ps against 494.6 ps; each stands in
 ``signoff/pending`` with its cause.
 
-``make handoff`` and ``signoff run --release`` were started on this build
-at commit ``94b87f0``; their outcome is in *Release run of 1.2*.
+On this build, at commit ``94b87f0``, ``make handoff`` passed every check,
+and ``signoff run --release`` gave SIGNOFF PASS at ``tme_bank`` (29 checks)
+and ``tme_arbiter`` (28) and SIGNOFF PASS (30 checks) at ``tme_top`` (*Release run of 1.2*).
 
 Riverview-TME release 1.1
 -------------------------

@@ -285,9 +285,31 @@ repeater's share from the rest.
 Release steps
 -------------
 
-``make handoff`` and ``signoff run --release`` on each level were started
-on this build at commit ``94b87f0`` at 21:21, each sign-off run into a
-folder of its own; they had not ended when this record was written.
+On this build, at commit ``94b87f0``, ``make handoff`` ran from 21:22 to
+21:34 and wrote every level's views with every check passing (manifest of
+47 files). ``signoff run --release`` ran once on each level, each into a
+folder of its own and beside the locked limits, with the clone's working
+copy holding the figures that ``--record`` had written to
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outcome
+     - Time
+   * - ``tme_bank``
+     - SIGNOFF PASS, 29 checks (``lock`` and ``record`` included)
+     - 21:22 to 21:50, ``-j 3``
+   * - ``tme_arbiter``
+     - SIGNOFF PASS, 28 checks (``lock`` and ``record`` included)
+     - 21:22 to 21:50, ``-j 2``
+   * - ``tme_top``
+     - SIGNOFF PASS, 30 checks (``lock``, ``levels`` and ``record`` included)
+     - 21:22 to 22:21, ``-j 9``
+
+The build therefore has what a release needs, but the four missed goals
+are still to be attempted, so no release commit or tag was made from it.
 
 Pictures: ``img/release-1.2_tme_top_final.png`` and
 ``img/release-1.2_tme_bank_final.png``.

@@ -56,8 +56,10 @@ Open for 1.2, with cause and next attempt:
   (`trial-1.2`, 502.9 ps): the repeater now added at each partition
   branch's end moved the partitions, and the top with them, 20 to 39 ps
   later than in `release-1.1b`.
-- The release steps: `make handoff`, `signoff run --release`, the release
-  commit and tag `v1.2`, after the attempts above.
+- The release commit and tag `v1.2`, after the attempts above. On the
+  `release-1.2` build, `make handoff` passed every check and `signoff run
+  --release` gave SIGNOFF PASS at `tme_bank` and `tme_arbiter` and
+  SIGNOFF PASS (30 checks) at `tme_top`.
 
 Weaknesses found in the 1.2 work:
 
