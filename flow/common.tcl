@@ -109,6 +109,16 @@ proc flow_margins {} {
   set ::flow_output_margin [expr {[info exists ::output_margin] ? $::output_margin : 0}]
 }
 
+# Setup and hold slack (ps) of each level at release 1.1's sign-off
+# (release-1.1b), which each partition's sign-off must still reach, and the
+# floors of the change and leakage stages: the figure and a guard of 1 ps.
+set signoff_slack {tme_bank {3.2 5.0} tme_arbiter {17.3 11.2} tme_top {55.0 10.0}}
+set slack_guard 1.0
+proc signoff_floors {} {
+  lassign [dict get $::signoff_slack $::level] setup_figure hold_figure
+  return [list [expr {$setup_figure + $::slack_guard}] [expr {$hold_figure + $::slack_guard}]]
+}
+
 # Cells added since the grid was built join the supply nets here.
 proc write_stage {name} {
   global_connect

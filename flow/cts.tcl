@@ -263,6 +263,10 @@ foreach pin $mux_pins {
 # TREE
 # The tree builder's dummy loads drew 0.18 mW in the bank (trial-1.2), and
 # without them its leaf arrivals spread no wider, so none are used.
+# A level with clock_leaf_buffer drives its register clusters with that
+# cell: the arbiter's 88 leaf buffers were BUFx8 in release-1.2, and on that
+# database BUFx4 in their place drew 0.15 mW less at TT under the workload
+# (4.03 to 3.88 mW, sign-off's power script with the cells swapped).
 # Only the root nets get a tree. Each gate copy drives its few registers
 # directly, so it is clocked with them and its enable keeps the cycle. The
 # SRAMs share the gates' branch of the tree, which clocks them one gate delay
@@ -274,6 +278,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}[expr {[info exists clock_leaf_buffer] ? [list -sink_clustering_buffer $clock_leaf_buffer] : {}}] \
   {*}[expr {[info exists clock_gate_cluster_size] ? [list -macro_clustering_size $clock_gate_cluster_size \
     -macro_clustering_max_diameter $clock_gate_cluster_diameter] : {}}] \
   -dont_use_dummy_load \

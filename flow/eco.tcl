@@ -145,13 +145,19 @@ proc report_extraction {label} {
 }
 
 # SPEED UP BY THRESHOLD VOLTAGE
-# Each combinational cell on a path that misses setup takes the next faster
+# Each combinational cell on a path under the margin takes the next faster
 # flavour of the same cell (RVT to LVT to SLVT), worst path first, until no
-# path misses or no cell is left to swap. Returns the number of swaps.
-proc speed_up_paths {} {
+# path is under it or no cell is left to swap. An output port counts the
+# flow's output margin on top. Returns the number of swaps.
+proc speed_up_paths {margin} {
   set swaps 0
   for {set pass 0} {$pass < 10} {incr pass} {
-    set ends [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set ends {}
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {[[$end pin] is_top_level_port] && $slack >= $margin - $::flow_output_margin} continue
+      lappend ends $end
+    }
     if {![llength $ends]} break
     set before $swaps
     foreach end $ends {
@@ -171,7 +177,8 @@ proc speed_up_paths {} {
         incr swaps
       }
     }
-    puts [format "eco: %d paths under 0 ps of setup, %d cells swapped to a faster threshold voltage" [llength $ends] [expr {$swaps - $before}]]
+    puts [format "eco: %d paths under %.1f ps of setup, %d cells swapped to a faster threshold voltage" \
+      [llength $ends] $margin [expr {$swaps - $before}]]
     if {$swaps == $before} break
   }
   report_worst_slack -max
@@ -533,17 +540,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -setup -to [get_ports scan_out*]
-  # The resizer builds a net that it changes from the global routes, and in
-  # the first release 1.2 candidate run it stopped the arbiter's first round
-  # on a net whose routes reached 1 of its 20 pins (RSZ-0074,
-  # u_list/net4101), with and without buffering, with the net, its driver
-  # and its loads kept out, and after a new global route. Where it stops so,
-  # the combinational cells on each failing path take the next faster
-  # threshold voltage instead, which keeps every footprint and wire.
+  # Setup is repaired up to the level's floor, its release-1.1b sign-off
+  # figure and 1 ps (signoff_floors), which the leakage stage keeps: repaired
+  # to 0 ps, the arbiter signed off at +7.7 ps in release-1.2 against its
+  # +17.3 ps. An output port counts the flow's output margin on top, as in
+  # the leakage stage.
+  #
+  # Buffer removal is left out. Taking out a buffer merges its output net
+  # into its input net, which the resizer builds from the global routes, and
+  # on the arbiter's u_list/place4102 that stopped the repair (RSZ-0074: the
+  # routes of u_list/net4101 reached 1 of its 20 pins) in both release 1.2
+  # runs, with and without buffering. Without buffer removal the repair ran
+  # through on release-1.2's routed arbiter: -8.0 ps to +16.8 ps on the
+  # extraction (an output, whose floor is 10 ps lower), every other path at
+  # its floor, 34 cells resized.
+  # Should the resizer stop so all the same, the combinational cells on each
+  # path under the floor take the next faster threshold voltage instead,
+  # which keeps every footprint and wire (+12.3 ps on that database).
   set repair_log $build/5_3_eco_repair.log
   set ::eco_utilization [expr {100 * $place_density + 15}]
+  set ::eco_setup_floor [lindex [signoff_floors] 0]
   proc eco_setup_repair {} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::eco_utilization
+    repair_timing -setup -setup_margin $::eco_setup_floor -repair_tns 100 -max_utilization $::eco_utilization \
+      -skip_buffer_removal
   }
   if {[catch {tee -file $repair_log eco_setup_repair} message]} {
     set channel [open $repair_log]
@@ -553,7 +572,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       error $message
     }
     puts "eco: setup repair stopped on $net_name (RSZ-0074), failing paths sped up by threshold voltage"
-    speed_up_paths
+    speed_up_paths $::eco_setup_floor
   }
   repair_hold [expr {$round == 1 ? 0 : $eco_hold_margin}] [expr {100 * $place_density + 15}]
   mend_hold [expr {$round == 1 ? 0 : $eco_hold_margin}]

@@ -16,25 +16,21 @@ read_sdc $root/constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 
 # FLOORS
-# Setup and hold slack (ps) of each level at release 1.1's sign-off
-# (release-1.1b). On those databases this stage's timing read at most 0.48 ps
-# above sign-off for setup at any endpoint (bank) and 0.11 ps for hold at
-# any endpoint within 20 ps of the worst, so a path through a swapped cell
-# keeps a guard of 1 ps above the figure. An endpoint that starts under its
-# floor may lose no more than the tolerance, which leaves the sign-off
-# figures as they read at 0.1 ps (the bank's worst endpoint signed off at
-# 3.178 ps).
-set signoff_slack {tme_bank {3.2 5.0} tme_arbiter {17.3 11.2} tme_top {55.0 10.0}}
-set slack_guard 1.0
+# The setup and hold floors that the change stage also repairs to (flow/
+# common.tcl, signoff_floors). On release-1.1b's databases this stage's
+# timing read at most 0.48 ps above sign-off for setup at any endpoint (bank)
+# and 0.11 ps for hold at any endpoint within 20 ps of the worst, so a path
+# through a swapped cell keeps a guard of 1 ps above the figure. An endpoint
+# that starts under its floor may lose no more than the tolerance, which
+# leaves the sign-off figures as they read at 0.1 ps (the bank's worst
+# endpoint signed off at 3.178 ps).
+lassign [signoff_floors] floor(max) floor(min)
 set tolerance 0.02              ;# ps
-lassign [dict get $signoff_slack $level] setup_figure hold_figure
-set floor(max) [expr {$setup_figure + $slack_guard}]
-set floor(min) [expr {$hold_figure + $slack_guard}]
 
 # An output of a partition is timed here against its share less the flow's
 # output margin, which must stay met. Sign-off reads the share itself, so
 # there the output has the margin more than here.
-set output_floor [expr {max($slack_guard, $floor(max) - $flow_output_margin)}]
+set output_floor [expr {max($::slack_guard, $floor(max) - $flow_output_margin)}]
 
 proc endpoint_floor {pin side} {
   return [expr {$side eq "max" && [$pin is_top_level_port] ? $::output_floor : $::floor($side)}]

@@ -37,7 +37,14 @@ set balanced_clocks {clk}
 set partition_masters {tme_bank tme_arbiter}
 set partition_clock_wire 100   ;# um between repeaters on the clock nets that the tree builder leaves
 set partition_branch_buffer BUFx16f_ASAP7_75t_L
-set partition_branch_step 60   ;# um between repeaters on a partition's clock branch
+# um between repeaters on a partition's clock branch, up to the clock net
+# repair's wire limit. On release-1.2's extraction each BUFx16f stage took
+# 26 ps at SS with its own input beside it and 30 to 32 ps over a 54 um leg,
+# so the cells and not the wire made the branch's delay: u_bank0's six
+# repeaters took 187 ps of its 265 ps from the clk port. At 100 um the
+# north banks take four and the latest partition came 30 ps earlier at the
+# tree stage (436.4 ps against 466.7 on release-1.2's placement).
+set partition_branch_step 100
 set partition_clearance 10     ;# um between a clock branch and any partition, the width of the port buffer strips
 set partition_access 12        ;# um from a partition's clk pin to the end of its branch
 set fast_share 0.63             ;# a tree cell's delay at the fast corner over the slow one
