@@ -264,9 +264,14 @@ foreach pin $mux_pins {
 # The tree builder's dummy loads drew 0.18 mW in the bank (trial-1.2), and
 # without them its leaf arrivals spread no wider, so none are used.
 # A level with clock_leaf_buffer drives its register clusters with that
-# cell: the arbiter's 88 leaf buffers were BUFx8 in release-1.2, and on that
-# database BUFx4 in their place drew 0.15 mW less at TT under the workload
-# (4.03 to 3.88 mW, sign-off's power script with the cells swapped).
+# cell. None does: the arbiter's 88 leaf buffers were BUFx8 in release-1.2,
+# and BUFx4 in their place drew 0.15 mW less at TT under the workload on
+# that database (4.03 to 3.88 mW, sign-off's power script with the cells
+# swapped), but with BUFx4 leaves the tree stage's balance put a BUFx4 in
+# front of the result registers' leaf (20 loads, 40 ps), 14 ps after the
+# tree's mean, and the change stage left res_status[1] at -5.7 ps of setup
+# against its share less the output margin on the extraction (run
+# release-1.2b, stopped there).
 # Only the root nets get a tree. Each gate copy drives its few registers
 # directly, so it is clocked with them and its enable keeps the cycle. The
 # SRAMs share the gates' branch of the tree, which clocks them one gate delay

@@ -27,7 +27,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40   ;# um
-set clock_leaf_buffer BUFx4_ASAP7_75t_L ;# 20 registers in 40 um
 set gate_fanout 12             ;# registers on one clock gate copy
 set gate_cell ICGx3_ASAP7_75t_R
 set gate_buffer BUFx6f_ASAP7_75t_L
