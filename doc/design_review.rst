@@ -336,7 +336,11 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        every pair (banks within 13.1 ps, top to ``u_bank3`` 36.5 of 60 ps)
        and flat timing passes; the flat late mean is 510.6 ps, 16.0 ps
        later than the goal, after a repeater was added at each partition
-       branch's end. Open for the mean.
+       branch's end. ``release-1.2c``: a branch repeater every 100 um
+       instead of 60 (19 in all, 27 before), chains of 4 and 6 cells, 46
+       balance buffers; the flat late mean is 485.4 ps, the clock levels
+       check passes every pair (banks within 9.4 ps, top to a partition
+       34.3 of 60 ps) and flat timing passes. Closed.
    * - P2. Hold margins set from each level's own gap expose flat hold.
      - With a margin near zero, the top's run stops near 11.3 ps and flat
        hold on ``tap_capture`` falls to about -3.3 ps, as in ``eco-trial``
@@ -353,7 +357,11 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        -13 ps. ``release-1.2``: flat hold +2.1 ps at FF and +10.8
        ps at SS in shift and capture; the budget check passes every
        minimum column, ``u_bank3``'s scan inputs 4.6 ps after its early
-       mean at FF. Closed.
+       mean at FF. ``release-1.2c``: flat hold +2.1 ps at FF and +15.3 ps
+       at SS in shift and capture, but the budget check finds the
+       arbiter's ``bc_`` inputs 2.1 ps before their minimum delay of 0 at
+       FF (9.3 ps after it in ``release-1.2``). Open until the arbiter's
+       ``bc_`` inputs take the flat loss into their minimum delay.
    * - P3. One delay cell sized at SS cannot hold a cross-leaf link at FF.
      - The kit's largest delay cell gives 67.1 ps at SS and 33.8 ps at FF,
        while clock cells scale by 0.63. The bank's worst link needed 66.7
@@ -383,7 +391,13 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
      - Sign-off power of every level. ``trial-1.2``: bank 10.98 to 9.99 mW
        (9.2% lower), arbiter 4.33 to 4.21 mW (2.8%), top 10.03 to 7.07 mW
        (29.5%). ``release-1.2``: bank 9.41 mW (14.2% lower), arbiter 4.03
-       mW (7.0%), top 6.68 mW (33.4%). The arbiter's goal is open.
+       mW (7.0%), top 6.68 mW (33.4%). ``release-1.2c``: bank 9.41 mW,
+       arbiter 4.01 mW (7.3%), top 6.48 mW (35.4%). The arbiter's goal stays open
+       after three attempts: the hold and tree recovery (``trial-1.2``), the
+       default ABC script outside the candidate paths with the leakage
+       stage (``release-1.2``), and ``BUFx4`` leaf buffers (3.88 mW
+       estimated), whose tree missed the arbiter's setup in
+       ``release-1.2b``.
    * - P5. The cell baseline matched no sum of the records.
      - 4 x 34,784 + 33,700 + 7,691 = 180,527, not 176,175.
      - medium

@@ -484,10 +484,10 @@ Each partition builds its own clock tree from its ``clk`` pin, and its
 Liberty view carries the resulting insertion delay. The top builds its tree
 from the ``clk`` port at the middle of the south edge, with its registers
 at the latest partition's (470.8 ps at SS in ``release-1.1b``). Each partition's
-``clk`` pin has a branch of its own from a root buffer at the pin, repeated
-by a ``BUFx16f`` every 60 um so that its delay scales over the corners as
-the top's cells do, with its last repeater at the branch's end beside the
-pin, and delay buffers in front of the pin bring the
+``clk`` pin has a branch of its own from a root buffer at the port,
+repeated by a ``BUFx16f`` every 100 um or less so that its delay scales
+over the corners as the top's cells do, with its last repeater at the
+branch's end beside the pin, and delay buffers in front of the pin bring the
 partition's registers (pin arrival plus the mean insertion that its views
 carry) to the top's at both corners. Port registers are kept near the mean
 arrival of their tree. Each branch follows a path of at most three legs
@@ -526,7 +526,11 @@ at 502.9 ps. In the same run the north banks' branches ended 66 um from
 their pins with 103 and 122 ps edges at TT, and the change stage's copy of
 their last repeaters put both banks 15 to 20 ps earlier than its balance
 had counted (banks 20.3 ps apart); the repeater at the branch's end removes
-that leg.
+that leg. It made the partitions 20 to 39 ps later in ``release-1.2``, whose
+extraction showed that each repeater, not the wire, made the branch's
+delay: 26 ps at SS with its input beside it, 30 to 32 ps over a 54 um leg.
+The repeaters now stand up to 100 um apart, the clock net repair's wire
+limit, which takes the north banks from six repeaters to four.
 
 In test mode the tck registers run on ``clk`` through the clock mux. Its
 ``clk`` input is fed from the port net by a buffer of its own, not from the
@@ -762,19 +766,20 @@ still to come and the utilization target, at the fixed aspects (banks
 channels under 10 um, so the recovered area gives the new outlines without
 any other change. The growth was 10% at both partitions. The bank's cells
 grew 9.6% from synthesis to the end in ``trial-1.2``, so the bank now takes
-9%; the arbiter keeps 10%, and with its new synthesis its cells grew 8.2%.
+9%; the arbiter's grew 8.2% with its new synthesis in ``release-1.2``, so
+it now takes 8%.
 
 ===============  ================  ================  =================
 Level            Die (um)          Core (um)         Utilization
 ===============  ================  ================  =================
 ``tme_bank``     151.79 x 126.63   149.63 x 124.47   56.1%
-``tme_arbiter``  79.27 x 79.11     77.11 x 76.95     61.2%
+``tme_arbiter``  78.41 x 78.57     76.25 x 76.41     62.3%
 ``tme_top``      547.02 x 273.52   536.98 x 263.25   by outline
 ===============  ================  ================  =================
 
-Run ``release-1.2``; utilization as measured on the routed database by
-``make measure``. The arbiter's 61.2% misses its 62% because its growth
-was taken from the delay-mapped netlist.
+Run ``release-1.2c``; utilization as measured on the routed database by
+``make measure``. In ``release-1.2`` the arbiter, at 10% growth, came to
+61.2%.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1001,6 +1006,17 @@ come as late as the arbiter at SS (``u_bank0`` 0.3 ps after it), and it
 keeps 5.3 ps of its 40 ps with the envelope added. The arbiter to bank
 and top to partition pairs could give up about 20 ps and 15 ps, which
 would go to the receivers' shares; that change is not made in 1.2.
+
+On ``release-1.2c``, with a branch repeater every 100 um, the terms are U
+of 25.9 to 37.1 ps at SS (17.6 to 25.7 at FF) and C of 14.6 ps between
+partitions (6.6 at FF), and the four banks lie within 9.4 ps, which leaves
+10.6 ps of the envelope. The worst skews are 26.5 ps from a bank to the
+arbiter, 22.4 ps from the arbiter to a bank, 34.3 ps from the top to a
+partition and 7.1 ps from a partition to the top, all within their
+allowances with the envelope added, so the allowances and shares stay as
+they are. The arbiter's ``bc_`` inputs, though, came 2.1 ps before their
+minimum delay of 0 at FF in that run's budget check, a flat loss that the
+contract lets the arbiter's minimum input delays take.
 
 Only the candidates are short of time, and they keep the 40 ps of the
 earlier plan. Every output share keeps 10 ps in flat timing, so the

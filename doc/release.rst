@@ -11,11 +11,16 @@ sign-off. It has not been released: there is no release commit and no tag
 Build
 ~~~~~
 
-One ``make signoff`` ran from an empty build folder in a fresh clone of
-commit ``94b87f0``, beside the locked limits (run ``release-1.2``, 3 h 5
-min, *Release run of 1.2*). Every level gives SIGNOFF PASS and every own
-check passes, but four goals of the recovery are missed after fewer than
-three attempts each, so the release waits for further attempts.
+Two release runs were made, each one ``make signoff`` from an empty build
+folder in a fresh clone beside the locked limits. ``release-1.2`` (commit
+``94b87f0``, 3 h 5 min, *Release run of 1.2*) signed off every level and
+passed every own check but missed four goals. ``release-1.2c`` (commit
+``2c2065a``, 3 h 50 min, *Release run of 1.2 (second)*) signs off every
+level and meets every goal but two, each missed after three attempts, and
+every own check passes but the budget check: the arbiter's ``bc_`` inputs
+arrive 2.1 ps before their minimum delay at FF. That target of 1.1 keeps
+the release back. A candidate between them (``release-1.2b``, commit
+``8a3b6be``) was stopped in the arbiter's change stage.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -51,16 +56,20 @@ reference model are unchanged. What changed is the flow:
   then LVT cells that timing does not need to the next higher threshold,
   on its own extraction, down to each level's release-1.1b setup slack plus
   1 ps; fill is now ``5_5_fill``.
-* The top's partition branches end with a repeater beside each pin, and
-  the change stage, where setup repair stops on RSZ-0074, swaps threshold
-  voltages on the failing paths, and mends hold endpoints that repair
-  leaves with one of the kit's delay cells.
+* The top's partition branches take a ``BUFx16f`` every 100 um or less
+  (60 um before), the last beside each pin.
+* The change stage repairs setup up to each level's release-1.1b sign-off
+  figure and 1 ps, the leakage stage's floor, without buffer removal,
+  which had stopped the arbiter's repair on RSZ-0074. Where the resizer
+  stops so all the same, it swaps threshold voltages on the paths under
+  the floor. It mends hold endpoints that repair leaves with one of the
+  kit's delay cells.
 * The bank's outline follows its synthesized area with 9% growth (10%
-  before), for 56%. The banks' scan inputs take a minimum input delay of
-  -13 ps.
+  before), for 56%, and the arbiter's with 8% (10% before), for 62%. The
+  banks' scan inputs take a minimum input delay of -13 ps.
 
-Results of ``release-1.2``
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of ``release-1.2c``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -75,36 +84,36 @@ Results of ``release-1.2``
      - SIGNOFF PASS (29)
    * - Setup, hold
      - +4.3 ps, +2.1 ps
-     - +7.7 ps, +2.4 ps
-     - +63.2 ps, +10.3 ps
+     - +17.0 ps, +1.9 ps
+     - +56.1 ps, +10.6 ps
    * - Placed cells, utilization
      - 29,919, 56.1%
-     - 26,986, 61.2%
-     - 6,152
+     - 26,931, 62.3%
+     - 6,102
    * - Hold cells (release-1.1b)
      - 445 (5,702)
-     - 242 (2,021)
-     - 213 (1,449)
+     - 208 (2,021)
+     - 180 (1,449)
    * - Logic power at TT (release-1.1b)
      - 9.41 mW (10.98)
-     - 4.03 mW (4.33)
-     - 6.68 mW (10.03)
+     - 4.01 mW (4.33)
+     - 6.48 mW (10.03)
    * - Power on the workload (TT)
      - 25.4 mW
      - 4.0 mW
-     - 112.4 mW
+     - 112.2 mW
 
 Flat timing passes in every mode and corner (setup +4.3 ps at SS, hold
-+2.1 ps at FF), the budget check and the clock levels check pass (banks
-within 13.1 ps at SS). Known misses: the arbiter's setup is 9.6 ps under
-its release-1.1b figure, its logic power is 7.0% lower where the goal
-asks for 10%, its utilization is 61.2% against 62%, and the top's flat
-late mean of clk is 510.6 ps against 494.6 ps; each stands in
-``signoff/pending`` with its cause.
++2.1 ps at FF), the clock levels check passes (banks within 9.4 ps at
+SS), and the top's flat late mean of clk is 485.4 ps (goal 494.6 ps).
+Known misses: the budget check fails on the arbiter's ``bc_`` inputs (2.1
+ps early at FF in four modes), the arbiter's setup is 0.3 ps under its
+release-1.1b figure, and its logic power is 7.3% lower where the goal
+asks for 10%; each stands in ``signoff/pending`` with its cause.
 
-On this build, at commit ``94b87f0``, ``make handoff`` passed every check,
-and ``signoff run --release`` gave SIGNOFF PASS at ``tme_bank`` (29 checks)
-and ``tme_arbiter`` (28) and SIGNOFF PASS (30 checks) at ``tme_top`` (*Release run of 1.2*).
+On the ``release-1.2c`` build, ``make handoff`` and ``signoff run --release``
+were started at each level; their outcomes are in *Release run of 1.2
+(second)*.
 
 Riverview-TME release 1.1
 -------------------------

@@ -478,6 +478,42 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - sign-off drc and lvs pass
      - 1,057 (and the partitions)
+   * - ``release-1.2b``
+     - ``tme_arbiter``
+     - change stage, stopped after its first round (``BUFx4`` leaf buffers)
+     - -5.7 (extraction, ``res_status[1]``, share less the output margin)
+     - -5.7
+     - -1.7
+     - 0
+     - not run
+     - 3,329 (synthesis)
+   * - ``release-1.2c``
+     - ``tme_bank``
+     - whole sign-off, SIGNOFF PASS
+     - +4.3
+     - 0.0
+     - +2.1
+     - 0
+     - sign-off drc and lvs pass
+     - 4,745
+   * - ``release-1.2c``
+     - ``tme_arbiter``
+     - whole sign-off, SIGNOFF PASS
+     - +17.0
+     - 0.0
+     - +1.9
+     - 0
+     - sign-off drc and lvs pass
+     - 3,601
+   * - ``release-1.2c``
+     - ``tme_top``
+     - whole sign-off, SIGNOFF PASS; own checks pass but the budget check (arbiter ``bc_`` 2.1 ps early at FF)
+     - +56.1
+     - 0.0
+     - +10.6
+     - 0
+     - sign-off drc and lvs pass
+     - 1,043 (and the partitions)
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
@@ -487,4 +523,4 @@ Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``, ``closure-2.rst``,
 ``closure-3.rst``, ``budget-contract.rst``, ``top-views.rst``,
 ``release-1.1.rst``, ``release-1.1b.rst``, ``recovery-trace.rst``,
-``trial-1.2.rst``, ``release-1.2.rst``.
+``trial-1.2.rst``, ``release-1.2.rst``, ``release-1.2c.rst``.

@@ -2,18 +2,18 @@ name,figure,value
 tme_arbiter,bench_latency_cycles,10
 tme_arbiter,bench_mbist_cycles,2681
 tme_arbiter,bench_ops_per_cycle,1
-tme_arbiter,cell_area_um2,3603.04
-tme_arbiter,core_area_um2,5933.77
-tme_arbiter,die_area_um2,6271.21
+tme_arbiter,cell_area_um2,3600.88
+tme_arbiter,core_area_um2,5826.11
+tme_arbiter,die_area_um2,6160.52
 tme_arbiter,excepted_endpoints,0
 tme_arbiter,exceptions,3
-tme_arbiter,hold_slack_ns,0.002358
+tme_arbiter,hold_slack_ns,0.001906
 tme_arbiter,period_ns,1
-tme_arbiter,power_mw,4.02848
-tme_arbiter,setup_slack_ns,0.007658
+tme_arbiter,power_mw,4.01298
+tme_arbiter,setup_slack_ns,0.016988
 tme_arbiter,synth_cells,25047
 tme_arbiter,timed_endpoints,16453
-tme_arbiter,wire_length_um,162481
+tme_arbiter,wire_length_um,162134
 tme_bank,bench_latency_cycles,10
 tme_bank,bench_mbist_cycles,2681
 tme_bank,bench_ops_per_cycle,1
@@ -32,16 +32,16 @@ tme_bank,wire_length_um,274135
 tme_top,bench_latency_cycles,10
 tme_top,bench_mbist_cycles,2681
 tme_top,bench_ops_per_cycle,1
-tme_top,cell_area_um2,1057.02
+tme_top,cell_area_um2,1043.21
 tme_top,core_area_um2,141359
 tme_top,die_area_um2,149621
 tme_top,excepted_endpoints,917
 tme_top,exceptions,16
-tme_top,hold_slack_ns,0.010338
+tme_top,hold_slack_ns,0.010558
 tme_top,max_delays_ns,1
 tme_top,period_ns,1
-tme_top,power_mw,112.372
-tme_top,setup_slack_ns,0.063247
+tme_top,power_mw,112.156
+tme_top,setup_slack_ns,0.056077
 tme_top,synth_cells,3989
 tme_top,timed_endpoints,18092
-tme_top,wire_length_um,302512
+tme_top,wire_length_um,300605
