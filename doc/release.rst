@@ -112,8 +112,9 @@ release-1.1b figure, and its logic power is 7.3% lower where the goal
 asks for 10%; each stands in ``signoff/pending`` with its cause.
 
 On the ``release-1.2c`` build, ``make handoff`` and ``signoff run --release``
-were started at each level; their outcomes are in *Release run of 1.2
-(second)*.
+were started at each level and stopped when the machine's disk filled, so
+they give no outcome and were not repeated (*Release run of 1.2
+(second)*).
 
 Riverview-TME release 1.1
 -------------------------

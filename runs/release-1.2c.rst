@@ -331,8 +331,12 @@ with the clone's open list in the form it would have in a release (the two
 arbiter rows), ``signoff run --release`` was started on ``tme_top`` at
 03:15, when its sign-off had ended and the own checks were running, and on
 ``tme_bank`` and ``tme_arbiter`` at 03:33 together with ``make handoff``,
-each into a folder of its own. Their outcomes were not yet in when this
-record was written.
+each into a folder of its own. All four stopped at about 03:45 when the
+machine's disk filled (``OSError: [Errno 28] No space left on device`` in
+the sign-off command; ``make handoff`` on copying the top's GDS), so none
+of them gives an outcome: the release steps of this build failed and were
+not repeated. The build's own outputs, its sign-off runs and its own
+checks had ended before (03:32).
 
 Pictures: ``img/release-1.2c_tme_top_final.png`` and
 ``img/release-1.2c_tme_arbiter_final.png`` (the bank's layout is that of

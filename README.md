@@ -60,9 +60,10 @@ Open for 1.2, each in `signoff/pending` with its figure and cause:
   1.89 mW.
 - The release commit and tag `v1.2`, after the budget check passes. On the
   `release-1.2c` build, `make handoff` and `signoff run --release` were
-  started at each level; their outcomes are in the run's record.
+  started at each level and stopped when the machine's disk filled, so
+  they give no outcome; they were not repeated.
 
-Every other target of release 1.1 holds in `release-1.2c`:
+The targets of release 1.1 in `release-1.2c`, every one met but the partition budgets:
 
 | Target | Limit | `release-1.2c` | `release-1.1b` |
 |---|---|---|---|
