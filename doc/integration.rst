@@ -157,7 +157,7 @@ Resets
      - ``rst_n``
      - core reset, asserted and released at any time, two-flop synchronizer
        on ``clk``
-     - 64 ``clk`` cycles
+     - 64 ``clk`` cycles, and 3 ``tck`` cycles while ``tck`` runs
    * - ``tme_top``
      - ``trst_n``
      - test reset, asserted and released at any time, two-flop synchronizer

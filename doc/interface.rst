@@ -18,6 +18,9 @@ Ports
 
 All ports but ``tck``, ``trst_n`` and the ``tap_`` group belong to the core
 clock ``clk``. Inputs are sampled and outputs change on the rising edge.
+``clk`` runs at up to 1.0 GHz and ``tck`` at up to 50 MHz, and either may run
+slower, ``clk`` down to 25 MHz and ``tck`` down to 10 MHz. Outside a reset and
+a memory test ``clk`` may stop, and the engine then holds its state.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +129,8 @@ clock ``clk``. Inputs are sampled and outputs change on the rising edge.
 ``req_ready`` depends only on the engine's state, never on ``req_valid`` in
 the same cycle. A request is accepted at a rising edge of ``clk`` at which
 ``req_valid`` and ``req_ready`` are both high. The sender may hold a request
-as long as it likes. An accepted request is never lost or retried.
+as long as it likes. It may also drop ``req_valid``, or change ``req_data``,
+before the request is accepted. An accepted request is never lost or retried.
 
 Requests
 --------
@@ -216,7 +220,7 @@ Results of arrivals, posts and reserved requests:
    * - [33]
      - list
      - arrival: the matched receive came from the any-tag list; post: the
-       receive was placed in the list
+       post had ``any_tag`` set, whether or not it found room
    * - [32:28]
      - zero
      -
@@ -296,18 +300,19 @@ The engine keeps a 32-bit stamp counter. Every post, whatever its outcome,
 takes the counter's value as its stamp and then increments it by one
 (modulo 2^32). An arrival reads the counter as its ``now`` without changing
 it. The age of a live receive at an arrival is ``(now - stamp) mod 2^32``, and
-the receive with the larger age is older. Every live receive therefore has an
-age of at least 1.
+the receive with the larger age is older. Without a ``STAMP`` write, every
+live receive has an age of at least 1.
 
 Order by age is exact while every live receive is younger than 2^31 posts.
-This is a limit of the engine. A host that keeps a receive posted across 2^31
-later posts must expect the order among such receives to be lost.
+This is a limit of the engine. Among matching receives that no ``STAMP``
+write separates, once one is aged 2^31 or more the engine may consume any of
+them, and reports the one that it consumed.
 
 A ``STAMP`` write moves the ages of receives posted before it against those
 posted after it. Where an arrival matches receives from both sides of such a
-write, the engine consumes one of them and reports it correctly, but which
-one is not specified. Hosts write ``STAMP`` only on an empty engine or for
-test.
+write, the engine consumes the oldest matching receive of one side and
+reports it correctly, but which side is not specified. Hosts write ``STAMP``
+only on an empty engine or for test.
 
 Bins
 ~~~~
@@ -482,7 +487,7 @@ On a read, the syndrome is H times the 125 stored bits.
 Errors matter only in live receives. A corrected error in a live receive of
 an arrival's bin counts once in ``CORRECTED`` for that arrival, however many
 such receives there are. The engine never rewrites a word except when a post
-takes its slot.
+takes its slot or a memory test runs.
 
 A posted receive reaches its SRAM word within 16 cycles of its post in which
 no request is accepted. Before that it may wait in a write buffer, from which
@@ -528,9 +533,12 @@ While ready is 0 the run bit is held at 0. At most one of capture, shift and
 update is high at an edge. Edges with ``tap_sel`` low change nothing.
 
 A rising edge of the run bit starts a test. The engine takes ``req_ready``
-low, waits until every accepted request has returned its result and every
-posted receive has reached its SRAM, and then runs March C- on all
-``4 x WAYS`` SRAMs at once, on the raw 128-bit words, ignoring the code:
+low after the third rising ``clk`` edge that follows the update edge (the
+fourth if the first synchronizer stage resolves late), so a request can still
+be accepted at that edge. It then waits until every accepted request has
+returned its result and every posted receive has reached its SRAM, and runs
+March C- on all ``4 x WAYS`` SRAMs at once, on the raw 128-bit words, ignoring
+the code:
 
 .. code-block:: text
 
@@ -547,7 +555,10 @@ counters keep their values across a test.
 Clearing the run bit clears done. A test in progress is not stopped by
 clearing run: it completes and the engine returns to service, with done left
 at 0. A new test needs run written 0 and then 1, and a rising edge of run
-during a test is ignored.
+during a test is ignored. A rising edge of run starts a test if the second
+rising ``clk`` edge after its update edge (the third if the first synchronizer
+stage resolves late) comes at or after the edge at which ``req_ready`` returns
+high, and is ignored if it comes earlier.
 
 Resets
 ------
@@ -563,7 +574,7 @@ synchronizer. Each clock must keep running while its reset is low.
      - Minimum low time
      - Clears
    * - ``rst_n``
-     - 64 ``clk`` cycles
+     - 64 ``clk`` cycles, and 3 ``tck`` cycles while ``tck`` runs
      - every receive, the write buffers, all requests in flight (whose
        results are never presented), the stamp counter, the hash seed, the
        event counters and any test in progress; done goes to 0 and every
@@ -590,14 +601,19 @@ and sees an empty engine.
 ``trst_n`` takes effect at the third rising edge of ``tck`` after it falls.
 From then, and for the 3 ``tck`` cycles that its synchronizer takes after
 release, the BIST data register ignores ``tap_`` inputs and ``tap_tdo`` is
-0. ``trst_n`` alone does not disturb request traffic. It clears the run bit,
-so a test in progress completes without setting done.
+0. For a release of ``trst_n`` clear of a rising edge of ``tck``, the ``tap_``
+inputs act again from the third rising edge after the release. ``trst_n``
+alone does not disturb request traffic. It clears the run bit, so a test in
+progress completes without setting done.
 
 A core reset alone leaves the ``tck`` side running. Ready falls on the
 ``tck`` side within three ``tck`` cycles of ``rst_n`` going low and rises
 within three ``tck`` cycles of ``req_ready`` first rising. A run bit that is
 already set when the core leaves reset does not start a test, because it was
-cleared while ready was 0.
+cleared while ready was 0. ``tck`` may stop in any TAP state, and the BIST
+data register then keeps its state. A core reset while ``tck`` is stopped
+leaves run as it is and starts no test, so a test that the reset stopped then
+reads run 1 and done 0 until run is written 0 and then 1.
 
 Because a core reset sets every fail flag before it clears done, a capture
 that sees done at 1 with fail flags from the reset reads as a failure, never as

@@ -86,7 +86,7 @@ Both resets are asynchronous at the pins and enter two-flop synchronizers.
      - clears the shift register and the run bit, holds ``tap_tdo`` at 0 and
        ignores the ``tap_`` inputs until 3 ``tck`` cycles after release
    * - ``rst_n``
-     - 64 ``clk`` cycles
+     - 64 ``clk`` cycles, and 3 ``tck`` cycles while ``tck`` runs
      - third rising ``clk`` edge
      - returns the controller to its clear, clears done, sets every fail
        flag and clears ready, which holds the run bit at 0 from 3 ``tck``
@@ -215,7 +215,8 @@ first ``tap_tdi`` bit of the scan. The other 18 bits are ignored.
 5. Wait in Run-Test/Idle (see below).
 6. Scan with a first bit of 1, which keeps run at 1. If bit 1 (done) reads
    1, bits 3 to 18 of the same scan are the result. Otherwise repeat this
-   step.
+   step. If done still reads 0 once 3,000 ``clk`` cycles have passed since
+   the update of step 4, a core reset has stopped the test. Go on with step 7.
 7. Scan with a first bit of 0, which clears run and done. Another test
    repeats steps 4 to 7.
 
