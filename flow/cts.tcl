@@ -683,9 +683,11 @@ report_clock_latency -include_internal_latency
 source $root/flow/scan_order.tcl
 
 # TIMING REPAIR
-# Scan enable is released here so that the shift paths (QN to SI) get hold
-# buffers too. Its own paths to the SE pins and the chain ends to scan_out
-# are shift-mode paths at 5 ns, so they are kept out of the setup repair.
+# Scan enable is released here, so that the shift paths (QN to SI) and its
+# own paths to the SE pins, the clock gates and the SRAM enables get hold
+# repair against the same minimum delay of 0 that shift gives it. Its setup
+# is timed in shift at 5 ns against the shift budgets, so its paths and the
+# chain ends to scan_out are kept out of this setup repair at 1 ns.
 # The scan inputs stay in it: sign-off times them into SI at 1 ns in func,
 # and the arbiter's, repaired for hold with no setup check, missed by 85 ps
 # in trial-1.2.

@@ -536,7 +536,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # rather than estimated it falls back to wire load models (EST-0027), and
   # in the arbiter it split a scan enable net of 62 loads that the extraction
   # held within its limit, after which the router stopped (DRT-1231 on a
-  # kept flop's SE pin). The extracted slews are repaired above.
+  # kept flop's SE pin). The extracted slews are repaired above. Scan enable
+  # is released for hold and left to shift for setup, as in the tree stage.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -setup -to [get_ports scan_out*]

@@ -58,7 +58,8 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 # repair_design leaves nets under case analysis alone, so scan_en is released
-# while it runs. Its tree is then built for shift, where it switches.
+# while it runs and its tree is buffered for slew and fanout. The tree's
+# timing is repaired for hold from the tree stage on and timed in shift.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -127,8 +127,9 @@ if {$view eq "lef"} {
 # TIMING VIEW
 # Written without the driving cell, so that the top's own driver is timed
 # into the pin once. Scan enable is left free, so that the view keeps the
-# shift arcs (scan_in setup, clk to scan_out) that the top times in shift
-# mode and that place scan_out in the clk domain.
+# shift arcs (scan_in and scan_en setup and hold, clk and scan_en to
+# scan_out) that the top times in shift mode and that place scan_out in the
+# clk domain.
 read_kit $view
 read_db $build/6_final.odb
 set ::tme_timing_view 1

@@ -20,6 +20,7 @@ source $root/scripts/levels.tcl
 set untimed {
   {func capture mbist} {scan_ in}  {late}       "the top takes its scan inputs out of setup"
   {func capture mbist} {scan_ out} {late early} "scan_en low holds every chain end low"
+  {func capture mbist} {scan_en in} {late early} "scan_en is held low"
 }
 
 set failures {}
@@ -336,8 +337,8 @@ foreach mode ${-modes} {
           dict set entry sent_port $port
         }
       }
-      # Minimum delays differ within a group (scan_en and scan_in), so the
-      # earliest port is the one nearest its own limit.
+      # Where minimum delays differ within a group, the earliest port is the
+      # one nearest its own limit.
       if {[string is double -strict $early]} {
         set used [expr {$early - $own_early - $spread + $credit}]
         set early_limit [expr {$direction eq "in" ? [dict get $budget min] : -[dict get $budget min]}]

@@ -11,8 +11,12 @@ proc ps {value} {
 # PIN GROUPS
 # A partition's ports are grouped by the prefix of their names, and split by
 # direction where a prefix has both (bist_, scan_). Ports without a prefix
-# form a group each (rst_n).
+# form a group each (rst_n), and so does scan_en, whose budgets differ from
+# the scan inputs'.
 proc port_group {port} {
+  if {$port eq "scan_en"} {
+    return scan_en
+  }
   if {[regexp {^(bc|cand[0-9]*|dec[0-9]*|bist|scan|res)_} $port -> prefix]} {
     return ${prefix}_
   }
@@ -177,6 +181,7 @@ if {$step eq "summary"} {
   set unconstrained {
     {func capture mbist} {scan_ in}  {setup}      "the top takes its scan inputs out of setup"
     {func capture mbist} {scan_ out} {setup hold} "scan_en low holds every chain end low"
+    {func capture mbist} {scan_en in} {setup hold} "scan_en is held low"
   }
 
   proc read_result {folder} {

@@ -33,5 +33,10 @@ set_input_delay  {*}$outside -min 0                 $others
 set_input_delay  {*}$outside -min -31               $scan_inputs
 set_input_delay  {*}$outside -min -21               $reset
 
+# The top's bc_ inputs arrive up to 2.1 ps before the arbiter's early mean
+# clock arrival at FF in flat timing (release-1.2c), so their minimum delay
+# is -13 ps, as the banks' scan inputs have.
+set_input_delay  {*}$outside -min -13               [get_ports bc_*]
+
 set_output_delay {*}$outside -max [expr {$output_budget + $output_margin}] [all_outputs]
 set_output_delay {*}$outside -min 0                 [all_outputs]

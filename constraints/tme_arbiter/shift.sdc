@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Scan enable is held high so that every scan flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
+# No case analysis on scan_en. It switches in this mode, so its paths to the
+# SE pins and the clock gates' test enables are timed here against its input
+# budget below.
 
 source [file join [file dirname [info script]] .. derates.sdc]
 
@@ -16,3 +17,11 @@ set candidate_budget 2500
 set input_budget 2500
 set output_budget 2500
 source [file join [file dirname [info script]] ports.sdc]
+
+# SCAN ENABLE TO SCAN OUT
+# Each chain's end gate passes scan_en to scan_out, so these two ports share
+# one shift cycle across the partition. Each keeps 2350 ps, which leaves
+# 5000 - 30 - 2 x 2350 = 270 ps for the path inside and 290 ps for the top's
+# wire to scan_en after the 60 ps allowance.
+set_input_delay  {*}$outside -max 2350 [get_ports scan_en]
+set_output_delay {*}$outside -max [expr {2350 + $output_margin}] [get_ports scan_out*]
