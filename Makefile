@@ -95,8 +95,8 @@ $(eval $(call signoff_level,tme_top,final-tme_top signoff-tme_bank signoff-tme_a
 # What the sign-off command does not measure: utilization, channels, SLVT
 # share, SRAM path slack and IR share, scan chains and their shift, the
 # memory test on the final netlists, flat timing and the partitions'
-# budgets against it, clock levels and the four-state check. Every one
-# runs, and the target fails if any did.
+# budgets against it, the settling of scan_en in shift, clock levels and the
+# four-state check. Every one runs, and the target fails if any did.
 .PHONY: own-checks
 own-checks:
 	status=0; \
@@ -107,6 +107,7 @@ own-checks:
 	done; \
 	$(MAKE) mbist-gate || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-enable || status=1; \
 	$(MAKE) clock-levels || status=1; \
 	$(MAKE) budget-check || status=1; \
 	$(MAKE) xcheck || status=1; \

@@ -258,3 +258,47 @@ clock-levels-fails:
 	grep -E "^FAIL func SS banks: early means spread over [0-9]{3}\." $(CLOCK_BAD)/envelope.log
 	! grep -E "^FAIL func SS banks: early means spread over [0-9]{3}\." $(CLOCK_BAD)/good.log
 	@echo "clock_levels.tcl fails the pair whose credit was cut and the banks outside the envelope"
+
+# SCAN ENABLE
+# The settling of scan_en in shift in each level's own layout at SS and FF,
+# with the flat figures that the shift sessions of flat timing write. Every
+# SE pin must be timed from scan_en, with no negative slack on any of its
+# paths.
+SE_OUT := $(FLAT_BUILD)/scan_enable
+SE_RESULTS := $(foreach level,$(FLAT_LEVELS),$(level)=$(SE_OUT)/$(level)) flat=$(FLAT_BUILD)/signoff/scan_enable_flat
+SE_SESSION = TME_ROOT=$(FLAT_ROOT) TME_BUILD=$(SE_OUT) TME_SE_STEP=level TME_SE_VIEWS=$(FLAT_FLOW)
+
+# $(1) level, $(2) corner, $(3) folder, $(4) run folder, $(5) SDC or empty
+define scan_enable_session
+.PHONY: scan-enable-$(1)-$(2)$(if $(5),-bad)
+scan-enable-$(1)-$(2)$(if $(5),-bad):
+	@mkdir -p $(3)
+	@rm -f $(3)/$(2)_result.tcl
+	-cd $(FLAT_ROOT) && $(SE_SESSION) TME_LEVEL=$(1) TME_SE_CORNER=$(2) TME_SE_OUT=$(3) TME_SE_LAYOUT=$(4) \
+	  $(if $(5),TME_SE_SDC=$(5)) $(OPENROAD) -no_splash -threads 1 -exit scripts/scan_enable.tcl > $(3)/$(2).log 2>&1
+	@tail -1 $(3)/$(2).log
+endef
+$(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call scan_enable_session,$(level),$(corner),$(SE_OUT)/$(level),$(FLAT_RUN_$(level))))))
+
+.PHONY: scan-enable scan-enable-fails
+scan-enable:
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk -j$(FLAT_JOBS) \
+	  $(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),scan-enable-$(level)-$(corner)))
+	cd $(FLAT_ROOT) && TME_SE_STEP=summary TME_SE_OUT=$(SE_OUT) TME_SE_RESULTS="$(SE_RESULTS)" \
+	  tclsh scripts/scan_enable.tcl
+
+# Each level's shift constraints with scan_en held at 1, as they stood before
+# scan_en was timed (tests/cases/scan_en_held), must fail with scan_en's
+# paths untimed.
+SE_BAD := $(FLAT_BUILD)/scan_enable_bad
+$(foreach level,$(FLAT_LEVELS),\
+  $(eval $(call scan_enable_session,$(level),SS,$(SE_BAD)/$(level),$(FLAT_RUN_$(level)),$(FLAT_ROOT)/tests/cases/scan_en_held/$(level).sdc)))
+scan-enable-fails:
+	rm -rf $(SE_BAD)
+	$(MAKE) --no-print-directory -f $(FLAT_ROOT)/scripts/flat.mk -j3 $(foreach level,$(FLAT_LEVELS),scan-enable-$(level)-SS-bad)
+	for level in $(FLAT_LEVELS); do \
+	  grep "^FAIL setup: no timed path from scan_en" $(SE_BAD)/$$level/SS.log && \
+	  grep "^FAIL hold: no timed path from scan_en" $(SE_BAD)/$$level/SS.log || exit 1; \
+	done
+	@echo "scan_enable.tcl fails every level whose shift constraints hold scan_en"

@@ -618,6 +618,18 @@ if {[llength $hierarchical]} {
 check_annotation
 record_slack
 
+# SCAN ENABLE
+# In shift, the settling of scan_en at every SE pin of the flat design, for
+# the scan enable summary.
+if {$mode eq "shift"} {
+  source $::env(TME_ROOT)/scripts/scan_enable.tcl
+  set folder [file dirname $out]/scan_enable_flat
+  file mkdir $folder
+  set channel [open $folder/${corner}_result.tcl w]
+  puts $channel [scan_enable_measure $folder/${corner}_pins.tsv [scan_enable_pins]]
+  close $channel
+}
+
 # PIN GROUPS
 # A hierarchical pin has no timing node, so each partition pin is read at the
 # leaf pins beside it inside the partition: the loads of an input, the driver
