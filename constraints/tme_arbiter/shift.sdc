@@ -11,8 +11,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 source [file join [file dirname [info script]] .. derates.sdc]
 
 # INTERFACE
-# Every port gets half the shift cycle. The top keeps the 500 ps that remain
-# after its own 2 ns port budget for the wires to the partition pins.
+# Every port gets half the shift cycle. After its own 2 ns port budget and
+# the allowance between the levels, the top keeps 440 ps for its wire to an
+# input and 460 ps from an output.
 set candidate_budget 2500
 set input_budget 2500
 set output_budget 2500
@@ -20,8 +21,7 @@ source [file join [file dirname [info script]] ports.sdc]
 
 # SCAN ENABLE TO SCAN OUT
 # Each chain's end gate passes scan_en to scan_out, so these two ports share
-# one shift cycle across the partition. Each keeps 2350 ps, which leaves
-# 5000 - 30 - 2 x 2350 = 270 ps for the path inside and 290 ps for the top's
-# wire to scan_en after the 60 ps allowance.
-set_input_delay  {*}$outside -max 2350 [get_ports scan_en]
-set_output_delay {*}$outside -max [expr {2350 + $output_margin}] [get_ports scan_out*]
+# one shift cycle across the partition. scan_out keeps 2200 ps, which leaves
+# 5000 - 30 - 2500 - 2200 = 270 ps for the path inside and 160 ps for the
+# top's wire from the pin after the 40 ps allowance.
+set_output_delay {*}$outside -max [expr {2200 + $output_margin}] [get_ports scan_out*]
