@@ -5,7 +5,8 @@ The findings below were found in the implementation plan of Riverview-TME
 before design work, by checking it against the requirements alone. The S
 findings were found in the plan as changed for the R findings, and the C
 findings in its clock contract between the levels for release 1.1. The P
-findings were found in the plan's area and power recovery for release 1.2.
+findings were found in the plan's area and power recovery for release 1.2,
+and the E findings in its timing of ``scan_en`` in shift.
 Each finding was shown with a failing case, and the plan was changed for each one except
 R7, where the reason is given. Slots are numbered as in *Riverview-TME
 implementation plan*, section Pipeline.
@@ -406,3 +407,38 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
      - Placed cells per level. ``trial-1.2``: bank 29,852, arbiter
        31,868, top 6,163, 157,439 in all. ``release-1.2``: bank 29,919,
        arbiter 26,986, top 6,152, 152,814 in all. Closed.
+   * - E1. The top's wire from a partition's ``scan_out`` left out the
+       partition to top allowance.
+     - With 2350 ps on ``scan_out``, a partition's output may arrive
+       5000 - 30 - 2350 = 2620 ps after its own mean, which may sit 40 ps
+       after the top's. With 350 ps of wire it reaches the top's port at
+       3010 ps against 2970 ps.
+     - low
+     - The top's wire from ``scan_out`` is its share less the allowance,
+       2200 - 40 - 2000 = 160 ps with the 2200 ps that ``scan_out`` now
+       has. The path from ``scan_en`` to ``scan_out`` counts both ends from
+       the top's clock and needs no allowance.
+     - The budget check's ``scan_`` out rows in shift and flat timing in
+       shift, from ``release-1.2d`` on.
+   * - E2. The partitions' shift budgets gave the top 500 ps of wire and
+       charged no allowance.
+     - A scan input that uses 500 ps arrives at 2500 ps in the top's frame
+       and at 2560 ps after a partition mean 60 ps earlier, which leaves
+       2410 ps of the 2470 ps inside.
+     - low
+     - The top has 440 ps to an input and 460 ps from an output, as the
+       budget check already holds them (*Partition ports*, section Port
+       budgets).
+     - The budget check's shift rows on every run.
+   * - E3. The minimum delay of 0 on ``scan_en`` at the partition pins has
+       no measurement behind it.
+     - If ``scan_en`` reaches the arbiter as early as its scan inputs do
+       (21.0 ps before its early mean), an SE pin repaired to the 15 ps
+       port margin against 0 keeps 15 - 21 = -6 ps of hold at FF in flat
+       timing, at the turn from shift to capture.
+     - medium
+     - The budget check measures ``scan_en`` as a pin group of its own, and
+       its minimum delay follows the measured lead plus 10 ps, as for the
+       other inputs that the top drives early.
+     - The budget check's ``scan_en`` rows and flat hold in shift, from
+       ``release-1.2d`` on.

@@ -532,7 +532,8 @@ registers have a chain of their own, which shifts on ``clk`` through the
 clock mux when ``test_mode`` is high. Every SDFH has only
 an inverted output, so a chain inverts once per flop and the data leaves
 ``scan_out`` inverted when its length is odd. ``scan_out`` is 0 whenever
-``scan_en`` is low. The chain counts were set from the flop counts of the first
+``scan_en`` is low. The time that ``scan_en`` takes to settle at every SE
+pin after it changes is given in *Riverview-TME test access*, section Scan. The chain counts were set from the flop counts of the first
 synthesis.
 
 Test mode and scan enable

@@ -277,10 +277,14 @@ the top's 590 ps plus 60 ps. A sender's output delay holds everything after
 its own share, so 830 ps leaves 1000 - 30 - 830 = 140 ps inside the sender,
 of which 10 ps must be left in flat timing. The partitions' flow therefore
 repairs outputs against 130 ps (``output_margin``). In shift, clk has a
-period of 5000 ps and every partition port gets half of it. The minimum
-delays are 0, except the arbiter's scan inputs (-31 ps) and reset (-21 ps)
-and the banks' scan inputs (-13 ps), which the top drives before the
-receiver's early mean clock arrival. Inputs
+period of 5000 ps and every partition port gets half of it, which leaves
+the top 2500 - 60 - 2000 = 440 ps for its wire to an input and
+2500 - 40 - 2000 = 460 ps from an output. ``scan_out`` has 2200 ps
+instead, because each chain's end gate passes ``scan_en`` to ``scan_out``
+inside the partition (plan, section Budgets). The minimum delays are 0, except the arbiter's scan inputs
+(-31 ps), reset (-21 ps) and ``bc_`` inputs (-13 ps) and the banks' scan
+inputs (-13 ps), which the top drives before the receiver's early mean
+clock arrival. Inputs
 are driven by a ``BUFx2_ASAP7_75t_R``, and outputs carry the largest load
 that the top's routed wiring put on their group in ``closure``, rounded up
 (15 or 25 fF). The

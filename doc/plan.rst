@@ -439,7 +439,7 @@ Clock      Period                Pin         Loads
    ===========  =======  ==================  =============  ===========  =========
    ``func``     1 ns     on ``tck``, 20 ns   0              0            all
    ``mbist``    1 ns     on ``tck``, 20 ns   0              0            top, bank
-   ``shift``    5 ns     on ``clk``          1              1            all
+   ``shift``    5 ns     on ``clk``          1              1, timed     all
    ``capture``  1 ns     on ``clk``          1              0            all
    ===========  =======  ==================  =============  ===========  =========
 
@@ -671,6 +671,13 @@ The chains shift at 200 MHz on ``clk``. The SRAMs are not on any chain, and
 ATPG treats their read data as unknown in capture. The path from the SRAM
 through the collar to the raw register is covered by the MBIST, which reads
 through it.
+
+``scan_en`` reaches every SE pin, every clock gate's test enable and every
+SRAM enable through a buffer tree that the flow builds for slew and fanout.
+It is timed in shift as an input, with the 2 ns port budget and a minimum
+of 0, at SS and FF. Hold on its paths is repaired with the other hold
+paths. Its settling time at the SE pins is measured on every run and given
+to the test team (*Riverview-TME test access*, section Scan).
 
 Hold repair
 -----------
@@ -1025,9 +1032,23 @@ sign-off, the views and the hand-off read the share itself. Minimum input
 delays are 0 except where the top's signal comes before the receiver's
 early mean: the arbiter's scan inputs (21.0 ps before it) take -31 ps, its
 reset (10.4 ps) takes -21 ps, and the banks' scan inputs (2.6 ps before it
-at ``u_bank3`` in ``trial-1.2``) take -13 ps, each the measured lead plus
-10 ps of margin. The budget check and the clock levels
-check measure these terms on every run.
+at ``u_bank3`` in ``trial-1.2``) take -13 ps, as do the arbiter's ``bc_``
+inputs (2.1 ps before it at FF in ``release-1.2c``), each the measured lead
+plus about 10 ps of margin. The budget check and the clock levels check
+measure these terms on every run.
+
+In shift every partition port has half of the 5 ns period, except
+``scan_out``. Each chain's end gate passes ``scan_en`` to ``scan_out``, so
+that path crosses a partition within one shift cycle. ``scan_out`` gets
+2200 ps, which leaves 5000 - 30 - 2500 - 2200 = 270 ps for the path inside
+the partition. The top then has 2500 - 60 - 2000 = 440 ps from its
+``scan_en`` port to the partition pins, and 2200 - 40 - 2000 = 160 ps from
+a partition's ``scan_out`` to its own port, where 60 and 40 ps are the
+allowances between the levels. The path from ``scan_en`` to ``scan_out``
+needs neither allowance, since both of its ends count from the top's clock,
+so the top's two wires on it share 970 - 270 = 700 ps. The minimum delay of
+``scan_en`` at the partition pins is 0 until the budget check has measured
+when the top delivers it, and then follows the rule above.
 
 .. table:: External ports
 
@@ -1037,7 +1058,9 @@ check measure these terms on every run.
    ``req_``             400 ps input delay   570 ps to the input register
    ``res_``             500 ps output delay  470 ps from the result register
    ``tap_``             8 ns each way
-   ``scan_`` in shift   2 ns each way
+   ``scan_`` in shift   2 ns each way        2970 ps from ``scan_en`` to
+                                             every SE pin, clock gate test
+                                             enable and SRAM enable
    ===================  ===================  ================================
 
 Paths into and out of each SRAM keep at least 30 ps of setup slack at SS, in

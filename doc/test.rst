@@ -357,7 +357,7 @@ every flop and opens every clock gate through its test enable.
      - ``mbist.sdc``
    * - ``shift``
      - 1
-     - 1
+     - 1, timed as an input
      - 200 MHz
      - not used
      - ``shift.sdc``
@@ -398,10 +398,23 @@ outside each way of the 5 ns period, counted from the mean arrival of
 ``clk``, which leaves 3 ns inside. In ``capture`` the ports have the
 functional budgets of 400 ps in and 500 ps out. Setup from ``scan_in`` and
 to ``scan_out`` is not timed in ``capture``, because ``scan_en`` is low and
-every chain end is held at 0. ``scan_en`` and ``test_mode`` are constants in
-every mode, so their own changes are not timed. At-speed capture is
-therefore launch on capture, with ``scan_en`` already low before the first
-fast pulse.
+every chain end is held at 0. In ``shift``, ``scan_en`` is timed as an input
+with the same 2 ns budget and a minimum of 0, at SS and FF: its paths to
+every SE pin, clock gate test enable and SRAM enable, and through each
+chain's end gate to ``scan_out``. It is a constant in the other modes, and
+``test_mode`` in every mode, so their changes are not timed there. At-speed
+capture is therefore launch on capture, with ``scan_en`` already low before
+the first fast pulse.
+
+After ``scan_en`` changes at the pin, a pattern must allow it to settle at
+every SE pin before the next shift edge, and before the launch pulse of a
+capture. The table gives its latest arrival at SS and its earliest at FF,
+in ps from the pin, from the own check ``make scan-enable`` (run
+RUNNAME). A level's figure ends at its own SE pins, and at the top
+also at the partitions' ``scan_en`` pins. The flat figure covers every SE
+pin of the assembled design.
+
+SETTLING_TABLE
 
 The chains, with their ports, instances, lengths, end flops, inversion and
 clocks, are listed in *Riverview-TME scan chains*, which is generated from
@@ -460,8 +473,8 @@ Open
   march order check of that run and its check that all 16 SRAM models are
   attached have not been seen to fail on a bad input.
 * A reset in the middle of the march is checked by reading the RTL only.
-* The settling of ``scan_en`` and ``test_mode`` is not timed in any mode,
-  and launch on shift is not supported by the constraints.
+* The settling of ``test_mode`` is not timed in any mode, and launch on
+  shift is not supported by the constraints.
 * ``tap_tdo`` is timed to the next rising edge of ``tck``. A TDO stage in
   the chip that retimes on the falling edge, as IEEE 1149.1 has it, samples
   ``tap_tdo`` 10 ns after the edge that changes it, and no mode times that
