@@ -408,13 +408,11 @@ the first fast pulse.
 
 After ``scan_en`` changes at the pin, a pattern must allow it to settle at
 every SE pin before the next shift edge, and before the launch pulse of a
-capture. The table gives its latest arrival at SS and its earliest at FF,
-in ps from the pin, from the own check ``make scan-enable`` (run
-RUNNAME). A level's figure ends at its own SE pins, and at the top
-also at the partitions' ``scan_en`` pins. The flat figure covers every SE
-pin of the assembled design.
-
-SETTLING_TABLE
+capture. The own check ``make scan-enable`` measures its latest arrival at
+SS and its earliest at FF, in ps from the pin, in each level's layout and
+in the assembled design. A level's figure ends at its own SE pins, and at
+the top also at the partitions' ``scan_en`` pins. The flat figure covers
+every SE pin of the assembled design.
 
 The chains, with their ports, instances, lengths, end flops, inversion and
 clocks, are listed in *Riverview-TME scan chains*, which is generated from
