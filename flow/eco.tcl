@@ -620,7 +620,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets to route again"
   global_route -end_incremental -allow_congestion
-  if {![llength $changed]} {
+
+  # A setup repair that stops on RSZ-0074 can leave nets with their pins
+  # moved and no cell changed (two arbiter nets open at sign-off in
+  # release-1.2d), so the round ends only when neither is left.
+  if {![llength $changed] && ![dict size $rerouted]} {
     break
   }
   foreach net [dict values $rerouted] {
