@@ -414,12 +414,15 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        after the top's. With 350 ps of wire it reaches the top's port at
        3010 ps against 2970 ps.
      - low
-     - The top's wire from ``scan_out`` is its share less the allowance,
-       2200 - 40 - 2000 = 160 ps with the 2200 ps that ``scan_out`` now
-       has. The path from ``scan_en`` to ``scan_out`` counts both ends from
-       the top's clock and needs no allowance.
-     - The budget check's ``scan_`` out rows in shift and flat timing in
-       shift, from ``release-1.2d`` on.
+     - ``scan_out`` keeps half the cycle, as sign-off asks of a partition,
+       so the top's wire from it is 2500 - 40 - 2000 = 460 ps. The path
+       from ``scan_en`` to ``scan_out`` counts both ends from the top's
+       clock and needs no allowance. The top budgets it, and the
+       partitions leave its setup out.
+     - The budget check's ``scan_`` out rows in shift, flat timing in
+       shift and the top's sign-off in shift. ``release-1.2d`` missed it
+       with 2200 ps on ``scan_out`` (sign-off's limit is 2500 ps, and the
+       arbiter's path inside took 321 ps), so the split was replaced.
    * - E2. The partitions' shift budgets gave the top 500 ps of wire and
        charged no allowance.
      - A scan input that uses 500 ps arrives at 2500 ps in the top's frame

@@ -279,9 +279,9 @@ of which 10 ps must be left in flat timing. The partitions' flow therefore
 repairs outputs against 130 ps (``output_margin``). In shift, clk has a
 period of 5000 ps and every partition port gets half of it, which leaves
 the top 2500 - 60 - 2000 = 440 ps for its wire to an input and
-2500 - 40 - 2000 = 460 ps from an output. ``scan_out`` has 2200 ps
-instead, because each chain's end gate passes ``scan_en`` to ``scan_out``
-inside the partition (plan, section Budgets). The minimum delays are 0, except the arbiter's scan inputs
+2500 - 40 - 2000 = 460 ps from an output. The path from ``scan_en``
+through each chain's end gate to ``scan_out`` is budgeted by the top and
+left out of the partitions' setup (plan, section Budgets). The minimum delays are 0, except the arbiter's scan inputs
 (-31 ps), reset (-21 ps) and ``bc_`` inputs (-13 ps) and the banks' scan
 inputs (-13 ps), which the top drives before the receiver's early mean
 clock arrival. Inputs
@@ -308,7 +308,9 @@ load. For each pin group, mode and corner the budget check compares:
 
 * for an output, the latest arrival after the partition's late mean with
   its share less 10 ps (130 ps, 2460 ps in shift), and the earliest arrival
-  after its early mean with the minimum delay
+  after its early mean with the minimum delay, counting data launched by
+  registers only, so that the path from ``scan_en`` to ``scan_out`` is
+  left to flat timing
 * for an input, the latest arrival after the partition's late mean, plus
   its uncharged spread and less the credit, with the input delay
 * for an input, the latest arrival after the sender's late mean with the

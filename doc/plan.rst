@@ -1037,18 +1037,19 @@ inputs (2.1 ps before it at FF in ``release-1.2c``), each the measured lead
 plus about 10 ps of margin. The budget check and the clock levels check
 measure these terms on every run.
 
-In shift every partition port has half of the 5 ns period, except
-``scan_out``. Each chain's end gate passes ``scan_en`` to ``scan_out``, so
-that path crosses a partition within one shift cycle. ``scan_out`` gets
-2200 ps, which leaves 5000 - 30 - 2500 - 2200 = 270 ps for the path inside
-the partition. The top then has 2500 - 60 - 2000 = 440 ps from its
-``scan_en`` port to the partition pins, and 2200 - 40 - 2000 = 160 ps from
-a partition's ``scan_out`` to its own port, where 60 and 40 ps are the
-allowances between the levels. The path from ``scan_en`` to ``scan_out``
-needs neither allowance, since both of its ends count from the top's clock,
-so the top's two wires on it share 970 - 270 = 700 ps. The minimum delay of
-``scan_en`` at the partition pins is 0 until the budget check has measured
-when the top delivers it, and then follows the rule above.
+In shift every partition port has half of the 5 ns period, as sign-off
+asks of a partition, which leaves the top 2500 - 60 - 2000 = 440 ps for its
+wire to an input and 2500 - 40 - 2000 = 460 ps from an output, where 60 and
+40 ps are the allowances between the levels. Each chain's end gate passes
+``scan_en`` to ``scan_out``, so that path crosses a partition between two
+such budgets and has nothing left inside. Its budget is the top's: 2 ns at
+each of the top's ports leave 970 ps for the top's wires and the
+partition, and both ends count from the top's clock, so no allowance is
+charged. The partitions therefore leave its setup out (hold stays), and the
+top's own run, through the partitions' timing views, and flat timing time
+it whole. The minimum delay of ``scan_en`` at the partition pins is 0 until
+the budget check has measured when the top delivers it, and then follows
+the rule above.
 
 .. table:: External ports
 

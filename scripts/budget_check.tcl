@@ -61,9 +61,11 @@ proc read_sdc {file} {
       proc $command {args} "lappend ::record \[list $command \$args\]"
     }
     # The helper that places the port delays at the mean clock arrival needs
-    # a timer, and the budgets count from that arrival anyway.
+    # a timer, and the budgets count from that arrival anyway. Exceptions
+    # leave the port delays as they are.
     proc set_case_analysis {args} {}
     proc set_timing_derate {args} {}
+    proc set_false_path {args} {}
     proc get_ports {args} { return [list ports {*}[lsearch -all -inline -not -glob [concat {*}$args] -*]] }
     proc get_clocks {args} { return [list clocks {*}$args] }
     proc get_lib_cells {args} { return [list lib_cells {*}$args] }

@@ -650,8 +650,11 @@ proc beside {pin instance direction} {
 }
 
 # Latest and earliest arrival in ps of data launched by clk, over the paths
-# that the constraints time, and the other clocks seen.
-proc data_arrivals {pins} {
+# that the constraints time, and the other clocks seen. At an output only
+# data launched by a register counts. The path from scan_en through the
+# chain end gates to scan_out starts at the top's port, whose data carries
+# no clock pin in its tag, and its budget is the top's.
+proc data_arrivals {pins {registers_only 0}} {
   set late none
   set early none
   set others {}
@@ -665,6 +668,7 @@ proc data_arrivals {pins} {
             if {[string match "*(clock *" [$path tag]]} continue
             if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) [v^] } [$path tag] -> clock]} continue
             if {abs([$path slack]) > 1e-6} continue
+            if {$registers_only && [string match "* crpr_pin null*" [$path tag]]} continue
             if {$clock ne "clk"} {
               lappend others $clock
               continue
@@ -813,7 +817,7 @@ dict for {key pins} $groups {
       get_property $leaf slack_max
       get_property $leaf slack_min
     }
-    lassign [data_arrivals $near] late early others
+    lassign [data_arrivals $near [expr {$direction eq "out"}]] late early others
     dict set arrivals $name [list $late $early]
     if {[llength $others]} {
       dict lappend other_clocks [join $others] $name

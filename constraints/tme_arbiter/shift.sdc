@@ -20,8 +20,10 @@ set output_budget 2500
 source [file join [file dirname [info script]] ports.sdc]
 
 # SCAN ENABLE TO SCAN OUT
-# Each chain's end gate passes scan_en to scan_out, so these two ports share
-# one shift cycle across the partition. scan_out keeps 2200 ps, which leaves
-# 5000 - 30 - 2500 - 2200 = 270 ps for the path inside and 160 ps for the
-# top's wire from the pin after the 40 ps allowance.
-set_output_delay {*}$outside -max [expr {2200 + $output_margin}] [get_ports scan_out*]
+# Each chain's end gate passes scan_en to scan_out, a path through the
+# partition from one half-cycle port budget to another, which leaves it
+# nothing here. Its budget is the top's: 2 ns at each of the top's ports
+# leave 970 ps for the top's wires and this partition, and the top's own run
+# and flat timing time it whole, through the timing view's arc and the
+# netlist. Its setup is therefore not timed here. Hold stays.
+set_false_path -setup -from [get_ports scan_en] -to [get_ports scan_out*]
