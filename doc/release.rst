@@ -20,14 +20,25 @@ level and meets every goal but two, each missed after three attempts, and
 every own check passes but the budget check: the arbiter's ``bc_`` inputs
 arrive 2.1 ps before their minimum delay at FF. That target of 1.1 keeps
 the release back. A candidate between them (``release-1.2b``, commit
-``8a3b6be``) was stopped in the arbiter's change stage.
+``8a3b6be``) was stopped in the arbiter's change stage. A third,
+``release-1.2d`` (commit ``af6c41d``, *Release run of 1.2 (third), with
+scan_en timed*), the first with ``scan_en`` timed in shift, was stopped in
+the top's tree stage after both partitions failed sign-off.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-The function, the targets, the constraints' budgets and the sign-off
-configurations are those of 1.1. The RTL, the locked bench and the
-reference model are unchanged. What changed is the flow:
+The function, the targets and the sign-off configurations are those of
+1.1. The RTL, the locked bench and the reference model are unchanged. The
+constraints change in two ways:
+
+* ``scan_en`` has no case analysis in shift at any level, so its paths to
+  the SE pins, the clock gates' test enables and the SRAM enables are
+  timed there with the 2 ns budget. Each chain's end gate passes it to
+  ``scan_out``, and the partitions leave that path's setup to the top.
+* The arbiter's ``bc_`` inputs take a minimum delay of -13 ps.
+
+What changed in the flow:
 
 * Scan order follows the clock tree (``flow/scan_order.tcl``, tree stage):
   each chain takes whole leaf nets, visits them from the latest clock
@@ -63,7 +74,8 @@ reference model are unchanged. What changed is the flow:
   which had stopped the arbiter's repair on RSZ-0074. Where the resizer
   stops so all the same, it swaps threshold voltages on the paths under
   the floor. It mends hold endpoints that repair leaves with one of the
-  kit's delay cells.
+  kit's delay cells, and routes the nets whose pins a stopped repair moved
+  even where no cell changed.
 * The bank's outline follows its synthesized area with 9% growth (10%
   before), for 56%, and the arbiter's with 8% (10% before), for 62%. The
   banks' scan inputs take a minimum input delay of -13 ps.

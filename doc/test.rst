@@ -414,6 +414,42 @@ in the assembled design. A level's figure ends at its own SE pins, and at
 the top also at the partitions' ``scan_en`` pins. The flat figure covers
 every SE pin of the assembled design.
 
+.. list-table:: Settling of ``scan_en`` (partitions of ``release-1.2d``, constraints of ``79ad1f8``)
+   :header-rows: 1
+
+   * - Level
+     - SE pins
+     - Latest, SS
+     - Earliest, FF
+     - Worst slack from ``scan_en``, setup at SS and hold at FF
+   * - ``tme_bank``
+     - 5,845
+     - 1,780.6 ps
+     - 72.8 ps
+     - +510.6 ps and +35.5 ps
+   * - ``tme_arbiter``
+     - 2,786
+     - 1,105.1 ps
+     - 60.1 ps
+     - +1,262.0 ps and +34.0 ps
+   * - ``tme_top``
+     - not measured
+     -
+     -
+     -
+   * - flat
+     - not measured
+     -
+     -
+     -
+
+The partitions' figures come from ``release-1.2d``'s databases, the
+arbiter's with its change stage run again after the fix of ``f033297``,
+timed with the shift constraints of ``79ad1f8``. The top's layout had not
+been built when that run was stopped, so the top's figure and the flat
+figure, which a pattern needs, are not known yet. The bank's latest pin is
+the test enable of a clock gate copy (``u_raw_gate/u_icg_split3``).
+
 The chains, with their ports, instances, lengths, end flops, inversion and
 clocks, are listed in *Riverview-TME scan chains*, which is generated from
 the final databases. The longest holds 173 flops (``release-1.1b``), so a
@@ -473,6 +509,11 @@ Open
 * A reset in the middle of the march is checked by reading the RTL only.
 * The settling of ``test_mode`` is not timed in any mode, and launch on
   shift is not supported by the constraints.
+* ``scan_en`` is timed in shift at every level, but no run has yet built
+  the top with it, so its settling at the top and in flat timing and its
+  2 ns budget at the top's port have not been measured. Its minimum delay
+  at the partition pins stays 0 until the budget check measures when the
+  top delivers it.
 * ``tap_tdo`` is timed to the next rising edge of ``tck``. A TDO stage in
   the chip that retimes on the falling edge, as IEEE 1149.1 has it, samples
   ``tap_tdo`` 10 ns after the edge that changes it, and no mode times that

@@ -514,6 +514,51 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - sign-off drc and lvs pass
      - 1,043 (and the partitions)
+   * - ``release-1.2d``
+     - ``tme_arbiter``
+     - whole sign-off, SIGNOFF FAIL (slack, sdc, routing, lvs, parasitics)
+     - -50.9 (shift, ``scan_en`` to ``scan_out[13]``); func +16.0
+     - -743.7 (shift)
+     - +1.8
+     - 0
+     - drc passes, two nets open
+     - 3,609
+   * - ``release-1.2d``
+     - ``tme_bank``
+     - sign-off stopped with the run (slack failed, -67.0 ps in shift, ``scan_en`` to ``scan_out[26]``)
+     - -67.0 (shift)
+     - -1,920 (shift)
+     - not reached
+     - 0
+     - not reached
+     - 4,745
+   * - ``release-1.2d`` mended
+     - ``tme_arbiter``
+     - change stage run again (``f033297``), sign-off with ``79ad1f8``'s constraints: every check but ``record``
+     - +16.5
+     - 0.0
+     - +1.8
+     - 0
+     - sign-off drc and lvs pass
+     - 3,609
+   * - ``release-1.2d`` mended
+     - ``tme_bank``
+     - sign-off with ``79ad1f8``'s constraints: every check but ``record``
+     - +4.3
+     - 0.0
+     - +2.1
+     - 0
+     - sign-off drc and lvs pass
+     - 4,745
+   * - ``release-1.2d``
+     - ``tme_top``
+     - tree stage, stopped
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - -
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
@@ -523,4 +568,5 @@ Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``top-ir2.rst``, ``fifth-pass.rst``, ``closure.rst``, ``closure-2.rst``,
 ``closure-3.rst``, ``budget-contract.rst``, ``top-views.rst``,
 ``release-1.1.rst``, ``release-1.1b.rst``, ``recovery-trace.rst``,
-``trial-1.2.rst``, ``release-1.2.rst``, ``release-1.2c.rst``.
+``trial-1.2.rst``, ``release-1.2.rst``, ``release-1.2c.rst``,
+``release-1.2d.rst``.
