@@ -66,6 +66,7 @@ proc read_sdc {file} {
     proc set_case_analysis {args} {}
     proc set_timing_derate {args} {}
     proc set_false_path {args} {}
+    proc get_cells {args} { return {} }
     proc get_ports {args} { return [list ports {*}[lsearch -all -inline -not -glob [concat {*}$args] -*]] }
     proc get_clocks {args} { return [list clocks {*}$args] }
     proc get_lib_cells {args} { return [list lib_cells {*}$args] }

@@ -25,5 +25,10 @@ source [file join [file dirname [info script]] ports.sdc]
 # nothing here. Its budget is the top's: 2 ns at each of the top's ports
 # leave 970 ps for the top's wires and this partition, and the top's own run
 # and flat timing time it whole, through the timing view's arc and the
-# netlist. Its setup is therefore not timed here. Hold stays.
-set_false_path -setup -from [get_ports scan_en] -to [get_ports scan_out*]
+# netlist. Its setup is therefore not timed here. Hold stays. The end gates
+# come with the chains, after placement, so a netlist without them has no
+# such path to except.
+if {[llength [get_cells -quiet scan_gate_*]]} {
+  # scan_en through the chain end gates, budgeted and timed by the top
+  set_false_path -setup -from [get_ports scan_en] -to [get_ports scan_out*]
+}
