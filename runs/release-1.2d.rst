@@ -137,7 +137,11 @@ stage, fill and final as in the run). Each sign-off ran without
 The ``record`` check fails only on the figures that timing ``scan_en`` is
 meant to change: the endpoints that it now reaches and the setup of the
 path to ``scan_out`` that the partitions leave to the top. A run with
-``--record`` writes them. The bank's figures equal ``release-1.2c``'s,
+``--record`` writes them. Sign-off's early check, which CI runs on a
+placed or synthesized partition without chains, then failed that exception
+as one that matches no path, so since ``f759449`` it applies only where the
+chain end gates exist; on the arbiter's stitched layout it applies as
+before. The bank's figures equal ``release-1.2c``'s,
 since its flow does not read the shift constraints and ran the same.
 
 The own check ``make scan-enable`` (``scripts/scan_enable.tcl``), on the
