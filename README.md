@@ -35,9 +35,9 @@ the top's tree stage: both partitions failed sign-off on the path from
 `scan_en` through the chain end gates to `scan_out` (arbiter -50.9 ps,
 bank -67.0 ps, with 2200 ps on `scan_out`, which sign-off also refuses
 below 2500 ps), and the arbiter had two open nets that its change stage
-left unrouted. Both are mended (commits `f033297`, `79ad1f8` and `f759449`), and on
-`release-1.2d`'s databases both partitions then pass every sign-off check
-but `record`. The top, flat timing and the own checks have not run with
+left unrouted. Both are mended (commits `f033297`, `79ad1f8` and
+`f759449`), and on `release-1.2d`'s databases both partitions then pass
+every sign-off check but `record`. The top, flat timing and the own checks have not run with
 `scan_en` timed, so the 2 ns target on `scan_en` is open.
 
 | Goal of 1.2 | release-1.1b | Goal | `release-1.2` | `release-1.2c` | Met in `release-1.2c` |
