@@ -15,7 +15,8 @@ report_worst_slack -min
 
 # REPAIR
 # Scan enable is released as in the tree stage, so that its paths and the
-# shift paths keep their hold repair, and its setup is left to shift. A level may leave this repair out (grt_repair 0).
+# shift paths keep their hold repair, and its setup is left to shift. A
+# level may leave this repair out (grt_repair 0).
 if {![info exists grt_repair] || $grt_repair} {
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
