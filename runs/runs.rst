@@ -559,6 +559,33 @@ otherwise. A dash means that the stage does not give the figure.
      - -
      - not run
      - -
+   * - ``release-1.2e``
+     - ``tme_bank``
+     - sign-off, SIGNOFF PASS (28 checks)
+     - +4.3
+     - 0.0
+     - +2.1
+     - 0
+     - sign-off drc and lvs pass
+     - 4,745
+   * - ``release-1.2e``
+     - ``tme_arbiter``
+     - sign-off, SIGNOFF PASS (27 checks)
+     - +16.5
+     - 0.0
+     - +1.8
+     - 0
+     - sign-off drc and lvs pass
+     - 3,609
+   * - ``release-1.2e``
+     - ``tme_top``
+     - sign-off stopped before its verdict; shift setup -610.2 ps at SS (``scan_en`` through ``u_bank0`` to ``scan_out[19]``)
+     - -610.2 (shift)
+     - not read
+     - +11.2 (shift, SS)
+     - 0
+     - sign-off lvs passes, drc not finished
+     - not read
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
@@ -569,4 +596,4 @@ Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``closure-3.rst``, ``budget-contract.rst``, ``top-views.rst``,
 ``release-1.1.rst``, ``release-1.1b.rst``, ``recovery-trace.rst``,
 ``trial-1.2.rst``, ``release-1.2.rst``, ``release-1.2c.rst``,
-``release-1.2d.rst``.
+``release-1.2d.rst``, ``release-1.2e.rst``.
