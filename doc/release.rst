@@ -23,7 +23,12 @@ the release back. A candidate between them (``release-1.2b``, commit
 ``8a3b6be``) was stopped in the arbiter's change stage. A third,
 ``release-1.2d`` (commit ``af6c41d``, *Release run of 1.2 (third), with
 scan_en timed*), the first with ``scan_en`` timed in shift, was stopped in
-the top's tree stage after both partitions failed sign-off.
+the top's tree stage after both partitions failed sign-off. A fourth,
+``release-1.2e`` (commit ``ea47e86``, *Release run of 1.2 (fourth), scan_en
+timed at the top*), signs off both partitions with ``scan_en`` timed; the top misses its
+shift budget on the path from ``scan_en`` through the partitions to
+``scan_out`` (-610.2 ps at SS), and its sign-off was stopped before its
+verdict.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -40,6 +45,9 @@ constraints change in two ways:
 
 What changed in the flow:
 
+* At the top, the partitions' ``scan_en`` pins take a branch of their own
+  from the port (``flow/global_place.tcl``, since ``70610c7``), after
+  ``release-1.2e`` missed the path through them to ``scan_out``.
 * Scan order follows the clock tree (``flow/scan_order.tcl``, tree stage):
   each chain takes whole leaf nets, visits them from the latest clock
   arrival to the earliest and ends near the mean, and a link between two

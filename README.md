@@ -29,16 +29,23 @@ from that run unless a column names another.
 In `release-1.2c`, as in every run before it, `scan_en` was held constant
 by case analysis in every mode, so its paths were not timed and its 2 ns
 budget in shift was applied to nothing. Since commit `ad731cd` it is timed
-in shift at every level. The next run, `release-1.2d` (commit `af6c41d`,
-record *Release run of 1.2 (third), with scan_en timed*), was stopped in
-the top's tree stage: both partitions failed sign-off on the path from
-`scan_en` through the chain end gates to `scan_out` (arbiter -50.9 ps,
-bank -67.0 ps, with 2200 ps on `scan_out`, which sign-off also refuses
-below 2500 ps), and the arbiter had two open nets that its change stage
-left unrouted. Both are mended (commits `f033297`, `79ad1f8` and
-`f759449`), and on `release-1.2d`'s databases both partitions then pass
-every sign-off check but `record`. The top, flat timing and the own checks have not run with
-`scan_en` timed, so the 2 ns target on `scan_en` is open.
+in shift at every level. Run `release-1.2d` (commit `af6c41d`) was stopped
+in the top's tree stage after both partitions failed on the path from
+`scan_en` through the chain end gates to `scan_out`; the mends are in
+`f033297`, `79ad1f8` and `f759449`. Run `release-1.2e`, one `make signoff`
+from an empty build folder in a fresh clone of `ea47e86` (record *Release
+run of 1.2 (fourth), scan_en timed at the top*), gives SIGNOFF PASS at
+`tme_bank` (28 checks, setup +4.3 ps, hold +2.1 ps) and `tme_arbiter` (27
+checks, setup +16.5 ps, hold +1.8 ps) with `scan_en` timed. The top's
+sign-off was stopped before its verdict, to land the results; its timing
+in shift fails. The top's `scan_en` reaches `u_bank0`'s pin 1,092.3 ps
+after its port, and the path on through the bank to `scan_out[19]` misses
+its 970 ps by 610.2 ps at SS (flat timing -662.0 ps at SS and -39.8 ps at
+FF, and 131 SE pins inside `u_bank0` up to 146.6 ps late at SS). The 2 ns
+target on `scan_en` is therefore missed at the top. Since `70610c7` the
+partitions' `scan_en` pins take a branch of their own from the top's port;
+on `release-1.2e`'s top it moved the worst of these paths at placement
+from -539.0 ps to +174.5 ps, and no run has built the top with it yet.
 
 | Goal of 1.2 | release-1.1b | Goal | `release-1.2` | `release-1.2c` | Met in `release-1.2c` |
 |---|---|---|---|---|---|
@@ -53,19 +60,25 @@ every sign-off check but `record`. The top, flat timing and the own checks have 
 Open for 1.2, each in `signoff/pending` with its figure and cause:
 
 - The timing of `scan_en` in shift (a target of 1.1 that no run had
-  measured): the partitions sign off with it on `release-1.2d`'s
-  databases (every check but `record`, whose recorded endpoint counts a
-  `--record` run renews), but the top, flat timing, the budget check of
-  `scan_en` at the partition pins and the settling figure for the test
-  team need a new run. The partitions' latest arrivals at their SE pins are
-  1,780.6 ps (bank) and 1,105.1 ps (arbiter) at SS.
+  measured before): both partitions sign off with it in `release-1.2e`,
+  and the top misses it by 610.2 ps at SS on the path from `scan_en`
+  through a bank's chain end gate to `scan_out` (flat timing -662.0 ps
+  at SS and -39.8 ps at FF, and 131 SE pins inside `u_bank0` up to 146.6
+  ps late at SS). The top's `scan_en` net was buffered for slew only,
+  under the flow's setup false path, and reached the partitions' pins at
+  the ends of chains of repair buffers. Since `70610c7` they take a
+  branch of their own from the port (placement estimate +174.5 ps); a
+  new run must show it at sign-off. Attempts: `release-1.2d` (the
+  partitions' split of the path), `release-1.2e` (the top, -610.2 ps).
 
-- The budget check (a target of 1.1): the top's broadcast into the
-  arbiter (`bc_valid`) arrives 2.1 ps before the arbiter's minimum input
-  delay of 0 at FF in every mode; in `release-1.2` the group kept 9.3 ps.
-  Flat hold passes on these paths. The arbiter's `bc_` inputs take -13 ps
-  since `ad731cd` (the arbiter then signs off with +16.5 ps of setup on
-  `release-1.2d`'s database); the budget check has not run on it.
+- The budget check (a target of 1.1) fails in `release-1.2e` only on
+  `scan_en` in shift, late at the pins of `u_bank0`, `u_bank1` and
+  `u_bank2` (by up to 612.0 ps at SS), from the cause above. The
+  arbiter's `bc_` inputs, 2.1 ps before their minimum delay of 0 in
+  `release-1.2c`, take -13 ps since `ad731cd` and arrive at -5.0 ps at FF,
+  8.0 ps inside it, in every mode. `scan_en` reaches a partition pin no
+  earlier than 142.4 ps after that partition's early mean (the arbiter,
+  FF), so its minimum delay of 0 holds.
 - The arbiter's setup, +17.0 ps against its release-1.1b +17.3 ps, after
   three attempts (`release-1.2`, +7.7 ps; the change stage's setup floor
   with threshold voltages alone, +12.3 ps on `release-1.2`'s extraction;
@@ -85,7 +98,8 @@ Open for 1.2, each in `signoff/pending` with its figure and cause:
   started at each level and stopped when the machine's disk filled, so
   they give no outcome; they were not repeated.
 
-The targets of release 1.1 in `release-1.2c`, every one met but the partition budgets and the timing of `scan_en`:
+The targets of release 1.1 in `release-1.2c`, every one met but the
+partition budgets and the timing of `scan_en`:
 
 | Target | Limit | `release-1.2c` | `release-1.1b` |
 |---|---|---|---|
@@ -106,19 +120,23 @@ The targets of release 1.1 in `release-1.2c`, every one met but the partition bu
 | Scan chains | at most 200 flops, within one partition | 145 chains at the top of 26 to 173 flops; chain report and shift simulation pass at every level | 145 chains of 26 to 173 flops |
 | Static IR drop | 3% (2% top, 1% partition) | top 1.48% (VDD) and 1.34% (VSS); top and worst partition 1.74% and 1.58% | top 1.56% and 1.42%; 1.87% and 1.85% |
 | DRC, LVS, router violations | none | every level passes sign-off's DRC, LVS and routing checks | pass |
-| 2 ns each way on scan ports in shift, `scan_en` included | every path from `scan_en` timed and met | not met: `scan_en` held by case analysis, so not timed; partitions of `release-1.2d` with the constraints of `79ad1f8`: every SE pin timed, setup +510.6 ps (bank) and +1,262.0 ps (arbiter) at SS, hold +35.5 and +34.0 ps at FF; the top and flat timing not measured | not timed |
-| Flat timing with extracted parasitics | no violation | setup +4.3 ps at SS, hold +2.1 ps at FF, +15.3 ps at SS in shift and capture | +3.2 ps, +5.0 ps, +7.4 ps |
-| Partition budgets in flat timing | every group | fails one group: arbiter `bc_` inputs 2.1 ps early at FF, four modes | passes |
-| Clock levels, pair by pair | 40 ps bank to arbiter and partition to top, 60 ps otherwise; banks within 20 ps | passes: banks within 9.4 ps at SS, widest pair top to a partition 34.3 of 60 ps | passes: 12.3 ps, 43.3 of 60 ps |
+| 2 ns each way on scan ports in shift, `scan_en` included | every path from `scan_en` timed and met | not met: `scan_en` held by case analysis, so not timed; `release-1.2e`: every SE pin timed, partitions met (setup +510.6 ps bank, +1,262.0 ps arbiter at SS; hold +35.5 and +34.0 ps at FF), the top misses by 610.2 ps at SS (`scan_en` through `u_bank0` to `scan_out[19]`), flat timing -662.0 ps at SS and -39.8 ps at FF, and 131 SE pins inside `u_bank0` up to 146.6 ps late at SS | not timed |
+| Flat timing with extracted parasitics | no violation | setup +4.3 ps at SS, hold +2.1 ps at FF, +15.3 ps at SS in shift and capture; `release-1.2e`: func, capture and mbist pass (setup +4.3 ps at SS, hold +2.1 ps at FF), shift fails on `scan_en` (-662.0 ps at SS, -39.8 ps at FF) | +3.2 ps, +5.0 ps, +7.4 ps |
+| Partition budgets in flat timing | every group | fails one group: arbiter `bc_` inputs 2.1 ps early at FF, four modes; `release-1.2e`: `bc_` passes (8.0 ps inside at FF), `scan_en` late at three banks' pins in shift (up to 612.0 ps at SS) | passes |
+| Clock levels, pair by pair | 40 ps bank to arbiter and partition to top, 60 ps otherwise; banks within 20 ps | passes: banks within 9.4 ps at SS, widest pair top to a partition 34.3 of 60 ps; `release-1.2e` passes: banks within 13.1 ps at SS | passes: 12.3 ps, 43.3 of 60 ps |
 | Sign-off | SIGNOFF PASS | tme_bank, tme_arbiter and tme_top PASS | PASS, `--release` included |
 
 Weaknesses found in the 1.2 work:
 
 - The flow repairs the paths from `scan_en` for hold, in functional
   operation with the same minimum delay as in shift, but not for setup,
-  which only sign-off judges in shift. Its tree is buffered for slew, and
-  in the bank it reaches a clock gate's test enable 1,780.6 ps after the
-  pin at SS.
+  which only sign-off and the own check `scan-enable` judge in shift. Its
+  tree is buffered for slew: in the bank it reaches a clock gate's test
+  enable 1,780.6 ps after the pin at SS, and at the top it reached
+  `u_bank0`'s pin 1,092.3 ps after the port (`release-1.2e`). The
+  partitions' own branch at the top (`70610c7`) is the only part of the
+  tree laid out for its timing, and only by its place in the netlist; a
+  hold repair cell at the port would cost that branch about 118 ps.
 
 - The tree stage's balance delays a port register on an early leaf net to
   the tree's mean like any other register, which costs its output path
