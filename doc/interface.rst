@@ -436,10 +436,11 @@ and before any later one. A write takes effect for the next request.
      - 0x00100404
      - [7:0] WAYS, [15:8] banks, [23:16] list slots
 
-The event counters are 32 bits wide and wrap. A write to ``ID``, ``PARAMS``
-or ``CONTROL`` with bit 0 low changes nothing and returns ok. Any request to
-another address returns bad request and changes nothing. A hash seed write
-flushes because the bins of live receives would otherwise change.
+The event counters are 32 bits wide and wrap. A write to ``ID`` or
+``PARAMS``, or to ``CONTROL`` with bit 0 low, changes nothing and returns ok.
+Any request to another address returns bad request and changes nothing. A
+hash seed write flushes because the bins of live receives would otherwise
+change.
 
 Memory errors
 -------------
