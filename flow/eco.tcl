@@ -231,6 +231,7 @@ if {![info exists eco_hold_margin]} {
 }
 set clock_slew_target 55        ;# ps at the typical corner, 5 ps under the limit
 set data_buffer BUFx16f_ASAP7_75t_R
+set slew_split_distance 50   ;# um from the driver to its loads' centre
 set copies 0
 set splits 0
 extract
@@ -492,6 +493,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Where the extracted wires break the slew limit, a buffer at the centre
   # of the net's loads takes them over, so that the long wire carries one
   # input pin. The estimates that repair_design uses do not see these nets.
+  # Where the driver stands more than slew_split_distance from that centre,
+  # the buffer goes half way along, so that the driver, which may be small,
+  # is left half of the wire: at the loads, the buffer's own input pin ends
+  # the same long wire and breaks the limit in its turn.
   # Every corner is read: the fast one can be the worse at a high-fanout
   # input (fifth-pass: six scan enable pins in u_result at 324 ps at FF).
   set report ""
@@ -522,13 +527,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   set master [[ord::get_db] findMaster $data_buffer]
+  set halfway 0
   foreach db_net [dict values $slew_nets] {
     set loads [loads_of $db_net]
     if {![llength $loads]} continue
-    split_net $db_net $loads $master "eco_slew$splits" "eco_slew_net$splits" [$db_net getSigType] [list A $db_net]
+    set drivers [lmap term [$db_net getITerms] {
+      if {[$term getIoType] ne "OUTPUT"} continue
+      set term
+    }]
+    set cell [split_net $db_net $loads $master "eco_slew$splits" "eco_slew_net$splits" [$db_net getSigType] [list A $db_net]]
+    if {[llength $drivers] == 1} {
+      lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
+      lassign [centre $loads] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $slew_split_distance * [$block getDbUnitsPerMicron]} {
+        $cell setLocation [expr {int(($x + $driver_x) / 2)}] [expr {int(($y + $driver_y) / 2)}]
+        incr halfway
+      }
+    }
     incr splits
   }
-  puts "eco: [dict size $slew_nets] nets over the slew limit buffered at their loads"
+  puts "eco: [dict size $slew_nets] nets over the slew limit buffered, $halfway of them half way from a far driver"
 
   # TIMING
   # Timing is repaired only where it is missed, since the earlier stages kept

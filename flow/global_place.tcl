@@ -16,11 +16,12 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 buffer_ports
 set scan_en [get_nets -quiet [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]
 # At the top, scan_en also reaches scan_out through each partition's chain
-# end gates, in the 970 ps that 2 ns at each port leave in shift. On one
-# net with the top's own 1,526 SE pins, the partitions' pins were reached
-# through chains of slew repair buffers, up to 1,092 ps after the port
-# (release-1.2e). They get a branch of their own from the port, which the
-# later repairs buffer apart from the top's scan flops and clock gates.
+# end gates, in the 970 ps that 2 ns at each port leave in shift, and the
+# flow repairs scan_en for hold only. On one net with the top's own SE pins,
+# slew repair would leave the partitions' pins at the ends of its buffer
+# chains, too late for that path, so they get a branch of their own from
+# the port, which the later repairs buffer apart from the top's scan flops
+# and clock gates.
 set partition_enables [get_pins -quiet {u_bank*/scan_en u_arbiter/scan_en}]
 if {[llength $partition_enables]} {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name scan_en_partitions \

@@ -415,13 +415,20 @@ proc join_region {inst x y} {
 # STITCH
 # SI of the first flop takes the scan_in port's own buffer, each later SI
 # the QN of the flop before, and the last QN reaches scan_out through an AND
-# with scan_en and an output buffer. The scan_en port drives only its port
-# buffer, so the gates take the buffer's output.
+# with scan_en and an output buffer. The scan_en port drives only buffers:
+# its port buffer and, at the top, the partitions' branch (global
+# placement), so the gates take the port buffer's output. On the port's own
+# net they would meet the port with no buffer between, which sign-off's port
+# buffer check fails.
 set scan_en [[$block findBTerm scan_en] getNet]
-set enable_loads [$scan_en getITerms]
-if {[llength $enable_loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $enable_loads 0] getInst] getMaster] getName]]} {
-  set scan_en [[[[lindex $enable_loads 0] getInst] findITerm Y] getNet]
+set enable_loads [lmap term [$scan_en getITerms] {
+  if {[string match scan_en_partitions* [[$term getInst] getName]]} continue
+  set term
+}]
+if {[llength $enable_loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $enable_loads 0] getInst] getMaster] getName]]} {
+  error "stitch: the scan_en port drives [llength $enable_loads] loads besides the partitions' branch, not one port buffer"
 }
+set scan_en [[[[lindex $enable_loads 0] getInst] findITerm Y] getNet]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]   ;# each scan port gets its own buffer
 set core [$block getCoreArea]
