@@ -444,8 +444,8 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        its minimum delay follows the measured lead plus 10 ps, as for the
        other inputs that the top drives early.
      - The budget check's ``scan_en`` rows and flat hold in shift, from
-       ``release-1.2d`` on. ``release-1.2e``: ``scan_en`` reaches a
-       partition pin 142.4 ps after that partition's early mean at the earliest
-       (the arbiter, FF), flat hold in shift +2.1 ps at FF, so the minimum
-       of 0 holds; the same rows find it late at three banks' pins (see
-       the top's ``scan_en`` branch in *Riverview-TME releases*).
+       ``release-1.2d`` on. ``scan-branch``: ``scan_en`` reaches a
+       partition pin 56.9 ps after that partition's early mean at the
+       earliest (the arbiter, FF), and flat hold in shift is +2.1 ps at
+       FF, so the minimum of 0 holds; its latest, 2,317.3 ps after
+       ``u_bank0``'s late mean at SS, is inside the pin's 2,500 ps.

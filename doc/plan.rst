@@ -674,8 +674,10 @@ through it.
 
 ``scan_en`` reaches every SE pin, every clock gate's test enable and every
 SRAM enable through a buffer tree that the flow builds for slew and fanout.
-It is timed in shift as an input, with the 2 ns port budget and a minimum
-of 0, at SS and FF. Hold on its paths is repaired with the other hold
+At the top the port drives two buffers: one for the top's own SE pins and
+one for the partitions' ``scan_en`` pins, whose path on through each chain
+end gate to ``scan_out`` has 970 ps. It is timed in shift as an input, with
+the 2 ns port budget and a minimum of 0, at SS and FF. Hold on its paths is repaired with the other hold
 paths. Its settling time at the SE pins is measured on every run and given
 to the test team (*Riverview-TME test access*, section Scan).
 

@@ -28,7 +28,15 @@ the top's tree stage after both partitions failed sign-off. A fourth,
 timed at the top*), signs off both partitions with ``scan_en`` timed; the top misses its
 shift budget on the path from ``scan_en`` through the partitions to
 ``scan_out`` (-610.2 ps at SS), and its sign-off was stopped before its
-verdict.
+verdict. Run ``scan-branch`` (commit ``82e7a10``, *The top with the
+partitions' scan_en branch*), started on a copy of ``release-1.2e``'s
+build folder, built the top again with the partitions' own ``scan_en``
+branch: ``scan_en`` meets its budget at every level and flat, both
+partitions sign off, and the top's sign-off fails two checks: electrical,
+on the ``scan_en`` port's buffer and one data net's slew, both mended in
+the flow since ``c9e39bd`` and not yet run, and clocks, on the port
+register skew of ``u_mbist/req_ready`` (53.6 ps against 50 ps at SS),
+whose cause is not traced.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -46,8 +54,9 @@ constraints change in two ways:
 What changed in the flow:
 
 * At the top, the partitions' ``scan_en`` pins take a branch of their own
-  from the port (``flow/global_place.tcl``, since ``70610c7``), after
-  ``release-1.2e`` missed the path through them to ``scan_out``.
+  from the port (``flow/global_place.tcl``), so that the path from
+  ``scan_en`` through a partition's chain end gate to ``scan_out`` meets
+  its 970 ps.
 * Scan order follows the clock tree (``flow/scan_order.tcl``, tree stage):
   each chain takes whole leaf nets, visits them from the latest clock
   arrival to the earliest and ends near the mean, and a link between two

@@ -414,7 +414,7 @@ in the assembled design. A level's figure ends at its own SE pins, and at
 the top also at the partitions' ``scan_en`` pins. The flat figure covers
 every SE pin of the assembled design.
 
-.. list-table:: Settling of ``scan_en`` (run ``release-1.2e``)
+.. list-table:: Settling of ``scan_en`` (run ``scan-branch``)
    :header-rows: 1
 
    * - Level
@@ -434,26 +434,28 @@ every SE pin of the assembled design.
      - +1,262.0 ps and +34.0 ps
    * - ``tme_top``
      - 1,531 (5 of them the partitions' ``scan_en`` pins)
-     - 1,317.5 ps
-     - 65.5 ps
-     - -610.2 ps (``scan_out[19]``) and +50.2 ps
+     - 1,561.6 ps
+     - 77.2 ps
+     - +212.7 ps (``scan_out[20]``, through ``u_bank0``) and +49.2 ps
    * - flat
      - 27,692
-     - 2,922.3 ps
-     - 65.5 ps
-     - -662.0 ps (``scan_out[19]``; 131 SE pins in ``u_bank0`` miss, by up to 146.6 ps) and +43.6 ps
+     - 2,091.3 ps
+     - 131.9 ps
+     - +186.0 ps and +49.2 ps
 
-The figures come from the sign-off layouts of ``release-1.2e``. The bank's
+The figures come from the sign-off layouts of ``scan-branch``, whose top
+fails sign-off on checks outside these paths (see Open). The bank's
 latest pin is the test enable of a clock gate copy
-(``u_raw_gate/u_icg_split3``), the top's a register of the ingress stage
-(``u_ingress/in_data[61]``). The top's figure ends at the partitions'
-pins; the flat figure runs on to every SE pin inside them. The top's
-setup figure is a miss: the path from ``scan_en`` through a bank's chain
-end gate to ``scan_out`` takes 1,580.2 ps of the 970 ps that 2 ns at each
-port leave, because the top's ``scan_en`` reaches ``u_bank0``'s pin
-1,092.3 ps after its port (*Release run of 1.2 (fourth), scan_en timed at
-the top*). The latest figures therefore stand as measured on a layout that
-misses its budget, not as the settling of a layout that meets it.
+(``u_raw_gate/u_icg_split3``), the arbiter's a register of its fourth
+stage (``stage4[30]``), the top's a register of the ingress stage
+(``u_ingress/g_copy[0].copy_match[4]``); the flat latest is the bank's
+clock gate copy in ``u_bank0``. The top's figure ends at the partitions'
+pins, which ``scan_en`` reaches on a branch of its own from the port, 160.2
+to 290.8 ps after it at SS; the flat figure runs on to every SE pin inside
+them. The top's earliest pin is ``u_bank3``'s ``scan_en`` pin, the flat
+earliest a clock gate of the ``tck`` registers. A pattern that allows 2.1
+ns after ``scan_en`` changes at the pin, before the next shift edge or the
+launch pulse of a capture, covers every SE pin at SS.
 
 The chains, with their ports, instances, lengths, end flops, inversion and
 clocks, are listed in *Riverview-TME scan chains*, which is generated from
@@ -514,17 +516,10 @@ Open
 * A reset in the middle of the march is checked by reading the RTL only.
 * The settling of ``test_mode`` is not timed in any mode, and launch on
   shift is not supported by the constraints.
-* ``scan_en`` is timed in shift at every level. The partitions meet it;
-  the top misses its 2 ns budget at SS on the path through the partitions
-  to ``scan_out`` by 610.2 ps in ``release-1.2e`` (flat timing -662.0 ps
-  at SS and -39.8 ps at FF, and 131 SE pins inside ``u_bank0`` up to
-  146.6 ps late at SS). Since ``70610c7`` the partitions' ``scan_en`` pins
-  take a branch of their own from the top's port, which the placement
-  estimate puts at +174.5 ps; no run has built the top with it. The budget
-  check finds ``scan_en`` late at three banks' pins from the same cause;
-  it reaches a partition pin no earlier than 142.4 ps after that
-  partition's early mean (the arbiter, FF), so the minimum delay of 0 at
-  the partition pins holds.
+* In ``scan-branch`` the top's nine chain end gates hang on the
+  ``scan_en`` port's own net, which fails sign-off's port buffer check.
+  The flow puts them behind the port buffer since ``c9e39bd``; no run has
+  built the top with it.
 * ``tap_tdo`` is timed to the next rising edge of ``tck``. A TDO stage in
   the chip that retimes on the falling edge, as IEEE 1149.1 has it, samples
   ``tap_tdo`` 10 ns after the edge that changes it, and no mode times that

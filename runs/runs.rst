@@ -586,6 +586,33 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - sign-off lvs passes, drc not finished
      - not read
+   * - ``scan-branch``
+     - ``tme_bank``
+     - sign-off, SIGNOFF PASS (28 checks); databases equal to ``release-1.2e``'s
+     - +4.3
+     - 0.0
+     - +2.1
+     - 0
+     - sign-off drc and lvs pass
+     - 4,745
+   * - ``scan-branch``
+     - ``tme_arbiter``
+     - sign-off, SIGNOFF PASS (27 checks); databases equal to ``release-1.2e``'s
+     - +16.5
+     - 0.0
+     - +1.8
+     - 0
+     - sign-off drc and lvs pass
+     - 3,609
+   * - ``scan-branch``
+     - ``tme_top``
+     - sign-off, SIGNOFF FAIL: clocks (port register skew 53.6 ps at SS) and electrical (``scan_en`` port buffer, one slew at 345.3 ps); shift setup +212.7 ps at SS
+     - +56.6
+     - 0.0
+     - +9.6
+     - 0
+     - sign-off drc and lvs pass
+     - 1,060 (and 83,047 of partitions)
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
@@ -596,4 +623,4 @@ Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``closure-3.rst``, ``budget-contract.rst``, ``top-views.rst``,
 ``release-1.1.rst``, ``release-1.1b.rst``, ``recovery-trace.rst``,
 ``trial-1.2.rst``, ``release-1.2.rst``, ``release-1.2c.rst``,
-``release-1.2d.rst``, ``release-1.2e.rst``.
+``release-1.2d.rst``, ``release-1.2e.rst``, ``scan-branch.rst``.

@@ -12,40 +12,56 @@ memory BIST reached over TCK and full scan.
 
 ## Status
 
-![Top level after routing (release-1.2c)](runs/img/release-1.2c_tme_top_final.png)
+![Top level after routing (scan-branch)](runs/img/scan-branch_tme_top_final.png)
 
 Release 1.2, the recovery of area and power at unchanged function, targets
 and sign-off, is not released: there is no release commit and no tag
-`v1.2`. Its last complete run is one `make signoff` from an empty build
-folder in a fresh clone of commit `2c2065a`, beside the locked limits (run
-`release-1.2c`, record *Release run of 1.2 (second)*, 23:42 to 03:32). It
-gives SIGNOFF PASS at `tme_bank` (28 checks), `tme_arbiter` (27) and
-`tme_top` (29), the lock check included, and every own check passes but
-the budget check, which finds the arbiter's `bc_` inputs 2.1 ps before
-their minimum delay at FF. Flat timing passes (setup +4.3 ps at SS, hold
-+2.1 ps at FF) and so does the clock levels check. The figures below come
-from that run unless a column names another.
+`v1.2`.
 
-In `release-1.2c`, as in every run before it, `scan_en` was held constant
-by case analysis in every mode, so its paths were not timed and its 2 ns
-budget in shift was applied to nothing. Since commit `ad731cd` it is timed
-in shift at every level. Run `release-1.2d` (commit `af6c41d`) was stopped
-in the top's tree stage after both partitions failed on the path from
-`scan_en` through the chain end gates to `scan_out`; the mends are in
-`f033297`, `79ad1f8` and `f759449`. Run `release-1.2e`, one `make signoff`
-from an empty build folder in a fresh clone of `ea47e86` (record *Release
-run of 1.2 (fourth), scan_en timed at the top*), gives SIGNOFF PASS at
-`tme_bank` (28 checks, setup +4.3 ps, hold +2.1 ps) and `tme_arbiter` (27
-checks, setup +16.5 ps, hold +1.8 ps) with `scan_en` timed. The top's
-sign-off was stopped before its verdict, to land the results; its timing
-in shift fails. The top's `scan_en` reaches `u_bank0`'s pin 1,092.3 ps
-after its port, and the path on through the bank to `scan_out[19]` misses
-its 970 ps by 610.2 ps at SS (flat timing -662.0 ps at SS and -39.8 ps at
-FF, and 131 SE pins inside `u_bank0` up to 146.6 ps late at SS). The 2 ns
-target on `scan_en` is therefore missed at the top. Since `70610c7` the
-partitions' `scan_en` pins take a branch of their own from the top's port;
-on `release-1.2e`'s top it moved the worst of these paths at placement
-from -539.0 ps to +174.5 ps, and no run has built the top with it yet.
+The latest results come from run `scan-branch` (record *The top with the
+partitions' scan_en branch*): one `make signoff` in a fresh clone of
+commit `82e7a10`, beside the locked limits, on a copy of the build folder
+of `release-1.2e` (commit `ea47e86`). The flow reruns a stage when the
+content of its inputs changes, so every level was placed again, the
+partitions' databases came out equal byte for byte to those of
+`release-1.2e`, and the top was built again. Both partitions give
+SIGNOFF PASS (`tme_bank` 28 checks, setup +4.3 ps, hold +2.1 ps;
+`tme_arbiter` 27 checks, +16.5 ps, +1.8 ps). The top's sign-off fails two
+checks and passes 27, timing in every mode included (setup +56.6 ps, hold
++9.6 ps):
+
+- `electrical`: the `scan_en` port meets logic with no buffer between,
+  since the stitch stage hung the top's nine chain end gates on the port's
+  own net once the partitions' branch gave the port a second load; and one
+  data net reads 345.3 ps of slew at SS against 320 ps, at a change stage
+  buffer left at the far end of a 138 um wire that a `BUFx2` drives. Both
+  causes are mended in the flow since `c9e39bd` (`flow/scan_stitch.tcl`,
+  `flow/eco.tcl`) and checked on its databases, the stitch stage by
+  running it again on the placed top, the change stage's new code on the
+  one net; no run has built the top with them.
+- `clocks`: port register skew at SS, 53.6 ps against 50 ps in func,
+  capture and mbist: `u_mbist/req_ready` is clocked at 403.3 ps against
+  the port registers' mean of 456.9 ps, from a leaf buffer with two
+  registers (2 of 139 port registers over). Its cause is not traced and
+  not mended.
+
+The top therefore does not sign off.
+
+`scan_en` is timed in shift at every level, with its 2 ns budget and a
+minimum of 0, at SS and FF, and meets it at every level and flat in
+`scan-branch`: at the top its worst path, through a bank's chain end gate
+to `scan_out`, keeps +212.7 ps at SS, and flat timing passes every mode
+(shift +186.0 ps at SS). The partitions' `scan_en` pins take a branch of
+their own from the top's port. The settling figures are in *Riverview-TME
+test access*, section Scan. The budget check fails on one input, the
+arbiter's `bc_valid`, 13.2 ps before its minimum delay at FF (see the open
+list).
+
+The goals of 1.2 were judged on run `release-1.2c`, one `make signoff`
+from an empty build folder in a fresh clone of commit `2c2065a` (record
+*Release run of 1.2 (second)*), which gave SIGNOFF PASS at every level
+with `scan_en` held by case analysis. The figures below come from that
+run unless a column names another.
 
 | Goal of 1.2 | release-1.1b | Goal | `release-1.2` | `release-1.2c` | Met in `release-1.2c` |
 |---|---|---|---|---|---|
@@ -59,26 +75,16 @@ from -539.0 ps to +174.5 ps, and no run has built the top with it yet.
 
 Open for 1.2, each in `signoff/pending` with its figure and cause:
 
-- The timing of `scan_en` in shift (a target of 1.1 that no run had
-  measured before): both partitions sign off with it in `release-1.2e`,
-  and the top misses it by 610.2 ps at SS on the path from `scan_en`
-  through a bank's chain end gate to `scan_out` (flat timing -662.0 ps
-  at SS and -39.8 ps at FF, and 131 SE pins inside `u_bank0` up to 146.6
-  ps late at SS). The top's `scan_en` net was buffered for slew only,
-  under the flow's setup false path, and reached the partitions' pins at
-  the ends of chains of repair buffers. Since `70610c7` they take a
-  branch of their own from the port (placement estimate +174.5 ps); a
-  new run must show it at sign-off. Attempts: `release-1.2d` (the
-  partitions' split of the path), `release-1.2e` (the top, -610.2 ps).
-
-- The budget check (a target of 1.1) fails in `release-1.2e` only on
-  `scan_en` in shift, late at the pins of `u_bank0`, `u_bank1` and
-  `u_bank2` (by up to 612.0 ps at SS), from the cause above. The
-  arbiter's `bc_` inputs, 2.1 ps before their minimum delay of 0 in
-  `release-1.2c`, take -13 ps since `ad731cd` and arrive at -5.0 ps at FF,
-  8.0 ps inside it, in every mode. `scan_en` reaches a partition pin no
-  earlier than 142.4 ps after that partition's early mean (the arbiter,
-  FF), so its minimum delay of 0 holds.
+- The budget check (a target of 1.1) fails in `scan-branch` on the
+  arbiter's `bc_valid` alone, in every mode: it arrives 26.2 ps before the
+  arbiter's early mean at FF against its minimum delay of -13 ps (13.2 ps
+  early), and at that minimum at SS. Flat hold passes on it (+2.1 ps at
+  FF). The top's change stage balances the partitions against the top's
+  registers at SS only and repairs hold at the partitions' pins against
+  their views, which do not carry the -13 ps; the new layout brought the
+  pin 48.1 ps earlier at FF, and the arbiter's early mean 13.9 ps later.
+  Attempts: `release-1.2c` (minimum 0, 2.1 ps early), `release-1.2e`
+  (minimum -13 ps, met at -5.0 ps), `scan-branch` (13.2 ps early).
 - The arbiter's setup, +17.0 ps against its release-1.1b +17.3 ps, after
   three attempts (`release-1.2`, +7.7 ps; the change stage's setup floor
   with threshold voltages alone, +12.3 ps on `release-1.2`'s extraction;
@@ -99,7 +105,8 @@ Open for 1.2, each in `signoff/pending` with its figure and cause:
   they give no outcome; they were not repeated.
 
 The targets of release 1.1 in `release-1.2c`, every one met but the
-partition budgets and the timing of `scan_en`:
+partition budgets and the timing of `scan_en`, with the figures of
+`scan-branch` where a row names that run:
 
 | Target | Limit | `release-1.2c` | `release-1.1b` |
 |---|---|---|---|
@@ -109,10 +116,10 @@ partition budgets and the timing of `scan_en`:
 | Bench runs passing, RTL and netlists | every run | 16 of 16 at the top, gate level at every level | the same |
 | Line and branch coverage | 90% | 100% at every level | 100% |
 | Mutants caught, all and control (at least 85% and 70%) | per level | bank and arbiter 100% and 100%, top 96.7% and 95.0% | bank and arbiter 100% and 100%, top 96.7% and 95.0% |
-| Setup slack at sign-off, every mode and corner | not negative | bank +4.3 ps, arbiter +17.0 ps, top +56.1 ps | +3.2, +17.3, +55.0 ps |
-| Hold slack at sign-off | not negative | bank +2.1 ps, arbiter +1.9 ps, top +10.6 ps | +5.0, +11.2, +10.0 ps |
-| Clock slew (TT) | at most 60 ps | bank 49.2 ps, arbiter 38.7 ps, top 53.3 ps | 54.6, 53.5, 54.9 ps |
-| Port register skew | 50 ps | bank 40.6 ps (SS) and 34.4 ps (FF), arbiter 14.2 ps (SS), top 37.3 ps (func, SS) and 32.8 ps (capture, FF) | bank 22.3, arbiter 10.8, top 42.1 ps |
+| Setup slack at sign-off, every mode and corner | not negative | bank +4.3 ps, arbiter +17.0 ps, top +56.1 ps; `scan-branch`: bank +4.3 ps, arbiter +16.5 ps, top +56.6 ps | +3.2, +17.3, +55.0 ps |
+| Hold slack at sign-off | not negative | bank +2.1 ps, arbiter +1.9 ps, top +10.6 ps; `scan-branch`: bank +2.1 ps, arbiter +1.8 ps, top +9.6 ps | +5.0, +11.2, +10.0 ps |
+| Clock slew (TT) | at most 60 ps | bank 49.2 ps, arbiter 38.7 ps, top 53.3 ps; `scan-branch`: passes at every level | 54.6, 53.5, 54.9 ps |
+| Port register skew | 50 ps | bank 40.6 ps (SS) and 34.4 ps (FF), arbiter 14.2 ps (SS), top 37.3 ps (func, SS) and 32.8 ps (capture, FF); `scan-branch`: top 53.6 ps at SS in func, capture and mbist (`u_mbist/req_ready`), over | bank 22.3, arbiter 10.8, top 42.1 ps |
 | Utilization, bank and arbiter | 56% and 62% | 56.1% and 62.3% | 57.7% and 63.9% |
 | SLVT share of cells | at most 35% per level | bank 2.0%, arbiter 6.0%, top 1.7% | 21.1%, 27.5%, 6.9% |
 | Channels between partitions | 10 um | 9.98 um | 9.95 um |
@@ -120,11 +127,11 @@ partition budgets and the timing of `scan_en`:
 | Scan chains | at most 200 flops, within one partition | 145 chains at the top of 26 to 173 flops; chain report and shift simulation pass at every level | 145 chains of 26 to 173 flops |
 | Static IR drop | 3% (2% top, 1% partition) | top 1.48% (VDD) and 1.34% (VSS); top and worst partition 1.74% and 1.58% | top 1.56% and 1.42%; 1.87% and 1.85% |
 | DRC, LVS, router violations | none | every level passes sign-off's DRC, LVS and routing checks | pass |
-| 2 ns each way on scan ports in shift, `scan_en` included | every path from `scan_en` timed and met | not met: `scan_en` held by case analysis, so not timed; `release-1.2e`: every SE pin timed, partitions met (setup +510.6 ps bank, +1,262.0 ps arbiter at SS; hold +35.5 and +34.0 ps at FF), the top misses by 610.2 ps at SS (`scan_en` through `u_bank0` to `scan_out[19]`), flat timing -662.0 ps at SS and -39.8 ps at FF, and 131 SE pins inside `u_bank0` up to 146.6 ps late at SS | not timed |
-| Flat timing with extracted parasitics | no violation | setup +4.3 ps at SS, hold +2.1 ps at FF, +15.3 ps at SS in shift and capture; `release-1.2e`: func, capture and mbist pass (setup +4.3 ps at SS, hold +2.1 ps at FF), shift fails on `scan_en` (-662.0 ps at SS, -39.8 ps at FF) | +3.2 ps, +5.0 ps, +7.4 ps |
-| Partition budgets in flat timing | every group | fails one group: arbiter `bc_` inputs 2.1 ps early at FF, four modes; `release-1.2e`: `bc_` passes (8.0 ps inside at FF), `scan_en` late at three banks' pins in shift (up to 612.0 ps at SS) | passes |
-| Clock levels, pair by pair | 40 ps bank to arbiter and partition to top, 60 ps otherwise; banks within 20 ps | passes: banks within 9.4 ps at SS, widest pair top to a partition 34.3 of 60 ps; `release-1.2e` passes: banks within 13.1 ps at SS | passes: 12.3 ps, 43.3 of 60 ps |
-| Sign-off | SIGNOFF PASS | tme_bank, tme_arbiter and tme_top PASS | PASS, `--release` included |
+| 2 ns each way on scan ports in shift, `scan_en` included | every path from `scan_en` timed and met | not met: `scan_en` held by case analysis, so not timed; `scan-branch`: met at every level and flat, worst slack from `scan_en` at SS and FF: bank +510.6 and +1,147.8 ps, arbiter +1,262.0 and +1,661.5 ps, top +212.7 ps (`scan_out[20]`, through `u_bank0`) and +512.9 ps, flat +186.0 and +484.7 ps; hold from `scan_en` at FF +35.5, +34.0, +49.2 and +49.2 ps | not timed |
+| Flat timing with extracted parasitics | no violation | setup +4.3 ps at SS, hold +2.1 ps at FF, +15.3 ps at SS in shift and capture; `scan-branch`: every mode passes, setup +4.3 ps at SS (func, capture, mbist) and +186.0 ps at SS in shift, hold +2.1 ps at FF | +3.2 ps, +5.0 ps, +7.4 ps |
+| Partition budgets in flat timing | every group | fails one group: arbiter `bc_` inputs 2.1 ps early at FF, four modes; `scan-branch`: fails one group, arbiter `bc_valid` 13.2 ps early at FF (minimum -13 ps), four modes; `scan_en` passes at every partition pin | passes |
+| Clock levels, pair by pair | 40 ps bank to arbiter and partition to top, 60 ps otherwise; banks within 20 ps | passes: banks within 9.4 ps at SS, widest pair top to a partition 34.3 of 60 ps; `scan-branch` passes: banks within 6.9 ps, widest pair 31.8 of 60 ps (top to `u_bank3` at FF) | passes: 12.3 ps, 43.3 of 60 ps |
+| Sign-off | SIGNOFF PASS | tme_bank, tme_arbiter and tme_top PASS; `scan-branch`: tme_bank and tme_arbiter PASS, tme_top FAIL (clocks: port register skew; electrical: `scan_en` port buffer and one slew) | PASS, `--release` included |
 
 Weaknesses found in the 1.2 work:
 
@@ -132,12 +139,11 @@ Weaknesses found in the 1.2 work:
   operation with the same minimum delay as in shift, but not for setup,
   which only sign-off and the own check `scan-enable` judge in shift. Its
   tree is buffered for slew: in the bank it reaches a clock gate's test
-  enable 1,780.6 ps after the pin at SS, and at the top it reached
-  `u_bank0`'s pin 1,092.3 ps after the port (`release-1.2e`). The
-  partitions' own branch at the top (`70610c7`) is the only part of the
-  tree laid out for its timing, and only by its place in the netlist; a
-  hold repair cell at the port would cost that branch about 118 ps.
-
+  enable 1,780.6 ps after the pin at SS. At the top the partitions' own
+  branch from the port is laid out for its timing only by its place in
+  the netlist; in `scan-branch` it reached `u_bank0`'s pin 265.6 ps after
+  the port's external delay at SS, and the path through the bank to
+  `scan_out` kept +212.7 ps.
 - The tree stage's balance delays a port register on an early leaf net to
   the tree's mean like any other register, which costs its output path
   (the arbiter's `dec0_valid`, 13 ps after the reference register).
