@@ -54,8 +54,15 @@ Port register skew
 53.6 ps before the port registers' mean at SS, against the 50 ps limit
 (``release-1.2c``: 37.3 ps). A session started by hand on the top's final
 database and sign-off's SS extraction, with the func constraints, shows it
-on ``clkbuf_leaf_0_clk_regs``, a leaf buffer with two registers. The cause
-was not traced further in this run, and nothing is mended for it.
+on ``clkbuf_leaf_0_clk_regs``, a leaf buffer with two registers, behind
+three of the tree stage's balance buffers (``balance_303904``,
+``balance_313905``, ``balance_33877``) on ``clkbuf_1_0_0_clk_regs``; its
+late arrival there is 431.4 ps. The tree stage trims the leaf nets against
+the level's median on placement estimates; on the extraction the change
+stage steps the partitions' clk pins and balances the test clock feed
+again, but not the top's own leaf nets of ``clk``, so a port register that
+the extraction brings early stays early. Why this leaf came early in this
+layout was not traced further, and nothing is mended for it.
 
 Port buffer of scan_en
 ----------------------
