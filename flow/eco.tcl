@@ -232,6 +232,15 @@ if {![info exists eco_hold_margin]} {
 set clock_slew_target 55        ;# ps at the typical corner, 5 ps under the limit
 set data_buffer BUFx16f_ASAP7_75t_R
 set slew_split_distance 50   ;# um from the driver to its loads' centre
+
+# A level may add steps of its own in flow/<level>/eco_steps.tcl: the procs
+# level_clock_steps, run on the extraction after the balances below and
+# before any repair, and level_hold_steps, run after the hold repair. Each
+# takes the round's number.
+if {[file exists $root/flow/$level/eco_steps.tcl]} {
+  source $root/flow/$level/eco_steps.tcl
+}
+
 set copies 0
 set splits 0
 extract
@@ -451,6 +460,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       $lead $flat_count $top_count $::flow_input_lead]
   }
 
+  if {[llength [info procs level_clock_steps]]} {
+    level_clock_steps $round
+  }
+
   # CLOCK LEAF NETS
   # A leaf net whose far sinks see a slow edge at the typical corner gets a
   # copy of its driver, fed from the same nets, for the far half of its
@@ -596,6 +609,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   repair_hold [expr {$round == 1 ? 0 : $eco_hold_margin}] [expr {100 * $place_density + 15}]
   mend_hold [expr {$round == 1 ? 0 : $eco_hold_margin}]
+  if {[llength [info procs level_hold_steps]]} {
+    level_hold_steps $round
+  }
 
   # LEGALIZATION
   # Only new and changed cells may move. The buffers that repair adds join
