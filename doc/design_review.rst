@@ -361,8 +361,13 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        mean at FF. ``release-1.2c``: flat hold +2.1 ps at FF and +15.3 ps
        at SS in shift and capture, but the budget check finds the
        arbiter's ``bc_`` inputs 2.1 ps before their minimum delay of 0 at
-       FF (9.3 ps after it in ``release-1.2``). Open until the arbiter's
-       ``bc_`` inputs take the flat loss into their minimum delay.
+       FF (9.3 ps after it in ``release-1.2``); they take -13 ps since.
+       ``scan-branch``: ``bc_valid`` 26.2 ps before the arbiter's early
+       mean at FF, 13.2 ps early. ``port-leaves``: flat hold +2.1 ps at FF
+       and +15.3 ps at SS in shift and capture, and the budget check
+       passes every minimum column, ``bc_valid`` 2.3 ps before the
+       arbiter's early mean at FF (its launching register's leaf net was
+       delayed for port register skew). Closed.
    * - P3. One delay cell sized at SS cannot hold a cross-leaf link at FF.
      - The kit's largest delay cell gives 67.1 ps at SS and 33.8 ps at FF,
        while clock cells scale by 0.63. The bank's worst link needed 66.7
@@ -444,8 +449,8 @@ recorded in *Matching protocol models*, sections Runs and Mutants.
        its minimum delay follows the measured lead plus 10 ps, as for the
        other inputs that the top drives early.
      - The budget check's ``scan_en`` rows and flat hold in shift, from
-       ``release-1.2d`` on. ``scan-branch``: ``scan_en`` reaches a
-       partition pin 56.9 ps after that partition's early mean at the
-       earliest (the arbiter, FF), and flat hold in shift is +2.1 ps at
-       FF, so the minimum of 0 holds; its latest, 2,317.3 ps after
+       ``release-1.2d`` on. ``port-leaves``: ``scan_en`` reaches a
+       partition pin 51.8 ps after that partition's early mean at the
+       earliest (``u_bank3``, FF), and flat hold in shift is +2.1 ps at
+       FF, so the minimum of 0 holds; its latest, 2,280.5 ps after
        ``u_bank0``'s late mean at SS, is inside the pin's 2,500 ps.

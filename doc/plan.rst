@@ -581,6 +581,15 @@ The tree is built in three steps.
   tree node takes the steps that every leaf below it needs. In
   ``release-1.1b`` the top put 770 ``BUFx8`` on its leaf nets instead, which
   drew 3.6 of its 10.0 mW.
+* On the extraction, the top's change stage puts ``BUFx8`` balance
+  buffers, one at a time and each measured, in front of the leaf driver of
+  any port register more than 30 ps before the mean of the top's
+  registers at SS, until the leaf's earliest port register is within
+  30 ps (up to three). The tree stage trims leaf nets on placement
+  estimates, and in ``scan-branch`` the extraction left
+  ``u_mbist/req_ready`` 53.6 ps early, over the 50 ps port register skew
+  limit; in ``port-leaves`` three leaf nets took one buffer each and the
+  port registers lie within 34.3 ps of the mean at SS.
 
 SRAM clock pins stay on the root net. The tree builder clusters them with the
 gate copies, so they are clocked about one gate delay before the registers.

@@ -35,8 +35,15 @@ branch: ``scan_en`` meets its budget at every level and flat, both
 partitions sign off, and the top's sign-off fails two checks: electrical,
 on the ``scan_en`` port's buffer and one data net's slew, both mended in
 the flow since ``c9e39bd`` and not yet run, and clocks, on the port
-register skew of ``u_mbist/req_ready`` (53.6 ps against 50 ps at SS),
-whose cause is not traced.
+register skew of ``u_mbist/req_ready`` (53.6 ps against 50 ps at SS).
+Run ``port-leaves`` (commit ``f8a2ece``, *The top with its early port
+register leaves delayed*), on a copy of ``scan-branch``'s build folder,
+built the top again with both mends and with a change stage step that
+delays the leaf net of any port register more than 30 ps before the mean
+of the top's registers at SS: every level signs off with ``scan_en``
+timed, and the budget check passes. It is not a release run: it ran the
+make targets of ``make signoff`` side by side on a copied build folder,
+not one ``make signoff`` from an empty one.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~

@@ -414,7 +414,7 @@ in the assembled design. A level's figure ends at its own SE pins, and at
 the top also at the partitions' ``scan_en`` pins. The flat figure covers
 every SE pin of the assembled design.
 
-.. list-table:: Settling of ``scan_en`` (run ``scan-branch``)
+.. list-table:: Settling of ``scan_en`` (run ``port-leaves``)
    :header-rows: 1
 
    * - Level
@@ -434,24 +434,24 @@ every SE pin of the assembled design.
      - +1,262.0 ps and +34.0 ps
    * - ``tme_top``
      - 1,531 (5 of them the partitions' ``scan_en`` pins)
-     - 1,561.6 ps
-     - 77.2 ps
-     - +212.7 ps (``scan_out[20]``, through ``u_bank0``) and +49.2 ps
+     - 1,531.0 ps
+     - 65.5 ps
+     - +243.1 ps (``scan_out[13]``, through a bank) and +64.8 ps
    * - flat
      - 27,692
-     - 2,091.3 ps
-     - 131.9 ps
-     - +186.0 ps and +49.2 ps
+     - 2,057.3 ps
+     - 113.9 ps
+     - +216.0 ps and +51.8 ps
 
-The figures come from the sign-off layouts of ``scan-branch``, whose top
-fails sign-off on checks outside these paths (see Open). The bank's
-latest pin is the test enable of a clock gate copy
+The figures come from the sign-off layouts of ``port-leaves``, where every
+level signs off; the partitions' layouts are those of ``release-1.2e``.
+The bank's latest pin is the test enable of a clock gate copy
 (``u_raw_gate/u_icg_split3``), the arbiter's a register of its fourth
 stage (``stage4[30]``), the top's a register of the ingress stage
-(``u_ingress/g_copy[0].copy_match[4]``); the flat latest is the bank's
+(``u_ingress/g_copy[0].copy_bin[2]``); the flat latest is the bank's
 clock gate copy in ``u_bank0``. The top's figure ends at the partitions'
-pins, which ``scan_en`` reaches on a branch of its own from the port, 160.2
-to 290.8 ps after it at SS; the flat figure runs on to every SE pin inside
+pins, which ``scan_en`` reaches on a branch of its own from the port, 126.9
+to 256.8 ps after it at SS; the flat figure runs on to every SE pin inside
 them. The top's earliest pin is ``u_bank3``'s ``scan_en`` pin, the flat
 earliest a clock gate of the ``tck`` registers. A pattern that allows 2.1
 ns after ``scan_en`` changes at the pin, before the next shift edge or the
@@ -516,10 +516,6 @@ Open
 * A reset in the middle of the march is checked by reading the RTL only.
 * The settling of ``test_mode`` is not timed in any mode, and launch on
   shift is not supported by the constraints.
-* In ``scan-branch`` the top's nine chain end gates hang on the
-  ``scan_en`` port's own net, which fails sign-off's port buffer check.
-  The flow puts them behind the port buffer since ``c9e39bd``; no run has
-  built the top with it.
 * ``tap_tdo`` is timed to the next rising edge of ``tck``. A TDO stage in
   the chip that retimes on the falling edge, as IEEE 1149.1 has it, samples
   ``tap_tdo`` 10 ns after the edge that changes it, and no mode times that

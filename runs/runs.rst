@@ -613,6 +613,33 @@ otherwise. A dash means that the stage does not give the figure.
      - 0
      - sign-off drc and lvs pass
      - 1,060 (and 83,047 of partitions)
+   * - ``port-leaves``
+     - ``tme_bank``
+     - sign-off, SIGNOFF PASS (28 checks); databases equal to ``scan-branch``'s
+     - +4.3
+     - 0.0
+     - +2.1
+     - 0
+     - sign-off drc and lvs pass
+     - 4,745
+   * - ``port-leaves``
+     - ``tme_arbiter``
+     - sign-off, SIGNOFF PASS (27 checks); databases equal to ``scan-branch``'s
+     - +16.5
+     - 0.0
+     - +1.8
+     - 0
+     - sign-off drc and lvs pass
+     - 3,609
+   * - ``port-leaves``
+     - ``tme_top``
+     - sign-off, SIGNOFF PASS (29 checks); port register skew 34.3 ps at SS; shift setup from ``scan_en`` +243.1 ps at SS
+     - +65.0
+     - 0.0
+     - +6.9
+     - 0
+     - sign-off drc and lvs pass
+     - 1,062 (and 83,047 of partitions)
 
 Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``arbiter-closure.rst``, ``first-pass.rst``, ``top-routing.rst``,
@@ -623,4 +650,5 @@ Records: ``trial-placement.rst``, ``top-mutants.rst``, ``clock-tree.rst``,
 ``closure-3.rst``, ``budget-contract.rst``, ``top-views.rst``,
 ``release-1.1.rst``, ``release-1.1b.rst``, ``recovery-trace.rst``,
 ``trial-1.2.rst``, ``release-1.2.rst``, ``release-1.2c.rst``,
-``release-1.2d.rst``, ``release-1.2e.rst``, ``scan-branch.rst``.
+``release-1.2d.rst``, ``release-1.2e.rst``, ``scan-branch.rst``,
+``port-leaves.rst``.

@@ -32,16 +32,16 @@ tme_bank,wire_length_um,274135
 tme_top,bench_latency_cycles,10
 tme_top,bench_mbist_cycles,2681
 tme_top,bench_ops_per_cycle,1
-tme_top,cell_area_um2,1060.43
+tme_top,cell_area_um2,1061.73
 tme_top,core_area_um2,141359
 tme_top,die_area_um2,149621
 tme_top,excepted_endpoints,917
 tme_top,exceptions,15
-tme_top,hold_slack_ns,0.009609
+tme_top,hold_slack_ns,0.006921
 tme_top,max_delays_ns,1
 tme_top,period_ns,1
-tme_top,power_mw,112.305
-tme_top,setup_slack_ns,0.05665
+tme_top,power_mw,112.318
+tme_top,setup_slack_ns,0.064977
 tme_top,synth_cells,3989
 tme_top,timed_endpoints,19623
-tme_top,wire_length_um,304579
+tme_top,wire_length_um,305360

@@ -12,50 +12,56 @@ memory BIST reached over TCK and full scan.
 
 ## Status
 
-![Top level after routing (scan-branch)](runs/img/scan-branch_tme_top_final.png)
+![Top level after routing (port-leaves)](runs/img/port-leaves_tme_top_final.png)
 
 Release 1.2, the recovery of area and power at unchanged function, targets
 and sign-off, is not released: there is no release commit and no tag
 `v1.2`.
 
-The latest results come from run `scan-branch` (record *The top with the
-partitions' scan_en branch*): one `make signoff` in a fresh clone of
-commit `82e7a10`, beside the locked limits, on a copy of the build folder
-of `release-1.2e` (commit `ea47e86`). The flow reruns a stage when the
-content of its inputs changes, so every level was placed again, the
-partitions' databases came out equal byte for byte to those of
-`release-1.2e`, and the top was built again. Both partitions give
-SIGNOFF PASS (`tme_bank` 28 checks, setup +4.3 ps, hold +2.1 ps;
-`tme_arbiter` 27 checks, +16.5 ps, +1.8 ps). The top's sign-off fails two
-checks and passes 27, timing in every mode included (setup +56.6 ps, hold
-+9.6 ps):
+The latest results come from run `port-leaves` (record *The top with its
+early port register leaves delayed*), at commit `f8a2ece`, beside the
+locked limits. It ran the make targets that `make signoff` runs, side by
+side, in the clone of run `scan-branch` on a copy of that run's build
+folder. The flow reruns a stage when the content of its inputs changes:
+the partitions' databases, GDS and views came out equal byte for byte to
+those of `scan-branch` (and so of `release-1.2e`), and the top was built
+again from its stitch stage. Every level gives SIGNOFF PASS:
 
-- `electrical`: the `scan_en` port meets logic with no buffer between,
-  since the stitch stage hung the top's nine chain end gates on the port's
-  own net once the partitions' branch gave the port a second load; and one
-  data net reads 345.3 ps of slew at SS against 320 ps, at a change stage
-  buffer left at the far end of a 138 um wire that a `BUFx2` drives. Both
-  causes are mended in the flow since `c9e39bd` (`flow/scan_stitch.tcl`,
-  `flow/eco.tcl`) and checked on its databases, the stitch stage by
-  running it again on the placed top, the change stage's new code on the
-  one net; no run has built the top with them.
-- `clocks`: port register skew at SS, 53.6 ps against 50 ps in func,
-  capture and mbist: `u_mbist/req_ready` is clocked at 403.3 ps against
-  the port registers' mean of 456.9 ps, from a leaf buffer with two
-  registers (2 of 139 port registers over). Its cause is not traced and
-  not mended.
+| Level | Checks passed | Setup | Hold |
+|---|---|---|---|
+| `tme_bank` | 28 | +4.3 ps | +2.1 ps |
+| `tme_arbiter` | 27 | +16.5 ps | +1.8 ps |
+| `tme_top` | 29 | +65.0 ps | +6.9 ps |
 
-The top therefore does not sign off.
+Every own check passes (`make own-checks` after the top's sign-off):
+utilization, channels, SLVT share, SRAM path slack and IR share, the scan
+chains and their shift, the memory test on the final netlists, flat timing
+in every mode, the scan enable check, the clock levels check, the budget
+check and the four-state check.
+
+Against `scan-branch`, whose top failed sign-off on two checks, the top
+now:
+
+- hangs its chain end gates on the `scan_en` port buffer's output, so the
+  port meets no logic;
+- puts a slew buffer half way to a driver more than 50 um from its loads;
+- delays, in its change stage, the leaf net of any port register more
+  than 30 ps before the mean of its registers at SS
+  (`flow/tme_top/eco_steps.tcl`). Port register skew is 34.3 ps at SS
+  (53.6 ps in `scan-branch`).
+
+The last step also moved the arbiter's `bc_valid`, whose launching
+register shares a delayed leaf net, so the budget check passes: the pin
+is 2.3 ps before the arbiter's early mean at FF against its minimum of
+-13 ps (26.2 ps before in `scan-branch`).
 
 `scan_en` is timed in shift at every level, with its 2 ns budget and a
-minimum of 0, at SS and FF, and meets it at every level and flat in
-`scan-branch`: at the top its worst path, through a bank's chain end gate
-to `scan_out`, keeps +212.7 ps at SS, and flat timing passes every mode
-(shift +186.0 ps at SS). The partitions' `scan_en` pins take a branch of
-their own from the top's port. The settling figures are in *Riverview-TME
-test access*, section Scan. The budget check fails on one input, the
-arbiter's `bc_valid`, 13.2 ps before its minimum delay at FF (see the open
-list).
+minimum of 0, at SS and FF, and meets it at every level and flat: at the
+top its worst path, from `scan_en` through a bank's chain end gate to
+`scan_out[13]`, keeps +243.1 ps at SS, and flat timing in shift +216.0 ps.
+The partitions' `scan_en` pins take a branch of their own from the top's
+port. The settling figures are in *Riverview-TME test access*, section
+Scan.
 
 The goals of 1.2 were judged on run `release-1.2c`, one `make signoff`
 from an empty build folder in a fresh clone of commit `2c2065a` (record
@@ -75,16 +81,6 @@ run unless a column names another.
 
 Open for 1.2, each in `signoff/pending` with its figure and cause:
 
-- The budget check (a target of 1.1) fails in `scan-branch` on the
-  arbiter's `bc_valid` alone, in every mode: it arrives 26.2 ps before the
-  arbiter's early mean at FF against its minimum delay of -13 ps (13.2 ps
-  early), and at that minimum at SS. Flat hold passes on it (+2.1 ps at
-  FF). The top's change stage balances the partitions against the top's
-  registers at SS only and repairs hold at the partitions' pins against
-  their views, which do not carry the -13 ps; the new layout brought the
-  pin 48.1 ps earlier at FF, and the arbiter's early mean 13.9 ps later.
-  Attempts: `release-1.2c` (minimum 0, 2.1 ps early), `release-1.2e`
-  (minimum -13 ps, met at -5.0 ps), `scan-branch` (13.2 ps early).
 - The arbiter's setup, +17.0 ps against its release-1.1b +17.3 ps, after
   three attempts (`release-1.2`, +7.7 ps; the change stage's setup floor
   with threshold voltages alone, +12.3 ps on `release-1.2`'s extraction;
@@ -99,14 +95,14 @@ Open for 1.2, each in `signoff/pending` with its figure and cause:
   `release-1.2`'s database, whose tree missed the arbiter's setup in the
   stopped run `release-1.2b`). Its tree buffers draw 1.09 mW and its flops
   1.89 mW.
-- The release commit and tag `v1.2`, after the budget check passes. On the
+- The release commit and tag `v1.2` are not made. On the
   `release-1.2c` build, `make handoff` and `signoff run --release` were
   started at each level and stopped when the machine's disk filled, so
   they give no outcome; they were not repeated.
 
 The targets of release 1.1 in `release-1.2c`, every one met but the
 partition budgets and the timing of `scan_en`, with the figures of
-`scan-branch` where a row names that run:
+`port-leaves` where a row names that run; in `port-leaves` every target is met:
 
 | Target | Limit | `release-1.2c` | `release-1.1b` |
 |---|---|---|---|
@@ -116,22 +112,22 @@ partition budgets and the timing of `scan_en`, with the figures of
 | Bench runs passing, RTL and netlists | every run | 16 of 16 at the top, gate level at every level | the same |
 | Line and branch coverage | 90% | 100% at every level | 100% |
 | Mutants caught, all and control (at least 85% and 70%) | per level | bank and arbiter 100% and 100%, top 96.7% and 95.0% | bank and arbiter 100% and 100%, top 96.7% and 95.0% |
-| Setup slack at sign-off, every mode and corner | not negative | bank +4.3 ps, arbiter +17.0 ps, top +56.1 ps; `scan-branch`: bank +4.3 ps, arbiter +16.5 ps, top +56.6 ps | +3.2, +17.3, +55.0 ps |
-| Hold slack at sign-off | not negative | bank +2.1 ps, arbiter +1.9 ps, top +10.6 ps; `scan-branch`: bank +2.1 ps, arbiter +1.8 ps, top +9.6 ps | +5.0, +11.2, +10.0 ps |
-| Clock slew (TT) | at most 60 ps | bank 49.2 ps, arbiter 38.7 ps, top 53.3 ps; `scan-branch`: passes at every level | 54.6, 53.5, 54.9 ps |
-| Port register skew | 50 ps | bank 40.6 ps (SS) and 34.4 ps (FF), arbiter 14.2 ps (SS), top 37.3 ps (func, SS) and 32.8 ps (capture, FF); `scan-branch`: top 53.6 ps at SS in func, capture and mbist (`u_mbist/req_ready`), over | bank 22.3, arbiter 10.8, top 42.1 ps |
+| Setup slack at sign-off, every mode and corner | not negative | bank +4.3 ps, arbiter +17.0 ps, top +56.1 ps; `port-leaves`: bank +4.3 ps, arbiter +16.5 ps, top +65.0 ps | +3.2, +17.3, +55.0 ps |
+| Hold slack at sign-off | not negative | bank +2.1 ps, arbiter +1.9 ps, top +10.6 ps; `port-leaves`: bank +2.1 ps, arbiter +1.8 ps, top +6.9 ps | +5.0, +11.2, +10.0 ps |
+| Clock slew (TT) | at most 60 ps | bank 49.2 ps, arbiter 38.7 ps, top 53.3 ps; `port-leaves`: bank 49.2 ps, arbiter 41.4 ps, top 53.6 ps | 54.6, 53.5, 54.9 ps |
+| Port register skew | 50 ps | bank 40.6 ps (SS) and 34.4 ps (FF), arbiter 14.2 ps (SS), top 37.3 ps (func, SS) and 32.8 ps (capture, FF); `port-leaves`: bank 40.6 ps (SS), arbiter 14.5 ps (SS), top 34.3 ps (SS), 31.6 ps (TT) and 30.9 ps (FF) | bank 22.3, arbiter 10.8, top 42.1 ps |
 | Utilization, bank and arbiter | 56% and 62% | 56.1% and 62.3% | 57.7% and 63.9% |
-| SLVT share of cells | at most 35% per level | bank 2.0%, arbiter 6.0%, top 1.7% | 21.1%, 27.5%, 6.9% |
+| SLVT share of cells | at most 35% per level | bank 2.0%, arbiter 6.0%, top 1.7%; `port-leaves`: bank 2.0%, arbiter 6.5%, top 3.1% | 21.1%, 27.5%, 6.9% |
 | Channels between partitions | 10 um | 9.98 um | 9.95 um |
 | SRAM path setup slack, func, SS | at least 30 ps | 270.6 ps | 241.9 ps |
 | Scan chains | at most 200 flops, within one partition | 145 chains at the top of 26 to 173 flops; chain report and shift simulation pass at every level | 145 chains of 26 to 173 flops |
-| Static IR drop | 3% (2% top, 1% partition) | top 1.48% (VDD) and 1.34% (VSS); top and worst partition 1.74% and 1.58% | top 1.56% and 1.42%; 1.87% and 1.85% |
+| Static IR drop | 3% (2% top, 1% partition) | top 1.48% (VDD) and 1.34% (VSS); top and worst partition 1.74% and 1.58%; `port-leaves`: top 1.48% and 1.34%, top and worst partition 1.74% and 1.58% | top 1.56% and 1.42%; 1.87% and 1.85% |
 | DRC, LVS, router violations | none | every level passes sign-off's DRC, LVS and routing checks | pass |
-| 2 ns each way on scan ports in shift, `scan_en` included | every path from `scan_en` timed and met | not met: `scan_en` held by case analysis, so not timed; `scan-branch`: met at every level and flat, worst slack from `scan_en` at SS and FF: bank +510.6 and +1,147.8 ps, arbiter +1,262.0 and +1,661.5 ps, top +212.7 ps (`scan_out[20]`, through `u_bank0`) and +512.9 ps, flat +186.0 and +484.7 ps; hold from `scan_en` at FF +35.5, +34.0, +49.2 and +49.2 ps | not timed |
-| Flat timing with extracted parasitics | no violation | setup +4.3 ps at SS, hold +2.1 ps at FF, +15.3 ps at SS in shift and capture; `scan-branch`: every mode passes, setup +4.3 ps at SS (func, capture, mbist) and +186.0 ps at SS in shift, hold +2.1 ps at FF | +3.2 ps, +5.0 ps, +7.4 ps |
-| Partition budgets in flat timing | every group | fails one group: arbiter `bc_` inputs 2.1 ps early at FF, four modes; `scan-branch`: fails one group, arbiter `bc_valid` 13.2 ps early at FF (minimum -13 ps), four modes; `scan_en` passes at every partition pin | passes |
-| Clock levels, pair by pair | 40 ps bank to arbiter and partition to top, 60 ps otherwise; banks within 20 ps | passes: banks within 9.4 ps at SS, widest pair top to a partition 34.3 of 60 ps; `scan-branch` passes: banks within 6.9 ps, widest pair 31.8 of 60 ps (top to `u_bank3` at FF) | passes: 12.3 ps, 43.3 of 60 ps |
-| Sign-off | SIGNOFF PASS | tme_bank, tme_arbiter and tme_top PASS; `scan-branch`: tme_bank and tme_arbiter PASS, tme_top FAIL (clocks: port register skew; electrical: `scan_en` port buffer and one slew) | PASS, `--release` included |
+| 2 ns each way on scan ports in shift, `scan_en` included | every path from `scan_en` timed and met | not met: `scan_en` held by case analysis, so not timed; `port-leaves`: met at every level and flat, worst slack from `scan_en` at SS and FF: bank +510.6 and +1,147.8 ps, arbiter +1,262.0 and +1,661.5 ps, top +243.1 ps (`scan_out[13]`, through a bank) and +522.6 ps, flat +216.0 and +495.0 ps; hold from `scan_en` at FF +35.5, +34.0, +64.8 and +51.8 ps | not timed |
+| Flat timing with extracted parasitics | no violation | setup +4.3 ps at SS, hold +2.1 ps at FF, +15.3 ps at SS in shift and capture; `port-leaves`: every mode passes, setup +4.3 ps at SS (func, capture, mbist) and +216.0 ps at SS in shift, hold +2.1 ps at FF | +3.2 ps, +5.0 ps, +7.4 ps |
+| Partition budgets in flat timing | every group | fails one group: arbiter `bc_` inputs 2.1 ps early at FF, four modes; `port-leaves`: passes every group, the nearest the arbiter's `bc_valid`, 2.3 ps before its early mean at FF against -13 ps | passes |
+| Clock levels, pair by pair | 40 ps bank to arbiter and partition to top, 60 ps otherwise; banks within 20 ps | passes: banks within 9.4 ps at SS, widest pair top to a partition 34.3 of 60 ps; `port-leaves` passes: banks within 6.7 ps, widest pair 38.3 of 60 ps (top to `u_arbiter`, shift, SS) | passes: 12.3 ps, 43.3 of 60 ps |
+| Sign-off | SIGNOFF PASS | tme_bank, tme_arbiter and tme_top PASS; `port-leaves`: tme_bank, tme_arbiter and tme_top PASS | PASS, `--release` included |
 
 Weaknesses found in the 1.2 work:
 
@@ -141,14 +137,26 @@ Weaknesses found in the 1.2 work:
   tree is buffered for slew: in the bank it reaches a clock gate's test
   enable 1,780.6 ps after the pin at SS. At the top the partitions' own
   branch from the port is laid out for its timing only by its place in
-  the netlist; in `scan-branch` it reached `u_bank0`'s pin 265.6 ps after
-  the port's external delay at SS, and the path through the bank to
-  `scan_out` kept +212.7 ps.
+  the netlist; in `port-leaves` the path through a bank to `scan_out`
+  kept +243.1 ps at SS.
 - The tree stage's balance delays a port register on an early leaf net to
   the tree's mean like any other register, which costs its output path
   (the arbiter's `dec0_valid`, 13 ps after the reference register).
 - The change stage steps each partition against the top's registers at SS
-  only; the arbiter's `bc_` budget at FF is not part of that balance.
+  only; the arbiter's `bc_` budget at FF is not part of that balance. In
+  `port-leaves` `bc_valid` meets it (2.3 ps before the arbiter's early
+  mean at FF, against -13 ps) because its launching register shares a
+  leaf net that the top's port register step delayed, not through a
+  repair aimed at the budget.
+- The top's port register step judges at SS alone, and only the early
+  side: the late side is left to the tree stage (the latest port register
+  is 34.3 ps after the mean at SS in `port-leaves`). It takes as port
+  registers every register on a timed path from an input or to an output
+  (170 at the top, where sign-off counts 139 in func).
+- The change stage's last extraction in `port-leaves` read one pin,
+  `u_ingress/g_copy[4].copy_match[13]/SI`, at 320.3 ps of slew at SS; the
+  stage does not repair after its last round, and sign-off's extraction
+  passes it.
 - Setup repair in the change stage can stop on RSZ-0074, a net whose
   global routes do not reach all its pins. Leaving buffer removal out
   cured the arbiter's first round in `release-1.2c`, but its second round
